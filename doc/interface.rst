@@ -1,0 +1,438 @@
+Kirkwall-TRK interface
+======================
+
+Kirkwall-TRK is seen from outside through one AXI4-Lite slave, two outputs on
+the core clock (``irq``, ``timemark``) and the sample input from the RF front
+end. Inside, the top talks to each of its four tracking clusters over the
+partition ports listed below. This document gives every port, protocol,
+address and register, and the outcome wherever two requests can meet on one
+resource. The operation behind the registers (the engine's instruction set and
+the correlator's arithmetic) is in the plan, sections "Engine" and
+"Correlator".
+
+Clocks and resets
+-----------------
+
+=================  ========  =====================================================
+Clock              Period    Notes
+=================  ========  =====================================================
+``core_clk``       1.111 ns  all clusters and most of the top
+``axi_clk``        2.222 ns  ``core_clk`` divided by two in the SoC; every rising
+                             edge of ``axi_clk`` coincides with a rising edge of
+                             ``core_clk``, so the two are timed together
+``sample_clk``     10 ns     from the RF front end, asynchronous to both
+=================  ========  =====================================================
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``axi_rst_n``,
+``sample_rst_n``). A pin may be asserted and released at any time. It is
+synchronized by two flops in its own domain and then used synchronously. In
+``test_mode`` the synchronizers are bypassed and the pins act directly. The
+partition has only ``core_clk`` and ``core_rst_n``, which the top passes from
+its pins.
+
+A reset of one domain alone has these effects.
+
+``core_rst_n``
+   Every cluster, the ring control, broadcast, timebase, measurement gather and
+   the core half of the AXI bridge return to their reset state. The ring and
+   SRAM contents are kept but no longer valid. The row counter restarts at 0.
+   The sample capture keeps running, and rows completed during the reset are
+   dropped. The AXI half completes an access that it had already passed to the
+   core half with ``SLVERR`` and, until the reset ends, holds ``AWREADY`` and
+   ``ARREADY`` low for every address except ``BRIDGE_STATUS``.
+``axi_rst_n``
+   The AXI half of the bridge returns to idle and loses any access in progress
+   on the AXI side. An access already passed to the core half is completed
+   there, and its acknowledge is dropped. After the reset ends the AXI half
+   holds ``AWREADY`` and ``ARREADY`` low until no host request is outstanding
+   in the core half, and then accepts accesses normally.
+``sample_rst_n``
+   The capture discards its partial row and restarts at sample 0 of a new row.
+   No row is produced by the reset itself, and the core side sees no row until
+   16 samples have been captured after the reset ends. Receiver time stops
+   while no rows arrive.
+
+No port accepts a transfer while the logic behind it is in reset: the AXI
+ports hold their ready signals low as above, and samples are ignored while
+either the sample or the core domain is in reset.
+
+Top ports
+---------
+
+=======================  =====  ======  ============  ===============================================
+Port                     Dir    Width   Clock         Function
+=======================  =====  ======  ============  ===============================================
+``core_clk``             in     1                     core clock
+``axi_clk``              in     1                     AXI clock, ``core_clk`` / 2
+``sample_clk``           in     1                     sample clock, west edge
+``core_rst_n``           in     1       async         core reset
+``axi_rst_n``            in     1       async         AXI reset
+``sample_rst_n``         in     1       async         sample reset, west edge
+``s_axi_awvalid``        in     1       ``axi_clk``   write address valid
+``s_axi_awready``        out    1       ``axi_clk``   write address ready
+``s_axi_awaddr``         in     20      ``axi_clk``   write byte address
+``s_axi_awprot``         in     3       ``axi_clk``   ignored
+``s_axi_wvalid``         in     1       ``axi_clk``   write data valid
+``s_axi_wready``         out    1       ``axi_clk``   write data ready
+``s_axi_wdata``          in     32      ``axi_clk``   write data
+``s_axi_wstrb``          in     4       ``axi_clk``   byte strobes; only ``4'hF`` is accepted
+``s_axi_bvalid``         out    1       ``axi_clk``   write response valid
+``s_axi_bready``         in     1       ``axi_clk``   write response ready
+``s_axi_bresp``          out    2       ``axi_clk``   write response
+``s_axi_arvalid``        in     1       ``axi_clk``   read address valid
+``s_axi_arready``        out    1       ``axi_clk``   read address ready
+``s_axi_araddr``         in     20      ``axi_clk``   read byte address
+``s_axi_arprot``         in     3       ``axi_clk``   ignored
+``s_axi_rvalid``         out    1       ``axi_clk``   read data valid
+``s_axi_rready``         in     1       ``axi_clk``   read data ready
+``s_axi_rdata``          out    32      ``axi_clk``   read data
+``s_axi_rresp``          out    2       ``axi_clk``   read response
+``irq``                  out    1       ``core_clk``  interrupt, level, active high
+``timemark``             out    1       ``core_clk``  one-cycle pulse at each epoch
+``sample_data``          in     16      ``sample_clk``  band b at bits ``4b+3:4b``, I at ``4b+3:4b+2``,
+                                                      Q at ``4b+1:4b``
+``scan_en``              in     1                     scan shift enable, 0 in functional mode
+``test_mode``            in     1                     bypasses reset synchronizers, 0 in functional mode
+``scan_in``              in     12                    scan chain inputs
+``scan_out``             out    12                    scan chain outputs, 0 while ``scan_en`` is low
+=======================  =====  ======  ============  ===============================================
+
+A 2-bit sample is sign and magnitude: ``00`` is +1, ``01`` is +3, ``10`` is -1
+and ``11`` is -3.
+
+AXI4-Lite
+~~~~~~~~~
+
+The bridge holds one write and one read in flight. A write is accepted when
+both its address and its data have been taken, in either order. The response
+codes are ``OKAY`` (0), ``SLVERR`` (2) and ``DECERR`` (3). A write with a
+strobe other than ``4'hF`` is answered ``SLVERR`` and changes nothing. Address
+bits 1:0 are ignored. When a write and a read are both waiting for the core
+half, they are served alternately, starting with the write after reset. The
+order of a write and a read to one address is therefore free, as in AXI.
+
+=====================  ====================================================
+Byte address           Target
+=====================  ====================================================
+``0x00000``-``0x00FFF``  top registers
+``0x10000``-``0x1FFFF``  cluster 0 (``host_addr`` = address bits 15:2)
+``0x20000``-``0x2FFFF``  cluster 1
+``0x30000``-``0x3FFFF``  cluster 2
+``0x40000``-``0x4FFFF``  cluster 3
+``0x50000``-``0x5FFFF``  broadcast window: a write goes to all four clusters;
+                       a read is answered ``SLVERR``
+other                  ``DECERR``
+=====================  ====================================================
+
+A cluster access becomes one request on that cluster's host port. Its
+acknowledge completes the AXI access with ``SLVERR`` if ``host_error`` is set,
+else ``OKAY``. A broadcast write reaches all four host ports in the same cycle, is
+acknowledged by all four clusters, and is ``SLVERR`` if any of them set
+``host_error``. A broadcast write of ``CYCLES`` therefore starts the four
+clusters' counters together, and equal ``EPOCH_CYCLE`` values show that the
+epoch reached the four clusters in one cycle.
+
+Top registers
+~~~~~~~~~~~~~
+
+Offsets not listed answer ``DECERR``. Writes to read-only registers are
+ignored and answered ``OKAY``. All registers reset to 0 unless stated.
+
+==========  ==================  ====  ==========================================================
+Offset      Name                Type  Contents
+==========  ==================  ====  ==========================================================
+``0x000``   ``ID``              RO    ``0x4B575452``
+``0x004``   ``TB_CTRL``         RW    bit 0: epochs enabled
+``0x008``   ``TB_ROW``          RO    index of the next live row (rows taken since core reset)
+``0x00C``   ``EPOCH_INTERVAL``  RW    samples between epochs; a value below 16,384 is stored as 16,384
+                                      (reset value 16,384)
+``0x010``   ``EPOCH_NEXT_LO``   RW    bits 31:0 of the sample time of the next epoch
+``0x014``   ``EPOCH_NEXT_HI``   RW    bits 3:0: bits 35:32 of that time
+``0x018``   ``EPOCH_COUNT``     RO    epochs issued since core reset
+``0x020``   ``BW_EXPECTED0``    RO    next row expected by cluster 0 (``+4`` per cluster)
+``0x030``   ``BW_LAG0``         RO    bits 30:0: lag of cluster 0 in rows; bit 31: lost (``+4`` per cluster)
+``0x040``   ``BW_CREDITS0``     RO    credits held for cluster 0, 0 to 128 (``+4`` per cluster)
+``0x050``   ``BW_CTRL``         WO    bits 3:0: restart cluster k (write 1, reads as 0)
+``0x060``   ``MEAS_COUNT``      RO    words in the measurement FIFO, 0 to 512
+``0x064``   ``MEAS_LO``         RO    pops the oldest word into the read register and returns its
+                                      bits 31:0; ``SLVERR`` and no pop when the FIFO is empty
+``0x068``   ``MEAS_HI``         RO    bits 63:32 of the read register
+``0x06C``   ``MEAS_THRESHOLD``  RW    bits 9:0: FIFO level for the interrupt (reset value 1)
+``0x070``   ``IRQ_STATUS``      RO    bit 0: ``MEAS_COUNT`` >= ``MEAS_THRESHOLD``; bits 7:4: cluster k
+                                      lost; bits 11:8: cluster k ``irq``
+``0x074``   ``IRQ_ENABLE``      RW    bits 11:0: enables for ``IRQ_STATUS``; ``irq`` is the OR of
+                                      the enabled bits
+``0xF00``   ``BRIDGE_STATUS``   RO    bit 0: the core domain is in reset. Served by the AXI half,
+                                      so it answers during a core reset
+==========  ==================  ====  ==========================================================
+
+Samples, rows and receiver time
+-------------------------------
+
+The capture takes ``sample_data`` on every ``sample_clk`` edge and assembles 16
+consecutive samples into one row of 256 bits, with sample time t (0 first) at
+bits ``16t+15:16t``. Each completed row crosses into the core domain, where it
+is written to the ring and broadcast. Rows are numbered from 0 after a core
+reset, and the sample time of bit ``16t`` of row r is ``16r + t``. Receiver
+time is this 36-bit sample count.
+
+The ring holds the last 1,024 rows in four 256x256 SRAMs (row r is word
+``r[9:2]`` of macro ``r[1:0]``).
+
+Band words
+~~~~~~~~~~
+
+A band word is one band's 16 samples of one row: for band b, bits ``4t+3:4t``
+of the word are bits ``16t+4b+3:16t+4b`` of the row.
+
+Epochs
+~~~~~~
+
+The timebase issues an epoch when it takes a live row r with
+``EPOCH_NEXT < 16(r+1)`` while ``TB_CTRL`` bit 0 is set. The epoch carries
+``EPOCH_NEXT`` as its sample time, and ``EPOCH_NEXT`` then grows by
+``EPOCH_INTERVAL``. At most one epoch is issued per row. The epoch leaves the
+timebase register in cycle c, drives ``timemark`` high in cycle c+1, passes the
+hub register in cycle c+1 and is captured by every cluster's port register in
+cycle c+2, so all four clusters see ``epoch_valid`` in the same cycle.
+
+Partition ports
+---------------
+
+All partition ports are registered inside the partition, and the top drives
+and samples them from registers, so every path across the boundary is one
+register-to-register ``core_clk`` cycle.
+
+=================  =====  =====  ======================================================
+Port               Dir    Width  Function
+=================  =====  =====  ======================================================
+``core_clk``       in     1      clock
+``core_rst_n``     in     1      reset pin, synchronized inside
+``cluster_id``     in     2      tied at the top: 0 to 3 for ``u_cluster0`` to ``u_cluster3``
+``bw_valid``       in     1      a band word is present
+``bw_band``        in     2      its band
+``bw_row``         in     32     its row
+``bw_data``        in     64     its samples
+``bw_replay``      in     1      the word comes from the ring, not live
+``bw_credit``      out    1      one pulse per freed row slot
+``epoch_valid``    in     1      epoch strobe, one cycle
+``epoch_sample``   in     36     its sample time
+``meas_valid``     out    1      a measurement word is present
+``meas_last``      out    1      it is the last word of a record
+``meas_data``      out    64     the word
+``meas_ready``     in     1      the top can take words
+``host_req``       in     1      request, one cycle
+``host_write``     in     1      1 for a write
+``host_addr``      in     14     word address in the cluster
+``host_wdata``     in     32     write data
+``host_ack``       out    1      acknowledge, one cycle
+``host_error``     out    1      with ``host_ack``: the request was refused
+``host_rdata``     out    32     with ``host_ack``: read data, 0 for writes and errors
+``irq``            out    1      cluster interrupt, level
+``scan_en``        in     1      scan shift enable
+``test_mode``      in     1      reset synchronizer bypass
+``scan_in``        in     8      scan chain inputs
+``scan_out``       out    8      scan chain outputs, 0 while ``scan_en`` is low
+=================  =====  =====  ======================================================
+
+Band-word port
+~~~~~~~~~~~~~~
+
+The top sends a row to a cluster as its four band words in four consecutive
+cycles, band 0 first, with the same ``bw_row`` and ``bw_replay``. It sends a
+cluster only the row that the cluster expects next, and only while it holds a
+credit for it, so the cluster takes every word it is sent. Rows reach a
+cluster in increasing order without a gap, live or replayed, except after a
+restart. Each cluster holds 128 row slots (two banks of 64), and the top
+starts with 128 credits for each cluster. The cluster returns one credit, as a
+one-cycle ``bw_credit`` pulse, for each row slot that its correlator has
+finished with.
+
+A cluster also checks the row: a word whose ``bw_row`` differs from the
+cluster's expected row is dropped and counted in ``STATUS``. After a write to
+the cluster's ``RESYNC`` register, the next band-0 word is taken whatever its
+row, and its row becomes the expected row.
+
+Broadcast and replay rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each cluster k the top keeps the expected row ``E[k]``, the credit count
+``C[k]`` and a lost flag. Let ``L`` be the index of the next live row.
+
+* A live row is sent, as soon as it has been taken, to every cluster that
+  expects it, holds a credit and is not lost. If a replayed row is being sent,
+  the live row waits for it to finish (at most three cycles).
+* A cluster that does not get the live row it expects (no credit) falls
+  behind: ``E[k] < L``.
+* When no live row is waiting, the replay engine reads the oldest row
+  ``min E[k]`` over the clusters that are behind, not lost and hold a credit,
+  and sends it with ``bw_replay`` set to every cluster that expects that row
+  and holds a credit. At most one row is replayed in four cycles.
+* A cluster catches up when it takes the live row it expects.
+* The lag of cluster k is ``L - E[k]``. A lag above 1,000 rows marks the
+  cluster lost: it gets no words until the host restarts it with ``BW_CTRL``,
+  which sets ``E[k]`` to ``L`` and clears the flag. Credits are kept. The host
+  must also write the cluster's ``RESYNC`` register.
+
+Epoch port
+~~~~~~~~~~
+
+``epoch_valid`` is a one-cycle pulse with the epoch's sample time on
+``epoch_sample``. Each cluster keeps up to two pending epochs. Epochs are
+issued at least 16,384 samples apart, so two entries are enough even for a
+cluster that lags by 1,000 rows.
+
+Measurement port
+~~~~~~~~~~~~~~~~
+
+The cluster sends one 64-bit word per cycle at most. It sends a word only in a
+cycle in which its input register holds ``meas_ready`` = 1, and the top must
+take every word so sent. Because both sides register the port, the top lowers
+``meas_ready`` while it has room for fewer than four more words from that
+cluster.
+
+A record is a sequence of words ending with ``meas_last``. The cluster marks
+record boundaries in the data itself, because the measurement FIFO keeps only
+the 64 data bits:
+
+=========  ======================================================================
+Bits       First word of a record
+=========  ======================================================================
+63         1 (set by the cluster)
+62:61      ``cluster_id`` (set by the cluster)
+60:56      record type, from firmware; type 31 is reserved for the abort word
+55:0       firmware data
+=========  ======================================================================
+
+Every other word has bit 63 = 0 (set by the cluster) and 63 bits of firmware
+data. When the engine halts with a record open (a word sent without
+``meas_last``), the cluster ends the record with the abort word
+``{1, cluster_id, 5'd31, 56'd0}`` and ``meas_last``. A reader that finds a word
+with bit 63 set before the end of the record that it expected knows that the
+record was cut short.
+
+Host port
+~~~~~~~~~
+
+``host_req`` is a one-cycle pulse that carries ``host_write``, ``host_addr``
+and ``host_wdata``. The cluster answers every request with exactly one
+``host_ack`` pulse. The top issues a new request to a cluster only after it has
+seen the acknowledge of the previous one, so at most one request per cluster
+is outstanding. The port sets no upper bound on the latency. Inside the
+cluster it is at most 8 cycles, except for a write to a channel row, which can
+wait for the correlator to finish with that channel (up to 140 cycles).
+
+Measurement gather
+~~~~~~~~~~~~~~~~~~
+
+The top keeps a four-entry skid buffer per cluster and grants the FIFO
+round-robin, holding a grant until a word with ``meas_last`` has been written.
+The FIFO holds 512 words in two 256x64 SRAMs (even entries in one, odd in the
+other). When a gather write and a host read of ``MEAS_LO`` need the same SRAM
+in one cycle, the write goes first and the read follows in the next cycle, so
+``MEAS_LO`` answers one cycle later. A full FIFO stops the grant, the skid
+buffers fill, and ``meas_ready`` falls. No word is ever dropped.
+
+Cluster address map
+-------------------
+
+``host_addr`` is a 32-bit word address. The same SRAMs appear to the engine
+at the byte addresses given in the plan, section "Engine".
+
+=====================  ==============================================  ==========================
+Word address           Contents                                        Access
+=====================  ==============================================  ==========================
+``0x0000``-``0x03FF``  firmware: bundle ``a[9:2]``, word ``a[1:0]``     engine halted only
+                       (word 0 is bits 31:0, slot 0)
+``0x0400``-``0x07FF``  loop-filter state: bank ``a[9]``, 64-bit word    any time
+                       ``a[8:1]``, half ``a[0]`` (0 is bits 31:0)
+``0x0800``-``0x09FF``  NCO rows: channel ``a[8:3]``, word ``a[2:0]``    write: disabled channels
+``0x0A00``-``0x0BFF``  accumulator rows: channel ``a[8:3]``, word       write: disabled channels
+                       ``a[2:0]``
+``0x0C00``-``0x0C1F``  control and status registers                    any time
+other                  refused with ``host_error``
+=====================  ==============================================  ==========================
+
+A 32-bit write into a wider SRAM word is a read-modify-write in two
+consecutive cycles reserved on that macro, so no other access falls between
+its read and its write.
+
+Cluster registers
+~~~~~~~~~~~~~~~~~
+
+Word offsets from ``0x0C00``. Writes to read-only registers are ignored without
+an error. All registers reset to 0.
+
+=======  =================  ====  ===================================================================
+Offset   Name               Type  Contents
+=======  =================  ====  ===================================================================
+0x0      ``CTRL``           RW    bit 0 ``RUN``: write 1 to start the engine at ``START_PC``, 0 to halt
+                                  it; reads 1 while the engine runs
+0x1      ``STATUS``         RO    bit 0: engine halted; bit 1: halted by ``EBREAK``; bit 2: resync
+                                  pending; bit 3: correlator processing a bank; bits 15:8: band words
+                                  dropped for a wrong row (saturating)
+0x2      ``START_PC``       RW    bits 7:0: first bundle after ``RUN`` is set
+0x3      ``PC``             RO    bits 7:0: the bundle most recently in X
+0x4      ``CHAN_EN0``       RW    enables of channels 0 to 31
+0x5      ``CHAN_EN1``       RW    enables of channels 32 to 63
+0x6      ``CHAN_GEN0``      RO    generation bits of channels 0 to 31 (toggle when a channel is
+                                  enabled)
+0x7      ``CHAN_GEN1``      RO    generation bits of channels 32 to 63
+0x8      ``EXPECTED_ROW``   RO    the next row the cluster expects
+0x9      ``RESYNC``         WO    write 1: take the next band-0 word whatever its row
+0xA      ``IRQ_STATUS``     W1C   bit 0: the engine halted on ``EBREAK``; bit 1: firmware interrupt
+0xB      ``IRQ_ENABLE``     RW    bits 1:0; ``irq`` is the OR of the enabled status bits
+0xC      ``TAP_SPACING``    RW    bits 1:0: tap spacing, 0 = 1/4 chip, 1 = 1/2 chip, 2 and 3 = 1 chip
+0xD      ``CYCLES``         RW    core cycles since the last write to ``CYCLES``; a write of any
+                                  value clears ``CYCLES`` and ``UPDATES``
+0xE      ``UPDATES``        RO    correlator updates since that write
+0xF      ``QUEUES``         RO    bits 4:0: words in the record queue; bits 10:8: entries in the
+                                  update queue
+0x10     ``EPOCH_CYCLE``    RO    value of ``CYCLES`` in the cycle in which the last ``epoch_valid``
+                                  reached the partition's port register
+0x11     ``RUN_CYCLES``     RO    cycles in which ``CTRL.RUN`` read 1 since the last write of 1 to
+                                  ``CTRL``
+=======  =================  ====  ===================================================================
+
+``CYCLES`` and ``UPDATES`` wrap at 2^32. The correlator load is
+``UPDATES / CYCLES``, and during a replay burst it is the number of updates
+per cycle.
+
+Shared resources
+----------------
+
+Where two requests meet on one register, SRAM or queue, the outcome is fixed
+as below. Where the table says the order is free, either order is correct and
+a test must accept both.
+
+===========================================  ==================================================================
+Case                                         Outcome
+===========================================  ==================================================================
+Two slots of one bundle write one register   Slot 2's value is written over slot 0's. A multiply-accumulate
+                                             result (slot 1) arrives one cycle later and is the final value
+Slot 1 of bundle n and slot 0 or 2 of        The later bundle's value is the final one
+bundle n+1 write one register in one cycle
+Store then load of one loop-filter word      The load returns the stored value (from the write buffer)
+Two stores to one bank back to back          The second waits one cycle while the write buffer commits
+Host access and engine on one loop-filter    The host waits for a store in X to finish and for the bank's
+bank                                         write buffer to commit, then holds the bank for its access
+                                             (two cycles for a write); slot 2 waits meanwhile
+Host access to firmware while running        Refused with ``host_error``
+Host write to an enabled channel's row       Refused with ``host_error``; the row is unchanged
+Host write to a disabled channel whose rows  The request waits, unacknowledged, until the correlator has
+are still in the correlator                  written them back, and is then carried out
+Host read of an enabled channel's row        Returns the SRAM copy, which can be older than the correlator's
+Host read and correlator on one channel      The correlator goes first; the host read takes the next free
+SRAM                                         cycle
+Rate update for a disabled channel, or with  Dropped when it reaches the head of the update queue
+the wrong generation bit
+Gather write and ``MEAS_LO`` on one FIFO     The write goes first; the read follows in the next cycle
+SRAM
+Live write and replay read on one ring       The replay read goes first; the live write waits at most three
+SRAM                                         cycles
+Live row and replayed row for the same       The replayed row finishes; the live row follows
+cluster output
+Epoch and rows in flight                     An epoch applies to the sample it names, whenever that sample is
+                                             processed
+AXI write and read waiting together          Served alternately; the order is free
+===========================================  ==================================================================

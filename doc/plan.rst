@@ -1,0 +1,332 @@
+Kirkwall-TRK plan
+=================
+
+Kirkwall-TRK is the tracking baseband of a multi-band GNSS receiver. It takes
+four bands of 2-bit I/Q samples at 100 MS/s, keeps the last 164 us of them in
+a ring, and feeds them to four tracking clusters. Each cluster tracks 64
+channels with a correlator and a three-slot VLIW engine that runs the loop
+filters. The design is built in ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one
+hardened cluster partition (``trk_cluster``) placed four times around a
+top-level spine (``trk_top``).
+
+Ports, registers and protocols are in the interface document. This document
+covers the engine, the correlator, the top's data flow, and the sizes, floorplan,
+clocking and budgets that follow from them.
+
+Engine
+------
+
+The engine issues one 128-bit bundle per cycle from the firmware SRAM (256
+bundles). A bundle holds three instruction slots and a control word:
+
+=========  ======  ===================================================
+Bits       Slot    Contents
+=========  ======  ===================================================
+31:0       0       integer and branch instruction, RV32E encoding
+63:32      1       multiply-accumulate instruction
+95:64      2       load/store or coprocessor instruction
+127:96     control hardware-loop instruction
+=========  ======  ===================================================
+
+There are 16 registers of 32 bits (``x0`` reads as zero). Slots 0, 1 and 2
+each read two registers and write one, so the register file has six read and
+three write ports.
+
+Pipeline
+~~~~~~~~
+
+==========  ===============================================================
+Stage       Work
+==========  ===============================================================
+F           the next bundle address goes to the firmware SRAM
+D           the bundle is read out, decoded, registers read, bypass chosen;
+            a slot-2 address goes to the loop-filter SRAM at the end of D
+X           slot 0 executes and resolves branches; slot 1 forms the partial
+            products; slot 2 reads or merges its 64-bit word
+M           slot 1 adds the accumulator (slot 1 only)
+==========  ===============================================================
+
+Slot-0 results and load data are written at the end of X and are bypassed to
+all six operands of the next bundle. A slot-1 result is written at the end of
+M and reaches the bundle after next by bypass. These cases hold a bundle in D:
+
+=========================================================  ================
+Producer in bundle n, consumer                              Cycles held
+=========================================================  ================
+slot 1, any operand of bundle n+1                           1
+slot 1, slot-2 address of bundle n+1                        2
+slot 1, slot-2 address of bundle n+2                        1
+load, slot-2 address of bundle n+1                          1
+second store to a bank whose write buffer is full           1
+coprocessor queue empty (``POP``) or full (``UPD*``,        until it is not
+``MPUSH``)
+=========================================================  ================
+
+Only slot-0 results are forwarded into a slot-2 address, because a loaded or
+accumulated value would have to pass an SRAM read and an adder before the
+SRAM address pin in one cycle. While a bundle is held, the bundle behind it is
+held too, and no bundle enters X.
+
+A taken branch or jump resolves in X and squashes the two bundles behind it
+(in D and F), so it costs two cycles. There are no delay slots.
+
+Addresses
+~~~~~~~~~
+
+Bundle addresses are 8 bits. Slot 0 sees byte addresses, so bundle a is at
+byte address ``16a``, and the firmware is 4 KiB. A branch or ``JAL`` goes to
+bundle ``(16 PC + imm)[11:4]``, ``JALR`` to ``(rs1 + imm)[11:4]``, and the
+link value is ``16 (PC + 1)``. ``AUIPC`` gives ``16 PC + (imm << 12)``.
+
+The loop-filter state is 4 KiB in two banks of 256 words of 64 bits. Slot 2
+uses byte addresses: bank ``a[11]``, 64-bit word ``a[10:3]``, half ``a[2]``
+(0 is bits 31:0). Bits 1:0 and 31:12 are ignored. The host sees the same
+words at word address ``0x400 + a[11:2]``.
+
+Slot 0
+~~~~~~
+
+Slot 0 executes the RV32E base instructions ``LUI``, ``AUIPC``, ``JAL``,
+``JALR``, ``BEQ``, ``BNE``, ``BLT``, ``BGE``, ``BLTU``, ``BGEU``, ``ADDI``,
+``SLTI``, ``SLTIU``, ``XORI``, ``ORI``, ``ANDI``, ``SLLI``, ``SRLI``,
+``SRAI``, ``ADD``, ``SUB``, ``SLL``, ``SLT``, ``SLTU``, ``XOR``, ``SRL``,
+``SRA``, ``OR`` and ``AND``. ``EBREAK`` (``0x00100073``) halts the engine once
+it reaches X: younger bundles are squashed and ``STATUS`` bit 1 is set. Every
+other encoding, loads and stores included, executes as no operation. Only bits
+3:0 of each register field are used. The no-operation bundle word is
+``0x00000013``.
+
+Slot 1
+~~~~~~
+
+Slot 1 multiplies two signed 16-bit halves into a 32-bit product P and keeps a
+32-bit accumulator ``ACC``, which is reset to 0.
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+1:0      op: 0 none, 1 ``MUL``, 2 ``MAC``, 3 ``MSU``
+5:2      rd
+9:6      rs1
+13:10    rs2
+14       half of rs1: 0 bits 15:0, 1 bits 31:16
+15       half of rs2
+31:16    zero
+=======  ========================================================
+
+``MUL`` sets ``ACC`` and rd to P, ``MAC`` to ``ACC + P`` and ``MSU`` to
+``ACC - P``, all modulo 2^32. With rd = ``x0`` only ``ACC`` changes.
+Back-to-back ``MAC`` instructions run at one per cycle, since the accumulator
+is added in M.
+
+Slot 2
+~~~~~~
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+3:0      op
+7:4      rd
+11:8     rs1
+15:12    rs2
+16       last (``MPUSH`` only)
+31:17    zero
+=======  ========================================================
+
+====  ==========  ====================================================================
+Op    Name        Operation
+====  ==========  ====================================================================
+0     ``NOP``
+1     ``LW``      rd = loop-filter word at byte address rs1
+2     ``SW``      loop-filter word at byte address rs1 = rs2
+3     ``POP``     rd = next word of the record queue; waits while it is empty
+4     ``UPDC``    carrier rate update: channel rs1[5:0], generation rs1[6], rate rs2
+5     ``UPDK``    code rate update: channel rs1[5:0], generation rs1[6], rate rs2
+6     ``MPUSH``   measurement word ``{rs2, rs1}``, ending the record if bit 16 is set;
+                  waits while the port is not ready
+7     ``IRQ``     sets ``IRQ_STATUS`` bit 1
+8-15              no operation
+====  ==========  ====================================================================
+
+The SRAMs have no write mask, so ``SW`` reads the 64-bit word in X and leaves
+the merged word in a one-entry write buffer per bank. The buffer is written to
+the SRAM in the next cycle in which slot 2 leaves that bank idle. A load of the
+buffered word is served from the buffer. A second store to the same bank while
+the buffer is full waits one cycle, in which the buffer is written.
+
+Hardware loops
+~~~~~~~~~~~~~~
+
+========  ==========================================================
+Bits      Field of the control word
+========  ==========================================================
+7:0       end: address of the last bundle of the body
+19:8      count: iterations (0 runs the body once, as 1 does)
+29:20     zero
+31:30     op: 0 none, 1 set loop 0, 2 set loop 1, 3 none
+========  ==========================================================
+
+A loop instruction in the bundle at address p sets the loop's start to p+1,
+its end and its remaining count, which makes it active. Fetch forms each next
+address from the address A just sent to the SRAM:
+
+1. If loop 0 is active, ``A`` is its end and its count is above 1, the next
+   address is loop 0's start and its count falls by one.
+2. Otherwise, if loop 0 is active and ``A`` is its end, loop 0 ends (count 0).
+   Then, if loop 1 is active, ``A`` is its end and its count is above 1, the
+   next address is loop 1's start and its count falls by one. If loop 1 is
+   active and ``A`` is its end with a count of 1, loop 1 ends.
+3. Otherwise the next address is ``A + 1``.
+
+Loop 0 is therefore the inner loop when both end on one bundle. The loop
+fields decoded in D feed this compare directly, so a body of one bundle right
+after its loop instruction works. Fetch counts in a speculative copy. Each
+bundle that reaches X without being squashed commits its effect on the counts,
+and a squash restores the speculative copy from the committed one. A loop stays
+active after a branch out of its body. Starting or halting the engine ends
+both loops.
+
+Halt and start
+~~~~~~~~~~~~~~
+
+Writing ``CTRL.RUN`` = 0 stops fetch. Bundles in F and D are discarded,
+bundles in X and M complete, and the write buffers are written to the SRAMs
+before ``STATUS`` bit 0 is set. Writing ``RUN`` = 1 while halted starts fetch
+at ``START_PC`` with both loops ended. Registers and ``ACC`` keep their values.
+After a core reset the engine is halted.
+
+Correlator
+----------
+
+Sample buffer
+~~~~~~~~~~~~~
+
+The sample buffer is two 256x64 banks. Each bank holds 64 rows of all four
+bands: the word for row slot s and band b is at address ``{s[5:0], b}``.
+Accepted rows fill slots in order, and slot 64 starts the other bank, so a
+bank holds consecutive rows. When a bank is full and the correlator is idle,
+the bank is processed. When processing ends, its 64 row slots are freed and
+64 ``bw_credit`` pulses follow, one per cycle. The first row of each bank is
+recorded so that each word has a sample time.
+
+Channel scheduling
+~~~~~~~~~~~~~~~~~~
+
+For a full bank the scheduler visits every enabled channel in increasing order.
+For each one it reads the channel's NCO row and accumulator row, runs 64
+updates back to back over that channel's band (one update per cycle) and
+writes both rows back. The next channel's rows are read during the current
+run, so a change of channel costs no cycles. A channel's rows are never read
+while a newer copy is in flight. When the next channel is the one being written
+back (one enabled channel, or the first channel of the next bank), its rows are
+taken from the write-back register. Enables are sampled when a channel's rows
+are read.
+
+Channel NCO row
+~~~~~~~~~~~~~~~
+
+Word i of a row is bits ``32i+31:32i``.
+
+======  =======  ===============================================================
+Word    Bits     Field
+======  =======  ===============================================================
+0       31:0     carrier phase, cycles x 2^32
+1       31:0     carrier rate, added per sample
+2       31:0     code phase fraction, chips x 2^32
+3       31:0     code rate, chips per sample x 2^32, below 2^31
+4       15:0     chip index n, of the chip that holds code phase 0 of the next word
+4       31:16    code length L in chips, 16 or more
+5       15:0     chip window: bit j is the chip at index n - 4 + j
+5       29:16    code generator G1 state, at chip n + 12
+5       31:30    band
+6       13:0     code generator G2 state, at chip n + 12
+6       27:14    G1 feedback mask
+7       13:0     G2 feedback mask
+7       27:14    G2 initial state (G1 starts from all ones)
+======  =======  ===============================================================
+
+Unused bits are written as 0. Chip indexes count modulo L. The accumulator
+row holds tap k's sums in word k: I in bits 31:16 and Q in bits 15:0. Words
+TAPS to 7 are unused and written as 0.
+
+Code generator
+~~~~~~~~~~~~~~
+
+Each chip of the code is the XOR of the low bits of two 14-bit Galois shift
+registers G1 and G2. One step of a register s with mask m is
+``s = (s >> 1) ^ (s[0] ? m : 0)``. Chip 0 of every code period comes from G1 =
+``14'h3FFF`` and G2 = its initial state. A chip bit 0 is the value +1 and a 1 is
+-1.
+
+Update
+~~~~~~
+
+An update takes one band word (samples t = 0 to 15) of one channel.
+Arithmetic on phases is modulo 2^32 unless stated.
+
+1. Carrier wipe-off. The carrier phase of sample t is
+   ``phi_t = phi + t * omega``, and its octant is ``k = phi_t[31:29]``. With
+   ``COS = {2, 1, -1, -2, -2, -1, 1, 2}`` and ``SIN = {1, 2, 2, 1, -1, -2, -2,
+   -1}`` indexed by k, the wiped sample is ``I' = I COS + Q SIN`` and
+   ``Q' = Q COS - I SIN``.
+2. Code positions. The code position of sample t in quarter chips is
+   ``q_t = (f + t * rho) >> 30``, computed without wrapping (36 bits). Tap k
+   (0 to TAPS-1) looks at position ``p = q_t + (k - (TAPS-1)/2) * s``, where s
+   is 1, 2 or 4 quarter chips as ``TAP_SPACING`` gives. Tap (TAPS-1)/2 is the
+   prompt tap, higher taps are early and lower taps late. The chip that tap k
+   uses is bit ``floor(p / 4) + 4`` of the chip window.
+3. Sums. Each tap adds ``I' * c`` and ``Q' * c`` (c = +1 or -1) over the word
+   to its 16-bit I and Q accumulators, which wrap.
+4. Dump. The prompt chip of sample t is ``n + floor(q_t / 4)``. If this reaches
+   L within the word, the first such sample t_d starts a new code period. The
+   sums of samples before t_d are added to the accumulators, which are then
+   sent as a dump record, and the accumulators restart with the samples from
+   t_d on.
+5. Epoch. If a pending epoch's sample time is ``16 r + t_e`` for this word's
+   row r, an epoch record is sent with the channel's state at sample t_e: the
+   carrier phase ``phi + t_e * omega``, the code phase fraction
+   ``(f + t_e * rho) mod 2^32`` and the chip index
+   ``(n + ((f + t_e * rho) >> 32)) mod L``.
+6. Advance. With ``a = (f + 16 rho) >> 32`` (0 to 8 chips), the row becomes
+   ``phi + 16 omega``, ``(f + 16 rho) mod 2^32``, ``(n + a) mod L``, and the
+   window shifts down by a with the next a chips from the generator entering at
+   the top. The generator steps a times, restarting from its initial states
+   after chip L-1.
+
+Records
+~~~~~~~
+
+The correlator writes records to a 16-word record queue, which slot 2 reads
+with ``POP``. A run waits while the queue lacks room for a whole record. In
+one update the dump record comes before the epoch record.
+
+==========  ==========================================================================
+Word        Dump record
+==========  ==========================================================================
+0           bits 31:28 = 1, bit 24 = generation, bits 21:16 = channel, bits 7:0 = TAPS
+1 to TAPS   tap k-1: bits 31:16 = I, bits 15:0 = Q
+==========  ==========================================================================
+
+==========  ==========================================================================
+Word        Epoch record
+==========  ==========================================================================
+0           bits 31:28 = 2, bit 24 = generation, bits 21:16 = channel, bits 7:0 = 3
+1           carrier phase at the epoch sample
+2           code phase fraction at the epoch sample
+3           bits 15:0: chip index at the epoch sample
+==========  ==========================================================================
+
+A pending epoch is retired once the bank that holds its sample has been
+processed, or when the bank being started lies wholly after its sample. A bank
+that straddles a resync can give wrong sample times, so the host restarts its
+channels after a resync.
+
+Rate updates
+~~~~~~~~~~~~
+
+``UPDC`` and ``UPDK`` write a four-entry update queue. When the scheduler reads
+a channel's rows, it applies every update at the head of the queue for that
+channel (the rate replaces word 1 or word 3) and removes it. An update at the
+head whose channel is disabled, or whose generation bit differs from the
+channel's, is removed without effect. Any other update waits for its channel's
+next run.

@@ -59,43 +59,43 @@ either the sample or the core domain is in reset.
 Top ports
 ---------
 
-=======================  =====  ======  ============  ===============================================
-Port                     Dir    Width   Clock         Function
-=======================  =====  ======  ============  ===============================================
-``core_clk``             in     1                     core clock
-``axi_clk``              in     1                     AXI clock, ``core_clk`` / 2
-``sample_clk``           in     1                     sample clock, west edge
-``core_rst_n``           in     1       async         core reset
-``axi_rst_n``            in     1       async         AXI reset
-``sample_rst_n``         in     1       async         sample reset, west edge
-``s_axi_awvalid``        in     1       ``axi_clk``   write address valid
-``s_axi_awready``        out    1       ``axi_clk``   write address ready
-``s_axi_awaddr``         in     20      ``axi_clk``   write byte address
-``s_axi_awprot``         in     3       ``axi_clk``   ignored
-``s_axi_wvalid``         in     1       ``axi_clk``   write data valid
-``s_axi_wready``         out    1       ``axi_clk``   write data ready
-``s_axi_wdata``          in     32      ``axi_clk``   write data
-``s_axi_wstrb``          in     4       ``axi_clk``   byte strobes; only ``4'hF`` is accepted
-``s_axi_bvalid``         out    1       ``axi_clk``   write response valid
-``s_axi_bready``         in     1       ``axi_clk``   write response ready
-``s_axi_bresp``          out    2       ``axi_clk``   write response
-``s_axi_arvalid``        in     1       ``axi_clk``   read address valid
-``s_axi_arready``        out    1       ``axi_clk``   read address ready
-``s_axi_araddr``         in     20      ``axi_clk``   read byte address
-``s_axi_arprot``         in     3       ``axi_clk``   ignored
-``s_axi_rvalid``         out    1       ``axi_clk``   read data valid
-``s_axi_rready``         in     1       ``axi_clk``   read data ready
-``s_axi_rdata``          out    32      ``axi_clk``   read data
-``s_axi_rresp``          out    2       ``axi_clk``   read response
-``irq``                  out    1       ``core_clk``  interrupt, level, active high
-``timemark``             out    1       ``core_clk``  one-cycle pulse at each epoch
+=======================  =====  ======  ==============  ===============================================
+Port                     Dir    Width   Clock           Function
+=======================  =====  ======  ==============  ===============================================
+``core_clk``             in     1                       core clock
+``axi_clk``              in     1                       AXI clock, ``core_clk`` / 2
+``sample_clk``           in     1                       sample clock, west edge
+``core_rst_n``           in     1       async           core reset
+``axi_rst_n``            in     1       async           AXI reset
+``sample_rst_n``         in     1       async           sample reset, west edge
+``s_axi_awvalid``        in     1       ``axi_clk``     write address valid
+``s_axi_awready``        out    1       ``axi_clk``     write address ready
+``s_axi_awaddr``         in     20      ``axi_clk``     write byte address
+``s_axi_awprot``         in     3       ``axi_clk``     ignored
+``s_axi_wvalid``         in     1       ``axi_clk``     write data valid
+``s_axi_wready``         out    1       ``axi_clk``     write data ready
+``s_axi_wdata``          in     32      ``axi_clk``     write data
+``s_axi_wstrb``          in     4       ``axi_clk``     byte strobes; only ``4'hF`` is accepted
+``s_axi_bvalid``         out    1       ``axi_clk``     write response valid
+``s_axi_bready``         in     1       ``axi_clk``     write response ready
+``s_axi_bresp``          out    2       ``axi_clk``     write response
+``s_axi_arvalid``        in     1       ``axi_clk``     read address valid
+``s_axi_arready``        out    1       ``axi_clk``     read address ready
+``s_axi_araddr``         in     20      ``axi_clk``     read byte address
+``s_axi_arprot``         in     3       ``axi_clk``     ignored
+``s_axi_rvalid``         out    1       ``axi_clk``     read data valid
+``s_axi_rready``         in     1       ``axi_clk``     read data ready
+``s_axi_rdata``          out    32      ``axi_clk``     read data
+``s_axi_rresp``          out    2       ``axi_clk``     read response
+``irq``                  out    1       ``core_clk``    interrupt, level, active high
+``timemark``             out    1       ``core_clk``    one-cycle pulse at each epoch
 ``sample_data``          in     16      ``sample_clk``  band b at bits ``4b+3:4b``, I at ``4b+3:4b+2``,
-                                                      Q at ``4b+1:4b``
-``scan_en``              in     1                     scan shift enable, 0 in functional mode
-``test_mode``            in     1                     bypasses reset synchronizers, 0 in functional mode
-``scan_in``              in     12                    scan chain inputs
-``scan_out``             out    12                    scan chain outputs, 0 while ``scan_en`` is low
-=======================  =====  ======  ============  ===============================================
+                                                        Q at ``4b+1:4b``
+``scan_en``              in     1                       scan shift enable, 0 in functional mode
+``test_mode``            in     1                       bypasses reset synchronizers, 0 in functional mode
+``scan_in``              in     12                      scan chain inputs
+``scan_out``             out    12                      scan chain outputs, 0 while ``scan_en`` is low
+=======================  =====  ======  ==============  ===============================================
 
 A 2-bit sample is sign and magnitude: ``00`` is +1, ``01`` is +3, ``10`` is -1
 and ``11`` is -3.
@@ -111,18 +111,18 @@ bits 1:0 are ignored. When a write and a read are both waiting for the core
 half, they are served alternately, starting with the write after reset. The
 order of a write and a read to one address is therefore free, as in AXI.
 
-=====================  ====================================================
-Byte address           Target
-=====================  ====================================================
-``0x00000``-``0x00FFF``  top registers
-``0x10000``-``0x1FFFF``  cluster 0 (``host_addr`` = address bits 15:2)
-``0x20000``-``0x2FFFF``  cluster 1
-``0x30000``-``0x3FFFF``  cluster 2
-``0x40000``-``0x4FFFF``  cluster 3
-``0x50000``-``0x5FFFF``  broadcast window: a write goes to all four clusters;
-                       a read is answered ``SLVERR``
-other                  ``DECERR``
-=====================  ====================================================
+=========================  ====================================================
+Byte address               Target
+=========================  ====================================================
+``0x00000``-``0x00FFF``    top registers
+``0x10000``-``0x1FFFF``    cluster 0 (``host_addr`` = address bits 15:2)
+``0x20000``-``0x2FFFF``    cluster 1
+``0x30000``-``0x3FFFF``    cluster 2
+``0x40000``-``0x4FFFF``    cluster 3
+``0x50000``-``0x5FFFF``    broadcast window: a write goes to all four clusters;
+                           a read is answered ``SLVERR``
+other                      ``DECERR``
+=========================  ====================================================
 
 A cluster access becomes one request on that cluster's host port. Its
 acknowledge completes the AXI access with ``SLVERR`` if ``host_error`` is set,

@@ -19,14 +19,14 @@ Engine
 The engine issues one 128-bit bundle per cycle from the firmware SRAM (256
 bundles). A bundle holds three instruction slots and a control word:
 
-=========  ======  ===================================================
-Bits       Slot    Contents
-=========  ======  ===================================================
-31:0       0       integer and branch instruction, RV32E encoding
-63:32      1       multiply-accumulate instruction
-95:64      2       load/store or coprocessor instruction
-127:96     control hardware-loop instruction
-=========  ======  ===================================================
+=========  ========  ===================================================
+Bits       Slot      Contents
+=========  ========  ===================================================
+31:0       0         integer and branch instruction, RV32E encoding
+63:32      1         multiply-accumulate instruction
+95:64      2         load/store or coprocessor instruction
+127:96     control   hardware-loop instruction
+=========  ========  ===================================================
 
 There are 16 registers of 32 bits (``x0`` reads as zero). Slots 0, 1 and 2
 each read two registers and write one, so the register file has six read and
@@ -330,3 +330,152 @@ channel (the rate replaces word 1 or word 3) and removes it. An update at the
 head whose channel is disabled, or whose generation bit differs from the
 channel's, is removed without effect. Any other update waits for its channel's
 next run.
+
+Top data flow
+-------------
+
+The sample capture runs on ``sample_clk``. It registers the pins, builds a
+256-bit row every 16 samples, and toggles a flag when a row is complete. The
+row register stays unchanged for the next 16 sample clocks, so the core side
+synchronizes only the flag and then copies the whole row (a qualified
+crossing). While either side is in reset, the core side follows the
+synchronized flag without taking a row, so a reset of one side never produces
+a row that was not sampled.
+
+In the core domain each row gets the next row index, is written to the ring
+and is offered to the broadcast unit. The broadcast unit sends it to every
+cluster that expects it and holds a credit, and its replay engine serves
+clusters that have fallen behind from the ring. At one live row every 144
+cycles and four cycles per row, live traffic uses under 3% of the broadcast
+cycles, so a cluster that lags catches up at up to 36 rows per live row.
+
+The timebase counts rows, issues epochs and drives ``timemark``. The epoch
+strobe passes one hub register on its way to the four clusters' port
+registers, so all four see it two cycles after the timebase, within the three
+that the requirements allow.
+
+The measurement gather takes records from the four clusters over their
+skid buffers into the 512-word FIFO that the host reads. The AXI bridge turns
+host accesses into top register accesses or requests on the clusters' host
+ports.
+
+Rates
+-----
+
+Live tracking needs 64 channels x 6.25 M band words per second = 400 M
+updates per second in each cluster, against 900 M cycles, so the correlator is
+44% busy. A bank spans 64 x 144 = 9,216 cycles of live data and takes 64 x 64
+= 4,096 cycles to process. During replay the broadcast fills a bank in 256
+cycles, well within the 4,096 that the other bank takes, so the correlator runs
+at one update per cycle until the cluster has caught up.
+
+Sizes
+-----
+
+The cluster's area follows from the 56% utilization that the requirements set,
+counted as cells, taps and macros over the core area.
+
+=================================================================  ==========
+Item                                                               um2
+=================================================================  ==========
+macros: 1 x 256x128 (16.72 x 84.0) + 4 x 256x64 (16.72 x 42.0) +   7,326
+2 x 64x256 (33.25 x 46.8)
+cells: 26,000 at about 0.13 um2, plus 10% for scan, tree and       3,700
+repair
+core at 56%                                                        19,700
+=================================================================  ==========
+
+At 1.5:1 in portrait that is about 115 x 172 um. The die is two cluster
+columns and an 87 um spine wide (2 x 115 + 87 = 317 um) and two cluster rows
+and a 10 um channel high (2 x 172 + 10 = 354 um), 0.112 mm2. The outline is
+set from the routed partition at RTL freeze.
+
+Floorplan
+---------
+
+The master cluster is drawn for the south-west slot, with the spine to its
+east. Its pins sit on the east edge, in the 60 um nearest the die centre, on
+M4 and M6. The two sample-buffer SRAMs and the correlator sit next to the pins,
+and the NCO and accumulator SRAMs lie along the north edge. The firmware SRAM
+and the two loop-filter SRAMs stand along the west edge with their pins facing
+east, and the engine's register file and bypass lie in the macro-free region
+beside them.
+
+The four placements are R0 (``u_cluster0``, south-west), MX
+(``u_cluster1``, north-west), MY (``u_cluster2``, south-east) and R180
+(``u_cluster3``, north-east), so every pin group faces the die centre. Because
+the partition is mirrored, its pins and budgets are written once and hold in
+all four placements.
+
+The spine runs the full die height between the two cluster columns. The four
+ring SRAMs fill its north half in two columns with their pins facing a 16 um
+routing channel between them. The hub (capture, broadcast, timebase and
+gather) sits at the die centre. The measurement FIFO and the AXI bridge fill
+the south half, next to the south edge, where the AXI, ``irq`` and
+``timemark`` pins are. The sample pins enter the west edge in the channel
+between the two western clusters and run along it to the hub.
+
+Layers
+------
+
+Partitions route signals on M1 to M6 and end their power grid on M6, where
+their supply pins are. The top routes signals up to M7 and crosses partitions
+on M7 only. M8 and M9 carry the top's grid, joined to the partitions' and the
+spine's M6 straps by M7 straps.
+
+Clocking
+--------
+
+``core_clk`` (900 MHz) clocks the clusters and the top's core domain.
+``axi_clk`` is ``core_clk`` divided by two in the SoC and arrives on its own
+pin. Its rising edges coincide with ``core_clk`` rising edges at the pins, so
+paths between the two domains are timed as synchronous paths, and the bridge's
+two halves exchange levels rather than pulses, so that no transfer depends on
+which ``core_clk`` edge is aligned. ``sample_clk`` (100 MHz) is asynchronous.
+Its only crossing is the row hand-off, which is a toggle synchronizer with the
+data held stable.
+
+The clock trees are built per level. The top's tree allows for the clusters'
+insertion delay, so that the registers on both sides of each partition port
+are clocked within the skew that sign-off allows. The SRAM clock pins hang on
+the register tree, not on a tree of their own.
+
+Timing budget
+-------------
+
+At SS the period is 1,111 ps. With RVT scan flops (SDFHx1, 99 ps clock to
+output and 36 ps setup), 35 ps of uncertainty and the 5% derate, 892 ps is
+left for logic between flops and 874 ps into an SRAM pin. An SRAM read takes
+about 240 ps and its setup about 55 ps with the 10% derate that its typical-only
+view carries. The paths that set the clock are the bypass into the 32-bit ALU,
+the ALU result forwarded to a loop-filter SRAM address, the two stages of the
+multiply-accumulate, the loop-end compare into the firmware SRAM address, and
+the wipe-off and adder trees of the correlator.
+
+Every partition port is registered on both sides, so a boundary path is one
+cycle from a top register through the channel to a partition register, or the
+reverse. The port budgets are derived in the budget document.
+
+Power
+-----
+
+The SRAM estimates are 3 mW per 256x64 or 64x256 and 5 mW per 256x128 or 9 mW
+per 256x256, which gives 23 mW of SRAM in each cluster and 42 mW at the top.
+With about 10 mW of logic per cluster and 5 mW at the top, the die takes about
+180 mW. The 3% static drop allowed per rail is shared as 1.0% inside a
+partition and 2.0% at the top, because the two levels' drops add. SLVT cells
+stay at or below 32% of each level's cells.
+
+Reset and test
+--------------
+
+Each domain has its own reset pin, synchronized in that domain and used
+synchronously, because ASAP7's scan flops have no asynchronous reset. In
+``test_mode`` the synchronizers are bypassed. Full scan uses SDFH flops in 8
+chains per cluster, which run through the four clusters in series from the
+top's ``scan_in[7:0]`` to ``scan_out[7:0]``, and in chains of one clock
+domain each at the top (``scan_in[11:8]``). Clock gates are ICG cells behind a
+wrapper, with their test enable on ``scan_en``. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0 by case analysis and the scan outputs are gated by
+``scan_en``, so no scan port is timed there. The ``shift`` mode runs every
+clock at 100 MHz and times the scan ports at 4.0 ns.

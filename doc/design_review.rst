@@ -1,0 +1,63 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+case that failed on the plan as first written, the fix that the plan now
+carries, and the testbench run or layout run that covers it. Runs are the
+testbench's ``+test=`` names (see the testbench README). A second review of
+the plan and requirements added the cases S1 to S5.
+
+=====  ==============================================  ========  ==================================================  ==========================
+Id     Failing case                                    Severity  Fix                                                 Covered by
+=====  ==============================================  ========  ==================================================  ==========================
+R1     A multiply-accumulate into r6 read by the next  high      Partial products are compressed in X and the        ``engine`` (interlock
+       bundle needs 1,084 to 1,223 ps of logic                   accumulator is added in M; the next bundle is       count), placed timing of
+       against 892 ps                                            held one cycle                                      both stages
+R2     ``sw`` then ``lw`` to one bank in consecutive   high      One-entry write buffer per bank, committed in the   ``engine``
+       bundles: the store's write meets the load's               next idle cycle, serving loads of its word
+       read on a single-port SRAM
+R3     A cluster that catches up by replay finds no    high      Live words are sent under the same credits as       ``replay``, ``workload``
+       free slot for live rows, drops one and stops              replay; a cluster without a credit stays a replay
+       tracking unseen                                           target; lag is readable and a lag beyond the ring
+                                                                 marks the cluster lost
+R4     A core or AXI reset alone with a host access    high      The core half counts outstanding requests; a core   ``reset_core``,
+       in flight hangs the bridge or answers the                 reset completes the access with SLVERR and holds    ``reset_axi``
+       next access with a stale acknowledge                      ready low; an AXI reset waits for nothing to be
+                                                                 outstanding and drops stray acknowledges
+R5     A host write lands between the correlator's     high      Host writes only to disabled channels; a 32-bit     ``host_conflicts``
+       prefetch and write-back of that row and is                write into a wider word takes two reserved cycles
+       lost, or a read-modify-write undoes 64 updates
+R6     With one enabled channel the prefetch reads     medium    No row is read while a newer copy is in flight;     ``channels``
+       the rows from before the current run                      the scheduler forwards from the write-back
+                                                                 register
+R7     A gather write and a host read address the      medium    The write wins and the read follows one cycle       ``meas``
+       same FIFO bank in one cycle                               later through a 64-bit read register
+R8     With the port registered on both sides, three   medium    Four-entry skid buffer per cluster                  ``meas``
+       words are in flight when a grant moves and a
+       two-entry buffer loses one
+R9     A one-bundle loop right after its set-up runs   medium    The loop fields decoded in D feed the fetch         ``engine``
+       once; a squashed loop-end bundle spends an                compare; fetch counts speculatively and restores
+       iteration                                                 the count on a squash
+R10    ``scan_en`` cannot reach every flop within the  medium    Case analysis holds ``scan_en`` and ``test_mode``   sign-off timing in
+       450 ps left in ``func``                                   at 0 in ``func``; scan outputs are gated by         ``func`` and ``shift``
+                                                                 ``scan_en``; ``shift`` times them at 4.0 ns
+R11    A sample reset alone toggles the hand-off flag  medium    The core side re-arms from the synchronized flag    ``reset_sample``,
+       and the core writes a row that was never                  without an event while either side is in reset      ``reset_core``
+       sampled
+R12    The logic budget used SLVT flop figures         medium    892 ps between flops and 874 ps into an SRAM pin    placed timing at SS with
+                                                                 with RVT scan flops                                 scan flops
+S1     A host write to loop-filter state is lost       high      A host access first lets a store in X finish and    ``host_conflicts``
+       under a store waiting in the write buffer                 the bank's write buffer commit, then holds slot 2
+                                                                 off the bank until it ends
+S2     A rate update for a channel that was just       high      An update at the queue head for a disabled channel  ``updates``
+       disabled blocks the update queue and stalls               or with a stale generation bit is dropped; the
+       the engine                                                generation bit toggles on each enable
+S3     Halting an engine inside a record holds the     medium    The measurement port ends an open record with an    ``meas``
+       gather's grant and stalls the other clusters              abort word; first words carry a start flag
+S4     The correlator's write-back overwrites a host   high      A write to a disabled channel whose rows are in     ``host_conflicts``
+       write to a channel that was just disabled                 flight waits for the write-back
+S5     A load or store through a register written by   high      The bundle waits until the register file holds the  ``engine``
+       a load or multiply-accumulate uses the old                value (hazard table in the plan)
+       address
+=====  ==============================================  ========  ==================================================  ==========================

@@ -150,7 +150,8 @@ Offset      Name                Type  Contents
 ``0x014``   ``EPOCH_NEXT_HI``   RW    bits 3:0: bits 35:32 of that time
 ``0x018``   ``EPOCH_COUNT``     RO    epochs issued since core reset
 ``0x020``   ``BW_EXPECTED0``    RO    next row expected by cluster 0 (``+4`` per cluster)
-``0x030``   ``BW_LAG0``         RO    bits 30:0: lag of cluster 0 in rows; bit 31: lost (``+4`` per cluster)
+``0x030``   ``BW_LAG0``         RO    bits 30:0: lag of cluster 0 in rows (``N + 1 - E``); bit 31: lost
+                                      (``+4`` per cluster)
 ``0x040``   ``BW_CREDITS0``     RO    credits held for cluster 0, 0 to 128 (``+4`` per cluster)
 ``0x050``   ``BW_CTRL``         WO    bits 3:0: restart cluster k (write 1, reads as 0)
 ``0x060``   ``MEAS_COUNT``      RO    words in the measurement FIFO, 0 to 512
@@ -257,22 +258,35 @@ Broadcast and replay rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each cluster k the top keeps the expected row ``E[k]``, the credit count
-``C[k]`` and a lost flag. Let ``L`` be the index of the next live row.
+``C[k]`` and a lost flag. ``N`` is the newest row that the broadcast has
+started to send live (-1 before the first).
 
+* Whether a cluster gets a row is decided once, when band 0 is chosen, from
+  ``E[k]``, ``C[k]`` and the lost flag. The decision holds for bands 1 to 3,
+  and one credit covers the whole row. ``E[k]`` and ``C[k]`` change when band
+  0 leaves the output register.
 * A live row is sent, as soon as it has been taken, to every cluster that
-  expects it, holds a credit and is not lost. If a replayed row is being sent,
-  the live row waits for it to finish (at most three cycles).
-* A cluster that does not get the live row it expects (no credit) falls
-  behind: ``E[k] < L``.
+  expects it, holds a credit and is not lost. A replayed row that has already
+  been read from the ring is sent first, so the live row waits at most three
+  cycles. A live row is written to the ring even if no cluster takes it.
+* ``N`` advances, and every lag is checked, when a live row starts to be sent.
+  The lag of cluster k is ``N + 1 - E[k]``. A cluster with ``E[k] <= N`` is
+  behind. With ``E[k] = N + 1`` it has caught up, by replay or live, and is no
+  longer a replay target.
 * When no live row is waiting, the replay engine reads the oldest row
   ``min E[k]`` over the clusters that are behind, not lost and hold a credit,
   and sends it with ``bw_replay`` set to every cluster that expects that row
-  and holds a credit. At most one row is replayed in four cycles.
-* A cluster catches up when it takes the live row it expects.
-* The lag of cluster k is ``L - E[k]``. A lag above 1,000 rows marks the
-  cluster lost: it gets no words until the host restarts it with ``BW_CTRL``,
-  which sets ``E[k]`` to ``L`` and clears the flag. Credits are kept. The host
-  must also write the cluster's ``RESYNC`` register.
+  and holds a credit. A cluster without a credit never holds up another. At
+  most one row is replayed in four cycles.
+* A lag above 1,000 rows marks the cluster lost. Words already in its output
+  registers are still delivered, its returned credits are counted, and it gets
+  no more words until the host restarts it with ``BW_CTRL``, which sets
+  ``E[k]`` to ``N + 1`` and clears the flag. The host must also write the
+  cluster's ``RESYNC`` register. The limit keeps every row chosen for replay
+  in the ring until it has been read, with 24 rows to spare.
+* A credit may be used in the cycle after its pulse reaches the top's input
+  register. A credit returned in the cycle in which a row is sent leaves the
+  count unchanged.
 
 Epoch port
 ~~~~~~~~~~

@@ -277,11 +277,14 @@ Arithmetic on phases is modulo 2^32 unless stated.
    uses is bit ``floor(p / 4) + 4`` of the chip window.
 3. Sums. Each tap adds ``I' * c`` and ``Q' * c`` (c = +1 or -1) over the word
    to its 16-bit I and Q accumulators, which wrap.
-4. Dump. The prompt chip of sample t is ``n + floor(q_t / 4)``. If this reaches
-   L within the word, the first such sample t_d starts a new code period. The
-   sums of samples before t_d are added to the accumulators, which are then
-   sent as a dump record, and the accumulators restart with the samples from
-   t_d on.
+4. Dump. The prompt chip at sample position t is
+   ``n + ((f + t * rho) >> 32)``, for t = 1 to 16, where position 16 is sample 0
+   of the next word. If it reaches L, the first such t is t_d, where a new code
+   period starts. The sums of samples before t_d are added to the
+   accumulators, which are then sent as a dump record, and the accumulators
+   restart with the samples from t_d on. With t_d = 16 the whole word belongs
+   to the old period and the accumulators restart at zero, so a period that
+   starts exactly on a word boundary is dumped too.
 5. Epoch. If a pending epoch's sample time is ``16 r + t_e`` for this word's
    row r, an epoch record is sent with the channel's state at sample t_e: the
    carrier phase ``phi + t_e * omega``, the code phase fraction

@@ -1,0 +1,10 @@
+# Murphi models of the band-word replay protocol (make model, outside CI)
+
+MODEL_DIR ?= build/formal
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+
+.PHONY: model
+
+model:
+	sh formal/run_models.sh $(MODEL_DIR) $(MODEL_THREADS) $(MODEL_TIMEOUT)

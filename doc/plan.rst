@@ -198,6 +198,21 @@ After a core reset the engine is halted.
 Correlator
 ----------
 
+The correlator wipes carrier and code off 16 samples of one channel per cycle
+into TAPS complex taps. TAPS is a parameter of the partition, from 3 to 7. It
+moves the partition's size more than anything else, and is set to 3, which
+brings the partition nearest its estimate of 26,000 cells. The first synthesis
+of the whole partition gave these counts (run record "Sizing the partition by
+its tap count"):
+
+=====  ======
+TAPS   Cells
+=====  ======
+3      30,342
+5      32,728
+7      35,611
+=====  ======
+
 Sample buffer
 ~~~~~~~~~~~~~
 
@@ -301,7 +316,17 @@ Records
 
 The correlator writes records to a 16-word record queue, which slot 2 reads
 with ``POP``. A run waits while the queue lacks room for a whole record. In
-one update the dump record comes before the epoch record.
+one update the dump record comes before the epoch record. While the engine is
+halted the queue is emptied and records are discarded, so a halted engine
+never stops the correlator (and never holds up a host write that waits for a
+channel's write-back).
+
+An update that can produce a record (one whose word holds a pending epoch, or
+whose prompt chip is within 8 chips of L) is issued only when no other such
+update is in flight and the queue has room for both records, and the cycle
+behind it is left empty, because the tap sums pass twice (before and after the
+dump). This costs a cycle or two per code period and channel, under 0.1% of the
+correlator's time for the codes that the receiver tracks.
 
 ==========  ==========================================================================
 Word        Dump record

@@ -1,0 +1,442 @@
+// Correlator control. A full sample bank is walked channel by channel in
+// increasing order; each enabled channel's NCO and accumulator rows are read
+// into the prefetch register while the previous run is still going, rate
+// updates at the head of the update queue are applied there, and the run
+// pipeline takes the job when its current run ends. A channel that is still
+// in the pipeline is never read: if it is the running channel the job is
+// forwarded (the pipeline carries on from its own state), otherwise the walk
+// waits for its write-back. The host reaches the two row SRAMs in the cycles
+// the correlator leaves free.
+module trk_correlator #(
+  parameter int TAPS = 5
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [63:0] channel_enable,
+  input  logic [63:0] channel_generation,
+  input  logic [1:0]  tap_spacing,
+
+  // sample banks
+  input  logic [1:0]  bank_full,
+  input  logic [31:0] first_row [2],
+  output logic [1:0]  bank_done,
+  output logic        processing,
+  output logic        sample_read,
+  output logic        sample_bank,
+  output logic [7:0]  sample_address,
+  input  logic [63:0] sample_data,
+
+  // epochs
+  input  logic        epoch_valid,
+  input  logic [35:0] epoch_sample,
+
+  // engine queues
+  input  logic        upd_valid,
+  input  logic        upd_code,
+  input  logic [6:0]  upd_channel,
+  input  logic [31:0] upd_rate,
+  output logic        upd_ready,
+  output logic        rec_valid,
+  output logic [31:0] rec_data,
+  input  logic        rec_pop,
+
+  // host access to the rows
+  input  logic        row_request,
+  input  logic        row_write,
+  input  logic        row_accumulator,
+  input  logic [5:0]  row_channel,
+  input  logic [2:0]  row_word,
+  input  logic [31:0] row_wdata,
+  output logic        row_done,
+  output logic [31:0] row_rdata,
+
+  output logic [4:0]  record_count,
+  output logic [2:0]  update_count,
+  output logic        update_issued
+);
+
+  // ---------------------------------------------------------------- queues
+  logic        head_valid;
+  logic        head_code;
+  logic [6:0]  head_channel;
+  logic [31:0] head_rate;
+  logic        head_pop;
+  logic        record_push;
+  logic [31:0] record_data;
+
+  trk_update_queue u_update_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (upd_valid),
+    .push_code    (upd_code),
+    .push_channel (upd_channel),
+    .push_rate    (upd_rate),
+    .pop          (head_pop),
+    .ready        (upd_ready),
+    .head_valid   (head_valid),
+    .head_code    (head_code),
+    .head_channel (head_channel),
+    .head_rate    (head_rate),
+    .count        (update_count)
+  );
+
+  trk_record_queue u_record_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (record_push),
+    .push_data  (record_data),
+    .pop        (rec_pop),
+    .head_valid (rec_valid),
+    .head_data  (rec_data),
+    .count      (record_count)
+  );
+
+  // ---------------------------------------------------------------- epochs
+  logic [1:0]  processing_bank;
+  logic        bank_start;
+  logic        next_bank;
+  logic [1:0]  epoch_entry_valid;
+  logic [1:0]  epoch_inside [2];
+  logic [5:0]  epoch_slot [2][2];
+  logic [3:0]  epoch_offset [2];
+
+  trk_epoch_queue u_epoch_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (epoch_valid),
+    .push_sample   (epoch_sample),
+    .first_row     (first_row),
+    .processing    (processing_bank),
+    .bank_start    (bank_start),
+    .bank_start_id (next_bank),
+    .bank_end      (bank_done),
+    .entry_valid   (epoch_entry_valid),
+    .in_bank       (epoch_inside),
+    .slot          (epoch_slot),
+    .sample_offset (epoch_offset)
+  );
+
+  // ---------------------------------------------------------------- pipeline
+  logic                 prefetch_valid;
+  logic                 prefetch_pending;
+  logic                 prefetch_hold;
+  logic                 prefetch_forward;
+  logic [5:0]           prefetch_channel;
+  logic                 prefetch_generation;
+  logic                 prefetch_bank;
+  logic [255:0]         prefetch_row;
+  logic [32*TAPS-1:0]   prefetch_acc;
+  logic                 job_ready;
+  logic                 job_take;
+  logic                 job_acc_taken;
+  logic                 run_active;
+  logic [5:0]           run_channel;
+  logic                 run_bank;
+  logic [255:0]         run_row;
+  logic                 wb_busy;
+  logic                 wb_ready;
+  logic [5:0]           wb_channel;
+  logic [255:0]         wb_nco_row;
+  logic [255:0]         wb_acc_row;
+  logic                 wb_go;
+
+  trk_corr_pipe #(
+    .TAPS (TAPS)
+  ) u_pipe (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .tap_spacing    (tap_spacing),
+    .job_ready      (job_ready),
+    .job_forward    (prefetch_forward),
+    .job_channel    (prefetch_channel),
+    .job_generation (prefetch_generation),
+    .job_bank       (prefetch_bank),
+    .job_row        (prefetch_row),
+    .job_acc        (prefetch_acc),
+    .job_take       (job_take),
+    .job_acc_taken  (job_acc_taken),
+    .run_active     (run_active),
+    .run_channel    (run_channel),
+    .run_bank       (run_bank),
+    .run_row        (run_row),
+    .wb_busy        (wb_busy),
+    .wb_ready       (wb_ready),
+    .wb_channel     (wb_channel),
+    .wb_nco_row     (wb_nco_row),
+    .wb_acc_row     (wb_acc_row),
+    .wb_done        (wb_go),
+    .sample_read    (sample_read),
+    .sample_bank    (sample_bank),
+    .sample_address (sample_address),
+    .sample_data    (sample_data),
+    .epoch_valid    (epoch_entry_valid),
+    .epoch_inside   (epoch_inside),
+    .epoch_slot     (epoch_slot),
+    .epoch_offset   (epoch_offset),
+    .record_count   (record_count),
+    .record_push    (record_push),
+    .record_data    (record_data),
+    .update_issued  (update_issued)
+  );
+
+  // ---------------------------------------------------------------- walk
+  logic        walk_active;
+  logic        walk_bank;
+  logic [1:0]  walked;
+  logic [6:0]  cursor;
+  logic [63:0] remaining;
+  logic        search_found;
+  logic [5:0]  search_channel;
+  logic        candidate_fresh;
+  logic        candidate_found;
+  logic [5:0]  candidate_channel;
+  logic        prefetch_free;
+  logic        forward_ok;
+  logic        candidate_blocked;
+  logic        walk_step;
+  logic        walk_end;
+  logic        prefetch_go;
+  logic        forward_go;
+  logic        host_blocks;
+
+  // next enabled channel at or above the cursor
+  assign remaining = channel_enable & (~64'd0 << cursor);
+
+  always_comb begin
+    search_found = 1'b0;
+    search_channel = 6'd0;
+    for (int i = 63; i >= 0; i--) begin
+      if (remaining[i]) begin
+        search_found = 1'b1;
+        search_channel = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_found <= search_found;
+    candidate_channel <= search_channel;
+  end
+
+  assign bank_start = !walk_active && bank_full[next_bank] && !processing_bank[next_bank];
+  assign walk_step = walk_active && candidate_fresh;
+  assign walk_end = walk_step && !candidate_found;
+  assign prefetch_free = !prefetch_pending && !prefetch_valid && !prefetch_hold;
+  assign forward_ok = run_active && run_channel == candidate_channel;
+  assign candidate_blocked = wb_busy && wb_channel == candidate_channel;
+  assign forward_go = walk_step && candidate_found && prefetch_free && forward_ok;
+  assign prefetch_go = walk_step && candidate_found && prefetch_free && !forward_ok && !candidate_blocked &&
+                       !host_blocks && !wb_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_bank <= 1'b0;
+      next_bank <= 1'b0;
+      cursor <= 7'd0;
+      candidate_fresh <= 1'b0;
+    end else begin
+      candidate_fresh <= walk_active && !bank_start && !forward_go && !prefetch_go;
+      if (bank_start) begin
+        walk_active <= 1'b1;
+        walk_bank <= next_bank;
+        next_bank <= !next_bank;
+        cursor <= 7'd0;
+      end else if (walk_end) begin
+        walk_active <= 1'b0;
+      end else if (forward_go || prefetch_go) begin
+        cursor <= {1'b0, candidate_channel} + 7'd1;
+      end
+    end
+  end
+
+  // a bank ends when its walk is over and none of its jobs is left in U0
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_done[b] = processing_bank[b] && walked[b] &&
+                     !((prefetch_pending || prefetch_valid) && prefetch_bank == 1'(b)) &&
+                     !(run_active && run_bank == 1'(b));
+    end
+  end
+
+  assign processing = |processing_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      processing_bank <= 2'b00;
+      walked <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (bank_done[b]) begin
+          processing_bank[b] <= 1'b0;
+          walked[b] <= 1'b0;
+        end
+      end
+      if (bank_start)
+        processing_bank[next_bank] <= 1'b1;
+      if (walk_end)
+        walked[walk_bank] <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------- prefetch
+  logic         apply_update;
+  logic         drop_update;
+  logic [255:0] nco_rdata;
+  logic [255:0] acc_rdata;
+
+  assign apply_update = head_valid && prefetch_valid && head_channel[5:0] == prefetch_channel &&
+                        head_channel[6] == channel_generation[prefetch_channel] &&
+                        channel_enable[prefetch_channel];
+  assign drop_update = head_valid && (!channel_enable[head_channel[5:0]] ||
+                                      head_channel[6] != channel_generation[head_channel[5:0]]);
+  assign head_pop = apply_update || drop_update;
+
+  // every update waiting at the head for this channel goes in before the run
+  assign job_ready = prefetch_valid && !apply_update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_pending <= 1'b0;
+      prefetch_valid <= 1'b0;
+      prefetch_hold <= 1'b0;
+    end else begin
+      prefetch_pending <= prefetch_go;
+      if (prefetch_pending || forward_go)
+        prefetch_valid <= 1'b1;
+      if (job_take) begin
+        prefetch_valid <= 1'b0;
+        prefetch_hold <= !prefetch_forward;
+      end
+      if (job_acc_taken)
+        prefetch_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_go || forward_go) begin
+      prefetch_forward <= forward_go;
+      prefetch_channel <= candidate_channel;
+      prefetch_generation <= channel_generation[candidate_channel];
+      prefetch_bank <= walk_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_pending) begin
+      prefetch_row <= nco_rdata;
+      prefetch_acc <= acc_rdata[32*TAPS-1:0];
+    end else if (forward_go) begin
+      prefetch_row <= run_row;
+    end else if (apply_update) begin
+      if (head_code)
+        prefetch_row[127:96] <= head_rate;
+      else
+        prefetch_row[63:32] <= head_rate;
+    end
+  end
+
+  // ---------------------------------------------------------------- row SRAMs
+  typedef enum logic [1:0] {
+    HOST_IDLE,
+    HOST_READ,
+    HOST_WRITE
+  } host_state_t;
+
+  host_state_t  host_state;
+  logic         host_go;
+  logic         host_in_flight;
+  logic         host_accumulator;
+  logic [5:0]   host_channel;
+  logic [2:0]   host_word;
+  logic [255:0] host_row;
+  logic [255:0] host_merged;
+  logic         nco_ce;
+  logic         nco_we;
+  logic [5:0]   nco_addr;
+  logic [255:0] nco_wdata;
+  logic         acc_ce;
+  logic         acc_we;
+  logic [5:0]   acc_addr;
+  logic [255:0] acc_wdata;
+
+  // the second cycle of a host read-modify-write belongs to the host
+  assign host_blocks = host_state == HOST_WRITE;
+  assign wb_go = wb_ready && !host_blocks;
+
+  assign host_in_flight = ((prefetch_pending || prefetch_valid) && prefetch_channel == row_channel) ||
+                          (run_active && run_channel == row_channel) ||
+                          (wb_busy && wb_channel == row_channel);
+  assign host_go = row_request && host_state == HOST_IDLE && !wb_go && !prefetch_go &&
+                   !(row_write && host_in_flight);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      host_state <= HOST_IDLE;
+    else if (host_go)
+      host_state <= row_write ? HOST_WRITE : HOST_READ;
+    else
+      host_state <= HOST_IDLE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_go) begin
+      host_accumulator <= row_accumulator;
+      host_channel <= row_channel;
+      host_word <= row_word;
+    end
+  end
+
+  assign row_done = host_state != HOST_IDLE;
+  assign host_row = host_accumulator ? acc_rdata : nco_rdata;
+  assign row_rdata = host_state == HOST_READ ? host_row[32*host_word +: 32] : 32'd0;
+
+  always_comb begin
+    host_merged = host_row;
+    host_merged[32*host_word +: 32] = row_wdata;
+  end
+
+  assign nco_ce = wb_go || prefetch_go || (host_go && !row_accumulator) || (host_blocks && !host_accumulator);
+  assign nco_we = wb_go || (host_blocks && !host_accumulator);
+  assign acc_ce = wb_go || prefetch_go || (host_go && row_accumulator) || (host_blocks && host_accumulator);
+  assign acc_we = wb_go || (host_blocks && host_accumulator);
+
+  always_comb begin
+    if (wb_go) begin
+      nco_addr = wb_channel;
+      acc_addr = wb_channel;
+    end else if (prefetch_go) begin
+      nco_addr = candidate_channel;
+      acc_addr = candidate_channel;
+    end else if (host_blocks) begin
+      nco_addr = host_channel;
+      acc_addr = host_channel;
+    end else begin
+      nco_addr = row_channel;
+      acc_addr = row_channel;
+    end
+  end
+
+  assign nco_wdata = host_blocks ? host_merged : wb_nco_row;
+  assign acc_wdata = host_blocks ? host_merged : wb_acc_row;
+
+  trk_sram_64x256 u_nco_sram (
+    .clk   (clk),
+    .ce    (nco_ce),
+    .we    (nco_we),
+    .addr  (nco_addr),
+    .wdata (nco_wdata),
+    .rdata (nco_rdata)
+  );
+
+  trk_sram_64x256 u_acc_sram (
+    .clk   (clk),
+    .ce    (acc_ce),
+    .we    (acc_we),
+    .addr  (acc_addr),
+    .wdata (acc_wdata),
+    .rdata (acc_rdata)
+  );
+
+endmodule

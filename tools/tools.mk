@@ -1,0 +1,27 @@
+# Tool commands of the flow; the Makefile names only these variables.
+
+THREADS ?= 6
+
+# synthesis: SYNTH_RUN TOP SDC OUT_DIR FILE_LIST [BLACKBOX ..]
+SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_HELPER_DIR=/opt/signoff \
+	gatesyn tools/synth.tcl
+
+# layout: OpenROAD-flow-scripts with laypnr as its OpenROAD, $(call ORFS_RUN,LEVEL,BUILD_DIR) TARGETS.
+# The outer make's flags and overrides are not passed on, so that the flow sees only its own.
+ORFS_RUN = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL make --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk BUILD_DIR=$(abspath $2) \
+	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS)
+
+# equivalence reference: $(call REF_RUN,MACROS) --top TOP -o OUT FILES; the scan outputs are taken off, as the
+# netlist compared with it has them gated by scan_en
+REF_RUN = gatesyn ref --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(foreach macro,$1,--lib $(LIB_DIR)/$(macro).lib) --remove-port scan_out
+
+# equivalence check of a job file, run in the job's folder
+EQ_RUN = eqcheck --config
+EQ_LIBS = $(subst $(eval) ,$(comma) ,$(foreach lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(foreach macro,$3,$(LIB_DIR)/$(macro).lib),'$(lib)'))
+comma = ,
+
+# job file for one level: $(call EQ_JOB,TOP,CLOCKS,MACROS)
+EQ_JOB = sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$1|" -e "s|@CLOCKS@|$2|" tools/equivalence.yaml

@@ -193,7 +193,8 @@ Writing ``CTRL.RUN`` = 0 stops fetch. Bundles in F and D are discarded,
 bundles in X and M complete, and the write buffers are written to the SRAMs
 before ``STATUS`` bit 0 is set. Writing ``RUN`` = 1 while halted starts fetch
 at ``START_PC`` with both loops ended. Registers and ``ACC`` keep their values.
-After a core reset the engine is halted.
+After a core reset the engine is halted and ``ACC`` is 0. Registers ``x1`` to
+``x15`` are not reset, so firmware writes each register before it reads it.
 
 Correlator
 ----------

@@ -32,9 +32,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive flavour]} continue
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-  set scan_growth [expr {$scan_growth + ([$scan_master getWidth] - [$master getWidth]) * [ord::dbu_to_microns [$master getHeight]]}]
+  set extra_width [expr {[ord::dbu_to_microns [$scan_master getWidth]] - [ord::dbu_to_microns [$master getWidth]]}]
+  set scan_growth [expr {$scan_growth + $extra_width * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set scan_growth [ord::dbu_to_microns $scan_growth]
 set cell_area [expr {($cell_area + $scan_growth) * 1.05}]
 puts "floorplan: cells [format %.0f $cell_area] um2 with [format %.0f $scan_growth] um2 of scan flops and 5% for repair"
 set core_area [expr {($cell_area + $macro_area) / $utilization}]

@@ -152,8 +152,8 @@ foreach macro $macros {
   if {$level eq "trk_cluster"} {
     switch -glob -- "$master $name" {
       "fakeram_256x128 *" { expect $macro MY west }
-      "fakeram_256x64 *loop*" { expect $macro MY west }
-      "fakeram_256x64 *sample*" { expect $macro R0 east }
+      "fakeram_256x64 *filter*" { expect $macro MY west }
+      "fakeram_256x64 *sample_bank*" { expect $macro R0 east }
       "fakeram7_64x256 *" { expect $macro [$macro getOrient] north }
       default { miss "$name ($master) is not in the plan" }
     }

@@ -226,6 +226,7 @@ module trk_cluster #(
     .record_count       (record_count),
     .update_count       (update_count),
     .update_issued      (update_issued),
+    .epoch_valid        (epoch_valid_q),
     .irq                (irq_d)
   );
 
@@ -301,6 +302,7 @@ module trk_cluster #(
     .channel_enable     (channel_enable),
     .channel_generation (channel_generation),
     .tap_spacing        (tap_spacing),
+    .engine_halted      (halted),
     .bank_full          (bank_full),
     .first_row          (first_row),
     .bank_done          (bank_done),

@@ -8,7 +8,7 @@
 // builder is idle and the queue has room for both records, and it is followed
 // by an empty slot in which U3 sums the samples after the dump.
 module trk_corr_pipe #(
-  parameter int TAPS = 5
+  parameter int TAPS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -54,6 +54,7 @@ module trk_corr_pipe #(
   // record queue
   input  logic [4:0]           record_count,
   output logic                 record_push,
+  output logic                 record_first,
   output logic [31:0]          record_data,
 
   output logic                 update_issued
@@ -279,6 +280,7 @@ module trk_corr_pipe #(
   logic [31:0] epoch_phase;
   logic [35:0] epoch_code;
   logic [3:0]  dump_threshold;
+  logic        dump_at_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,6 +385,9 @@ module trk_corr_pipe #(
   // chips left in the period; a word spans at most eight
   assign dump_threshold = (to_end > 16'd8) ? 4'd9 : to_end[3:0];
 
+  // the period ends on sample 0 of the next word, so the dump takes all 16
+  assign dump_at_end = to_end <= {12'd0, u1_advance};
+
   // ---------------------------------------------------------------- U2
   logic        u2_valid;
   logic        u2_first;
@@ -396,6 +401,7 @@ module trk_corr_pipe #(
   logic [63:0] u2_sample;
   logic [15:0] u2_window;
   logic [3:0]  u2_dump_threshold;
+  logic        u2_dump_at_end;
   logic [15:0] u2_chip_index;
   logic [15:0] u2_length;
   logic [31:0] u2_epoch_phase;
@@ -437,6 +443,7 @@ module trk_corr_pipe #(
     u2_sample <= sample_data;
     u2_window <= window;
     u2_dump_threshold <= dump_threshold;
+    u2_dump_at_end <= dump_at_end;
     u2_chip_index <= chip_index;
     u2_length <= u1_length;
     u2_epoch_phase <= epoch_phase;
@@ -516,7 +523,8 @@ module trk_corr_pipe #(
   logic [8:0]  sum_q [TAPS];
 
   // An update with a dump passes U3 twice: the samples before the dump sample
-  // first, then those after it in the empty slot that follows.
+  // first, then those after it in the empty slot that follows. A dump at the
+  // word boundary takes every sample in the first pass and none in the second.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       u3_valid <= 1'b0;
@@ -537,7 +545,7 @@ module trk_corr_pipe #(
       u3_channel <= u2_channel;
       u3_generation <= u2_generation;
       u3_epoch <= u2_epoch;
-      u3_dump <= !before_dump[15];
+      u3_dump <= !before_dump[15] || u2_dump_at_end;
       u3_wiped_i <= wiped_i;
       u3_wiped_q <= wiped_q;
       u3_tap_chip <= tap_chip;
@@ -735,6 +743,7 @@ module trk_corr_pipe #(
   // room was checked when the update was issued
   assign builder_busy = dump_pending || epoch_pending;
   assign record_push = builder_busy;
+  assign record_first = builder_word == 3'd0;
   assign record_end = dump_pending ? builder_word == 3'(TAPS) : builder_word == 3'd3;
 
   assign dump_header = {4'd1, 3'd0, builder_generation, 2'd0, builder_channel, 8'd0, 8'(TAPS)};

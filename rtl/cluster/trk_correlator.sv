@@ -8,7 +8,7 @@
 // waits for its write-back. The host reaches the two row SRAMs in the cycles
 // the correlator leaves free.
 module trk_correlator #(
-  parameter int TAPS = 5
+  parameter int TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +16,7 @@ module trk_correlator #(
   input  logic [63:0] channel_enable,
   input  logic [63:0] channel_generation,
   input  logic [1:0]  tap_spacing,
+  input  logic        engine_halted,
 
   // sample banks
   input  logic [1:0]  bank_full,
@@ -63,6 +64,7 @@ module trk_correlator #(
   logic [31:0] head_rate;
   logic        head_pop;
   logic        record_push;
+  logic        record_first;
   logic [31:0] record_data;
 
   trk_update_queue u_update_queue (
@@ -81,11 +83,24 @@ module trk_correlator #(
     .count        (update_count)
   );
 
+  // Records are dropped while the engine is halted. The flag is registered
+  // to keep the engine's halt logic off the queue's pointer paths.
+  logic records_discarded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      records_discarded <= 1'b1;
+    else
+      records_discarded <= engine_halted;
+  end
+
   trk_record_queue u_record_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (record_push),
+    .push_first (record_first),
     .push_data  (record_data),
+    .discard    (records_discarded),
     .pop        (rec_pop),
     .head_valid (rec_valid),
     .head_data  (rec_data),
@@ -176,6 +191,7 @@ module trk_correlator #(
     .epoch_offset   (epoch_offset),
     .record_count   (record_count),
     .record_push    (record_push),
+    .record_first   (record_first),
     .record_data    (record_data),
     .update_issued  (update_issued)
   );

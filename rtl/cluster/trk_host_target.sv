@@ -55,6 +55,7 @@ module trk_host_target (
   input  logic [4:0]  record_count,
   input  logic [2:0]  update_count,
   input  logic        update_issued,
+  input  logic        epoch_valid,
 
   output logic        irq
 );
@@ -69,12 +70,14 @@ module trk_host_target (
   logic        is_memory;
   logic        is_row;
   logic        is_register;
-  logic [3:0]  offset;
+  logic [4:0]  offset;
   logic        register_write;
   logic        row_refused;
   logic [31:0] register_rdata;
   logic [31:0] cycles;
   logic [31:0] updates;
+  logic [31:0] epoch_cycle;
+  logic [31:0] run_cycles;
   logic [1:0]  irq_status;
   logic [1:0]  irq_enable;
   logic [31:0] enable_word;
@@ -83,8 +86,8 @@ module trk_host_target (
 
   assign is_memory = address[13:11] == 3'b000;
   assign is_row = address[13:10] == 4'b0010;
-  assign is_register = address[13:4] == 10'h0C0;
-  assign offset = address[3:0];
+  assign is_register = address[13:5] == 9'h060;
+  assign offset = address[4:0];
   assign register_write = request && state == IDLE && is_register && write;
 
   // a write to an enabled channel's row is refused at once
@@ -159,28 +162,30 @@ module trk_host_target (
 
   always_comb begin
     case (offset)
-      4'h0: register_rdata = {31'd0, running};
-      4'h1: register_rdata = {16'd0, drop_count, 4'd0, processing, resync_pending, ebreak_halt, halted};
-      4'h2: register_rdata = {24'd0, start_pc};
-      4'h3: register_rdata = {24'd0, pc_x};
-      4'h4: register_rdata = channel_enable[31:0];
-      4'h5: register_rdata = channel_enable[63:32];
-      4'h6: register_rdata = channel_generation[31:0];
-      4'h7: register_rdata = channel_generation[63:32];
-      4'h8: register_rdata = expected_row;
-      4'hA: register_rdata = {30'd0, irq_status};
-      4'hB: register_rdata = {30'd0, irq_enable};
-      4'hC: register_rdata = {30'd0, tap_spacing};
-      4'hD: register_rdata = cycles;
-      4'hE: register_rdata = updates;
-      4'hF: register_rdata = {21'd0, update_count, 3'd0, record_count};
+      5'h00: register_rdata = {31'd0, running};
+      5'h01: register_rdata = {16'd0, drop_count, 4'd0, processing, resync_pending, ebreak_halt, halted};
+      5'h02: register_rdata = {24'd0, start_pc};
+      5'h03: register_rdata = {24'd0, pc_x};
+      5'h04: register_rdata = channel_enable[31:0];
+      5'h05: register_rdata = channel_enable[63:32];
+      5'h06: register_rdata = channel_generation[31:0];
+      5'h07: register_rdata = channel_generation[63:32];
+      5'h08: register_rdata = expected_row;
+      5'h0A: register_rdata = {30'd0, irq_status};
+      5'h0B: register_rdata = {30'd0, irq_enable};
+      5'h0C: register_rdata = {30'd0, tap_spacing};
+      5'h0D: register_rdata = cycles;
+      5'h0E: register_rdata = updates;
+      5'h0F: register_rdata = {21'd0, update_count, 3'd0, record_count};
+      5'h10: register_rdata = epoch_cycle;
+      5'h11: register_rdata = run_cycles;
       default: register_rdata = 32'd0;
     endcase
   end
 
-  assign run_set = register_write && offset == 4'h0 && wdata[0];
-  assign run_clear = register_write && offset == 4'h0 && !wdata[0];
-  assign resync_request = register_write && offset == 4'h9 && wdata[0];
+  assign run_set = register_write && offset == 5'h00 && wdata[0];
+  assign run_clear = register_write && offset == 5'h00 && !wdata[0];
+  assign resync_request = register_write && offset == 5'h09 && wdata[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,17 +196,17 @@ module trk_host_target (
       tap_spacing <= 2'd0;
     end else if (register_write) begin
       case (offset)
-        4'h2: start_pc <= wdata[7:0];
-        4'h4: begin
+        5'h02: start_pc <= wdata[7:0];
+        5'h04: begin
           channel_enable[31:0] <= wdata;
           channel_generation[31:0] <= channel_generation[31:0] ^ enable_rising;
         end
-        4'h5: begin
+        5'h05: begin
           channel_enable[63:32] <= wdata;
           channel_generation[63:32] <= channel_generation[63:32] ^ enable_rising;
         end
-        4'hB: irq_enable <= wdata[1:0];
-        4'hC: tap_spacing <= wdata[1:0];
+        5'h0B: irq_enable <= wdata[1:0];
+        5'h0C: tap_spacing <= wdata[1:0];
         default: ;
       endcase
     end
@@ -212,7 +217,7 @@ module trk_host_target (
     if (!rst_n) begin
       irq_status <= 2'd0;
     end else begin
-      if (register_write && offset == 4'hA)
+      if (register_write && offset == 5'h0A)
         irq_status <= irq_status & ~wdata[1:0];
       if (ebreak_event)
         irq_status[0] <= 1'b1;
@@ -228,7 +233,7 @@ module trk_host_target (
     if (!rst_n) begin
       cycles <= 32'd0;
       updates <= 32'd0;
-    end else if (register_write && offset == 4'hD) begin
+    end else if (register_write && offset == 5'h0D) begin
       cycles <= 32'd0;
       updates <= 32'd0;
     end else begin
@@ -236,6 +241,24 @@ module trk_host_target (
       if (update_issued)
         updates <= updates + 32'd1;
     end
+  end
+
+  // CYCLES as it stood when the epoch strobe sat in the port register
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      epoch_cycle <= 32'd0;
+    else if (epoch_valid)
+      epoch_cycle <= cycles;
+  end
+
+  // run time since the last start
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_cycles <= 32'd0;
+    else if (run_set)
+      run_cycles <= 32'd0;
+    else if (running)
+      run_cycles <= run_cycles + 32'd1;
   end
 
 endmodule

@@ -153,3 +153,18 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 pictures: $(CLUSTER_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	$(PYTHON_EXE) flow/picture.py $(C)/place.png 600 $(CLUSTER_RESULTS)/3_place.def $(CLUSTER_LEFS)
 	$(PYTHON_EXE) flow/picture.py $(T)/place.png 600 $(TOP_RESULTS)/3_place.def $(TOP_LEFS)
+
+# checks on every landing: lock, design and testbench of both levels, the partition through
+# placement with its checks and equivalence, early sign-off of both levels, and the floorplan check
+# (on the legalized placement, since cells of a global placement may still sit in keep-outs)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
+FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: ci ci-function ci-early
+ci-function:
+	$(SIGNOFF_RUN) signoff/trk_cluster.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_cluster
+	$(SIGNOFF_RUN) signoff/trk_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_top
+ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
+	$(SIGNOFF_RUN) signoff/trk_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def --out $(BUILD)/signoff/early_trk_cluster
+	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
+ci: ci-function ci-flow check-floorplan-cluster ci-early

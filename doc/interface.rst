@@ -47,7 +47,9 @@ A reset of one domain alone has these effects.
    holds ``AWREADY`` and ``ARREADY`` low until no host request is outstanding
    in the core half, and then accepts accesses normally.
 ``sample_rst_n``
-   The capture discards its partial row and restarts at sample 0 of a new row.
+   The pin must be held low for at least four ``sample_clk`` cycles with the
+   clock running. The capture discards its partial row and restarts at sample
+   0 of a new row.
    No row is produced by the reset itself, and the core side sees no row until
    16 samples have been captured after the reset ends. Receiver time stops
    while no rows arrive.
@@ -106,10 +108,13 @@ AXI4-Lite
 The bridge holds one write and one read in flight. A write is accepted when
 both its address and its data have been taken, in either order. The response
 codes are ``OKAY`` (0), ``SLVERR`` (2) and ``DECERR`` (3). A write with a
-strobe other than ``4'hF`` is answered ``SLVERR`` and changes nothing. Address
+strobe other than ``4'hF`` is answered ``SLVERR`` and changes nothing, unless
+its address is unmapped, which gives ``DECERR``. Address
 bits 1:0 are ignored. When a write and a read are both waiting for the core
 half, they are served alternately, starting with the write after reset. The
-order of a write and a read to one address is therefore free, as in AXI.
+order of a write and a read to one address is therefore free, as in AXI. The
+core half serves one access at a time, so a cluster write that waits for the
+correlator also delays an access to the top registers.
 
 =========================  ====================================================
 Byte address               Target
@@ -153,7 +158,7 @@ Offset      Name                Type  Contents
 ``0x030``   ``BW_LAG0``         RO    bits 30:0: lag of cluster 0 in rows (``N + 1 - E``); bit 31: lost
                                       (``+4`` per cluster)
 ``0x040``   ``BW_CREDITS0``     RO    credits held for cluster 0, 0 to 128 (``+4`` per cluster)
-``0x050``   ``BW_CTRL``         WO    bits 3:0: restart cluster k (write 1, reads as 0)
+``0x050``   ``BW_CTRL``         WO    bits 3:0: restart cluster k, lost or not (write 1, reads as 0)
 ``0x060``   ``MEAS_COUNT``      RO    words in the measurement FIFO, 0 to 512
 ``0x064``   ``MEAS_LO``         RO    pops the oldest word into the read register and returns its
                                       bits 31:0; ``SLVERR`` and no pop when the FIFO is empty

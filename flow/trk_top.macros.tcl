@@ -31,13 +31,50 @@ set spine_west [expr {$west + $cluster_width}]
 set spine_east [expr {$east - $cluster_width}]
 set upper_row [expr {$north - $cluster_height}]
 
+# A partition pin lines up with the top's routing track of its layer only at certain placements,
+# and a mirrored copy puts a pin at y + height - y_pin. Step y from the wanted place (up for the
+# south row, down for the north row) until the centre of every pin lies on a track.
+proc aligned_y {master y orientation direction} {
+  set block [ord::get_db_block]
+  set height [$master getHeight]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set grid [$block findTrackGrid [$box getTechLayer]]
+        if {$grid eq "NULL"} continue
+        lassign [$grid getGridPatternY 0] origin count pitch
+        lappend pins [expr {([$box yMin] + [$box yMax]) / 2}] $origin $pitch
+      }
+    }
+  }
+  set y_dbu [ord::microns_to_dbu $y]
+  for {set tries 0} {$tries < 1000} {incr tries} {
+    set aligned 1
+    foreach {pin origin pitch} $pins {
+      if {$orientation in {R0 MY}} {
+        set top_y [expr {$y_dbu + $pin}]
+      } else {
+        set top_y [expr {$y_dbu + $height - $pin}]
+      }
+      if {($top_y - $origin) % $pitch != 0} { set aligned 0; break }
+    }
+    if {$aligned} { return [ord::dbu_to_microns $y_dbu] }
+    incr y_dbu $direction
+  }
+  error "macro placement: no track-aligned place for a $orientation partition near $y um"
+}
+
 # partitions by their number: 0 south-west R0, 1 north-west MX, 2 south-east MY, 3 north-east R180
-set slots [list [list $west $south R0] [list $west $upper_row MX] \
-  [list $spine_east $south MY] [list $spine_east $upper_row R180]]
+set slots [list [list $west $south R0 1] [list $west $upper_row MX -1] \
+  [list $spine_east $south MY 1] [list $spine_east $upper_row R180 -1]]
 foreach inst $clusters {
   regexp {cluster\D*([0-3])} [$inst getName] -> index
-  lassign [lindex $slots $index] x y orientation
+  lassign [lindex $slots $index] x y orientation direction
+  set y [aligned_y $cluster_master $y $orientation $direction]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts "floorplan: [$inst getName] $orientation at [format %.3f $x] [format %.3f $y]"
 }
 
 # ring SRAMs: two columns in the north half, pins facing a channel between them

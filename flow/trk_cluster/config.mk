@@ -44,7 +44,8 @@ export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/trk_cluster.floorplan.tcl
-export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+# The platform sets its own tracks, so the override keeps ours.
+override export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/trk_cluster.macros.tcl
 export MACRO_ROWS_HALO_X = 2.0

@@ -45,7 +45,8 @@ export FUNCTIONAL_SDC = $(SDC_FILE)
 # floorplan: the hook sizes the die from the partition
 export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/trk_top.floorplan.tcl
-export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+# The platform sets its own tracks, so the override keeps ours.
+override export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/trk_top.macros.tcl
 export MACRO_ROWS_HALO_X = 2.0

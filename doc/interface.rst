@@ -180,7 +180,10 @@ consecutive samples into one row of 256 bits, with sample time t (0 first) at
 bits ``16t+15:16t``. Each completed row crosses into the core domain, where it
 is written to the ring and broadcast. Rows are numbered from 0 after a core
 reset, and the sample time of bit ``16t`` of row r is ``16r + t``. Receiver
-time is this 36-bit sample count.
+time is this 36-bit sample count. It wraps after 2^36 samples (about 687 s),
+and row indexes wrap at 2^32 with it, so every comparison of two sample times
+or two rows is made on their difference, taken as a signed number of the same
+width.
 
 The ring holds the last 1,024 rows in four 256x256 SRAMs (row r is word
 ``r[9:2]`` of macro ``r[1:0]``).
@@ -195,7 +198,8 @@ Epochs
 ~~~~~~
 
 The timebase issues an epoch when it takes a live row r with
-``EPOCH_NEXT < 16(r+1)`` while ``TB_CTRL`` bit 0 is set. The epoch carries
+``EPOCH_NEXT - 16(r+1) < 0`` (36-bit signed difference) while ``TB_CTRL`` bit
+0 is set. The epoch carries
 ``EPOCH_NEXT`` as its sample time, and ``EPOCH_NEXT`` then grows by
 ``EPOCH_INTERVAL``. At most one epoch is issued per row. The epoch leaves the
 timebase register in cycle c, drives ``timemark`` high in cycle c+1, passes the

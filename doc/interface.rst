@@ -272,25 +272,33 @@ started to send live (-1 before the first).
 
 * Whether a cluster gets a row is decided once, when band 0 is chosen, from
   ``E[k]``, ``C[k]`` and the lost flag. The decision holds for bands 1 to 3,
-  and one credit covers the whole row. ``E[k]`` and ``C[k]`` change when band
-  0 leaves the output register.
-* A live row is sent, as soon as it has been taken, to every cluster that
-  expects it, holds a credit and is not lost. A replayed row that has already
-  been read from the ring is sent first, so the live row waits at most three
-  cycles. A live row is written to the ring even if no cluster takes it.
-* ``N`` advances, and every lag is checked, when a live row starts to be sent.
-  The lag of cluster k is ``N + 1 - E[k]``. A cluster with ``E[k] <= N`` is
-  behind. With ``E[k] = N + 1`` it has caught up, by replay or live, and is no
-  longer a replay target.
+  and one credit covers the whole row. ``E[k]`` and ``C[k]`` change at the
+  clock edge that ends the cycle in which band 0 is chosen, so every later
+  decision and replay choice sees them.
+* A live row is sent, as soon as it has been taken and the output is free, to
+  every cluster that expects it, holds a credit and is not lost. The live row
+  waits at most three cycles, for a row already being sent. A live row is
+  written to the ring even if no cluster takes it.
+* A cluster with ``E[k] <= N`` is behind. With ``E[k] = N + 1`` it has caught
+  up, by replay or live, and is no longer a replay target. While a taken live
+  row waits to start, no replay read is made.
 * When no live row is waiting, the replay engine reads the oldest row
   ``min E[k]`` over the clusters that are behind, not lost and hold a credit,
   and sends it with ``bw_replay`` set to every cluster that expects that row
   and holds a credit. A cluster without a credit never holds up another. At
-  most one row is replayed in four cycles.
-* A lag above 1,000 rows marks the cluster lost. Words already in its output
-  registers are still delivered, its returned credits are counted, and it gets
-  no more words until the host restarts it with ``BW_CTRL``, which sets
-  ``E[k]`` to ``N + 1`` and clears the flag. The host must also write the
+  most one row is replayed in four cycles. A row that has been read is not
+  sent if, in the cycle of the read, a live row is taken, a cluster at zero
+  credits gains one, a cluster is restarted or a cluster is marked lost. The
+  engine then chooses again.
+* The lag of cluster k is ``N + 1 - E[k]``. It is checked in the cycle after
+  a live row is taken from the capture, against that row. No row can start
+  between then and that row's start, so the outcome is the one that a check at
+  the start would give, but the lost flag can show up to four cycles earlier.
+* A lag above 1,000 rows marks the cluster lost. Rows already chosen for it
+  are still delivered, its returned credits are counted, and no new row starts
+  for it until the host restarts it with ``BW_CTRL``, which sets ``E[k]`` to
+  ``N + 1`` and clears the flag. A restart in the cycle in which a live row
+  starts sets ``E[k]`` to the row after it. The host must also write the
   cluster's ``RESYNC`` register. The limit keeps every row chosen for replay
   in the ring until it has been read, with 24 rows to spare.
 * A credit may be used in the cycle after its pulse reaches the top's input

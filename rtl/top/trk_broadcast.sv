@@ -13,6 +13,7 @@ module trk_broadcast (
   input  logic            live_valid,
   input  logic [255:0]    live_row,
   output logic [31:0]     next_live,
+  output logic [31:0]     caught_up_row,
 
   // ring read, data in the following cycle
   output logic [3:0]      ring_read_enable,
@@ -77,7 +78,9 @@ module trk_broadcast (
       band_word[4*t +: 4] = row[16*t + 4*band +: 4];
   endfunction
 
-  // policy
+  // Lag is counted from the rows taken from capture, so it runs one ahead
+  // while a live row waits to start. No replay read is made in that window,
+  // which keeps the targets and the lost decisions those of the started rows.
   always_comb begin
     output_free = phase == 3'd0 || phase == 3'd4;
 
@@ -119,6 +122,7 @@ module trk_broadcast (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_live <= '0;
+      caught_up_row <= '0;
       live_pending <= 1'b0;
       lost <= '0;
       for (int k = 0; k < 4; k++) begin
@@ -129,15 +133,18 @@ module trk_broadcast (
     end else begin
       if (live_valid)
         next_live <= next_live + 32'd1;
+      if (live_go)
+        caught_up_row <= next_live;
       live_pending <= live_valid || (live_pending && !live_go);
       lost <= lost_next;
 
       for (int k = 0; k < 4; k++) begin
         credits[k] <= credits[k] - {7'd0, send[k]} + {7'd0, credit[k]};
 
+        // A restart skips no row that has been taken but not yet started.
         if (restart[k]) begin
-          expected[k] <= next_live;
-          lag[k] <= {9'd0, live_valid};
+          expected[k] <= live_go ? next_live : caught_up_row;
+          lag[k] <= {9'd0, live_valid || (live_pending && !live_go)};
         end else begin
           if (send[k])
             expected[k] <= expected[k] + 32'd1;

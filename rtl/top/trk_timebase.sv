@@ -22,15 +22,17 @@ module trk_timebase (
   output logic        timemark
 );
 
-  logic [36:0] row_end;
+  logic [31:0] ahead;
   logic        epoch_due;
   logic [35:0] advanced;
   logic        epoch_valid;
   logic [35:0] epoch_sample;
 
-  // end of the row being taken, in samples
-  assign row_end = {{1'b0, row_count} + 33'd1, 4'd0};
-  assign epoch_due = live_valid && epochs_enabled && {1'b0, epoch_next} < row_end;
+  // EPOCH_NEXT - 16(r+1) has the sign of EPOCH_NEXT[35:4] - r - 1, because
+  // the low four bits cannot carry it across zero. This keeps the compare
+  // right across the wrap and needs no increment of the row count.
+  assign ahead = epoch_next[35:4] + ~row_count;
+  assign epoch_due = live_valid && epochs_enabled && ahead[31];
   assign advanced = epoch_next + {4'd0, interval};
 
   // rows and epochs

@@ -50,6 +50,7 @@ module trk_top (
   logic         live_valid;
   logic [255:0] live_row;
   logic [31:0]  next_live;
+  logic [31:0]  caught_up_row;
   logic [3:0]   ring_read_enable;
   logic [7:0]   ring_read_address;
   logic [255:0] ring_read_row;
@@ -179,6 +180,7 @@ module trk_top (
     .live_valid        (live_valid),
     .live_row          (live_row),
     .next_live         (next_live),
+    .caught_up_row     (caught_up_row),
     .ring_read_enable  (ring_read_enable),
     .ring_read_address (ring_read_address),
     .ring_read_row     (ring_read_row),
@@ -285,7 +287,7 @@ module trk_top (
     .row_count             (row_count),
     .epoch_next            (epoch_next),
     .epoch_count           (epoch_count),
-    .next_live             (next_live),
+    .caught_up_row         (caught_up_row),
     .expected              (expected),
     .credits               (credits),
     .lost                  (lost),

@@ -23,7 +23,7 @@ module trk_top_regs (
   input  logic [31:0]     epoch_count,
 
   // broadcast
-  input  logic [31:0]      next_live,
+  input  logic [31:0]      caught_up_row,
   input  logic [3:0][31:0] expected,
   input  logic [3:0][7:0]  credits,
   input  logic [3:0]       lost,
@@ -76,7 +76,7 @@ module trk_top_regs (
   logic [1:0]  cluster;
 
   assign cluster = reg_address[1:0];
-  assign lag = next_live - expected[cluster];
+  assign lag = caught_up_row - expected[cluster];
   assign irq_status = {cluster_irq, lost, 3'd0, meas_count >= meas_threshold};
 
   // read decode

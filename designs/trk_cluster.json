@@ -89,6 +89,8 @@
    "tb/trk_model_pkg.sv",
    "tests/cases/trk_firmware_pkg.sv",
    "tests/cases/trk_hazard_pkg.sv",
+   "tb/trk_bench_if.sv",
+   "tb/trk_bench_pkg.sv",
    "tb/trk_top_tb.sv"
   ],
   "inc": [],
@@ -96,7 +98,18 @@
   "seconds": 40,
   "instance": "dut.u_cluster0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=records",
+   "+test=engine",
+   "+test=replay",
+   "+test=reset_core",
+   "+test=reset_axi",
+   "+test=reset_sample",
+   "+test=axi_errors",
+   "+test=host_conflicts",
+   "+test=meas",
+   "+test=updates",
+   "+test=channels"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,0 +1,2151 @@
+`timescale 1ns/1ps
+
+// Runs of the top testbench, driven through trk_bench_if
+package trk_bench_pkg;
+  import trk_asm_pkg::*;
+  import trk_model_pkg::*;
+  import trk_firmware_pkg::*;
+  import trk_hazard_pkg::*;
+
+  localparam logic [19:0] ID             = 20'h00000;
+  localparam logic [19:0] TB_CTRL        = 20'h00004;
+  localparam logic [19:0] TB_ROW         = 20'h00008;
+  localparam logic [19:0] EPOCH_INTERVAL = 20'h0000C;
+  localparam logic [19:0] EPOCH_NEXT_LO  = 20'h00010;
+  localparam logic [19:0] EPOCH_NEXT_HI  = 20'h00014;
+  localparam logic [19:0] EPOCH_COUNT    = 20'h00018;
+  localparam logic [19:0] BW_EXPECTED0   = 20'h00020;
+  localparam logic [19:0] BW_LAG0        = 20'h00030;
+  localparam logic [19:0] BW_CREDITS0    = 20'h00040;
+  localparam logic [19:0] BW_CTRL        = 20'h00050;
+  localparam logic [19:0] MEAS_COUNT     = 20'h00060;
+  localparam logic [19:0] MEAS_LO        = 20'h00064;
+  localparam logic [19:0] MEAS_HI        = 20'h00068;
+  localparam logic [19:0] MEAS_THRESHOLD = 20'h0006C;
+  localparam logic [19:0] IRQ_STATUS     = 20'h00070;
+  localparam logic [19:0] IRQ_ENABLE     = 20'h00074;
+  localparam logic [19:0] BRIDGE_STATUS  = 20'h00F00;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B57_5452;
+
+  // cluster word addresses
+  localparam int LF_BASE      = 'h400;
+  localparam int NCO_BASE     = 'h800;
+  localparam int ACC_BASE     = 'hA00;
+  localparam int CTRL         = 'hC00;
+  localparam int STATUS       = 'hC01;
+  localparam int START_PC     = 'hC02;
+  localparam int PC           = 'hC03;
+  localparam int CHAN_EN0     = 'hC04;
+  localparam int CHAN_EN1     = 'hC05;
+  localparam int CHAN_GEN0    = 'hC06;
+  localparam int CHAN_GEN1    = 'hC07;
+  localparam int EXPECTED_ROW = 'hC08;
+  localparam int RESYNC       = 'hC09;
+  localparam int C_IRQ_STATUS = 'hC0A;
+  localparam int C_IRQ_ENABLE = 'hC0B;
+  localparam int TAP_SPACING  = 'hC0C;
+  localparam int CYCLES       = 'hC0D;
+  localparam int UPDATES      = 'hC0E;
+  localparam int QUEUES       = 'hC0F;
+  localparam int EPOCH_CYCLE  = 'hC10;
+  localparam int RUN_CYCLES   = 'hC11;
+
+  localparam int BROADCAST = 4;
+
+  localparam int OKAY   = 0;
+  localparam int SLVERR = 2;
+  localparam int DECERR = 3;
+  localparam int NO_RESPONSE = -1;
+
+  // cluster k at 0x10000 * (k + 1); k = 4 is the broadcast window
+  function automatic logic [19:0] cl(int k, int word);
+    return 20'((k + 1) << 16) | 20'((word & 'h3FFF) << 2);
+  endfunction
+
+  // ports
+  logic        core_clk = 1'b0;
+  logic        axi_clk = 1'b0;
+
+  // loop-filter word of the firmware gate, byte address 0x7F8
+  localparam int GATE_WORD = 'h5FE;
+
+  // held host write
+  localparam logic [31:0] HELD_RATE = 32'h00C0_FFEE;
+  localparam int HELD_CHANNEL = 12;
+  localparam int HELD_SPIN = 600;
+
+  class trk_bench;
+    virtual trk_bench_if vif;
+    trk_sample_source src;
+
+    // Ticket locks, one per channel, so that a process that accesses the
+    // bus back to back cannot starve another
+    int wr_ticket = 0;
+    int wr_serving = 0;
+    int rd_ticket = 0;
+    int rd_serving = 0;
+    int axi_timeout_cycles = 8000;
+
+    function new(virtual trk_bench_if vif, trk_sample_source src);
+      this.vif = vif;
+      this.src = src;
+      parser = new();
+    endfunction
+
+    function automatic void fail(string message);
+      $display("BENCH FAIL %0t %s: %s", $realtime, vif.test_name, message);
+      vif.errors++;
+      if (vif.errors >= vif.max_errors) begin
+        $display("BENCH FAIL %0d checks failed in %s, run stopped", vif.errors, vif.test_name);
+        $finish;
+      end
+    endfunction
+
+    function automatic void note(string message);
+      $display("[%0t] %s", $realtime, message);
+    endfunction
+
+    task automatic run(string name);
+      fork
+        meas_reader();
+      join_none
+      case (name)
+        "workload":       run_workload();
+        "records":        run_records();
+        "engine":         run_engine();
+        "replay":         run_replay();
+        "reset_core":     run_reset_core();
+        "reset_axi":      run_reset_axi();
+        "reset_sample":   run_reset_sample();
+        "axi_errors":     run_axi_errors();
+        "host_conflicts": run_host_conflicts();
+        "meas":           run_meas();
+        "updates":        run_updates();
+        "channels":       run_channels();
+        default:          fail($sformatf("unknown run %s", name));
+      endcase
+    endtask
+
+    // Row r of the core side, if its first sample is source time 16 r + shift
+    function automatic bit [255:0] row_at(longint r, int shift);
+      bit [255:0] w;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < 16; t++) w[16 * t +: 16] = src.sample(16 * r + t + shift);
+      return w;
+    endfunction
+
+    task automatic core_wait(int n);
+      repeat (n) @(posedge vif.core_clk);
+    endtask
+
+    task automatic release_sample_reset();
+      @(negedge vif.sample_clk);
+      #(1.3);
+      vif.sample_rst_n = 1'b1;
+      vif.sample_origin = vif.sample_edges;
+    endtask
+
+
+    // One write and one read can be in flight together. Each channel has its
+    // own lock, so the background readers and the run's own accesses share
+    // the bus. axi_abort ends every pending handshake with NO_RESPONSE.
+    task automatic axi_write(input logic [19:0] addr, input logic [31:0] data, output int resp,
+                             input logic [3:0] strb = 4'hF);
+      bit address_done = 1'b0;
+      bit data_done = 1'b0;
+      int n = 0;
+      int ticket;
+      resp = NO_RESPONSE;
+      ticket = wr_ticket++;
+      while (wr_serving != ticket) @(posedge vif.axi_clk);
+      vif.s_axi_awvalid <= 1'b1;
+      vif.s_axi_awaddr <= addr;
+      vif.s_axi_wvalid <= 1'b1;
+      vif.s_axi_wdata <= data;
+      vif.s_axi_wstrb <= strb;
+      vif.s_axi_bready <= 1'b1;
+      while (!(address_done && data_done) && !vif.axi_abort && n < axi_timeout_cycles) begin
+        @(posedge vif.axi_clk);
+        n++;
+        if (vif.s_axi_awvalid && vif.s_axi_awready && !address_done) begin
+          address_done = 1'b1;
+          vif.s_axi_awvalid <= 1'b0;
+        end
+        if (vif.s_axi_wvalid && vif.s_axi_wready && !data_done) begin
+          data_done = 1'b1;
+          vif.s_axi_wvalid <= 1'b0;
+        end
+      end
+      if (address_done && data_done) begin
+        vif.wr_outstanding++;
+        while (!vif.axi_abort && n < axi_timeout_cycles) begin
+          @(posedge vif.axi_clk);
+          n++;
+          if (vif.s_axi_bvalid && vif.s_axi_bready) begin
+            resp = int'(vif.s_axi_bresp);
+            break;
+          end
+        end
+        // the monitor samples this edge too, so the count drops just after it
+        #0.001;
+        vif.wr_outstanding--;
+      end
+      vif.s_axi_awvalid <= 1'b0;
+      vif.s_axi_wvalid <= 1'b0;
+      vif.s_axi_bready <= 1'b0;
+      if (resp == NO_RESPONSE && !vif.axi_abort)
+        fail($sformatf("write of %h to %h has no response after %0d AXI cycles", data, addr, n));
+      wr_serving++;
+    endtask
+
+    task automatic axi_read(input logic [19:0] addr, output logic [31:0] data, output int resp);
+      bit address_done = 1'b0;
+      int n = 0;
+      int ticket;
+      resp = NO_RESPONSE;
+      data = 'x;
+      ticket = rd_ticket++;
+      while (rd_serving != ticket) @(posedge vif.axi_clk);
+      vif.s_axi_arvalid <= 1'b1;
+      vif.s_axi_araddr <= addr;
+      vif.s_axi_rready <= 1'b1;
+      while (!address_done && !vif.axi_abort && n < axi_timeout_cycles) begin
+        @(posedge vif.axi_clk);
+        n++;
+        if (vif.s_axi_arvalid && vif.s_axi_arready) begin
+          address_done = 1'b1;
+          vif.s_axi_arvalid <= 1'b0;
+        end
+      end
+      if (address_done) begin
+        vif.rd_outstanding++;
+        while (!vif.axi_abort && n < axi_timeout_cycles) begin
+          @(posedge vif.axi_clk);
+          n++;
+          if (vif.s_axi_rvalid && vif.s_axi_rready) begin
+            resp = int'(vif.s_axi_rresp);
+            data = vif.s_axi_rdata;
+            break;
+          end
+        end
+        // the monitor samples this edge too, so the count drops just after it
+        #0.001;
+        vif.rd_outstanding--;
+      end
+      vif.s_axi_arvalid <= 1'b0;
+      vif.s_axi_rready <= 1'b0;
+      if (resp == NO_RESPONSE && !vif.axi_abort)
+        fail($sformatf("read of %h has no response after %0d AXI cycles", addr, n));
+      rd_serving++;
+    endtask
+
+    // checked accesses
+    task automatic wr(input logic [19:0] addr, input logic [31:0] data, input int expect_resp = OKAY);
+      int resp;
+      axi_write(addr, data, resp);
+      if (resp != expect_resp && resp != NO_RESPONSE)
+        fail($sformatf("write of %h to %h answered %0d, expected %0d", data, addr, resp, expect_resp));
+    endtask
+
+    task automatic rd(input logic [19:0] addr, output logic [31:0] data, input int expect_resp = OKAY);
+      int resp;
+      axi_read(addr, data, resp);
+      if (resp != expect_resp && resp != NO_RESPONSE)
+        fail($sformatf("read of %h answered %0d, expected %0d", addr, resp, expect_resp));
+    endtask
+
+    task automatic expect_read(input logic [19:0] addr, input logic [31:0] value, input string what,
+                               input logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      rd(addr, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, data, addr, value, mask));
+    endtask
+
+    task automatic cwr(int k, int word, logic [31:0] data, int expect_resp = OKAY);
+      wr(cl(k, word), data, expect_resp);
+    endtask
+
+    task automatic crd(int k, int word, output logic [31:0] data);
+      rd(cl(k, word), data);
+    endtask
+
+    // Polls a register until (value & mask) == want, or fails after the limit
+    task automatic poll(input logic [19:0] addr, input logic [31:0] mask, input logic [31:0] want,
+                        input int limit_cycles, input string what, output bit ok);
+      logic [31:0] data;
+      longint start = vif.core_cycles;
+      ok = 1'b0;
+      while (vif.core_cycles - start < limit_cycles) begin
+        rd(addr, data);
+        if ((data & mask) === want) begin
+          ok = 1'b1;
+          return;
+        end
+      end
+      fail($sformatf("%s: %h & %h never reached %h in %0d cycles (last %h)", what, addr, mask, want,
+                     limit_cycles, data));
+    endtask
+
+    // Waits until the register is at least `least`
+    task automatic poll_at_least(input logic [19:0] addr, input logic [31:0] least, input int limit_cycles,
+                                 input string what, output logic [31:0] data);
+      longint start = vif.core_cycles;
+      data = 0;
+      while (vif.core_cycles - start < limit_cycles) begin
+        rd(addr, data);
+        if (data >= least) return;
+      end
+      fail($sformatf("%s: %h stayed below %0d for %0d cycles (last %0d)", what, addr, least, limit_cycles,
+                     data));
+    endtask
+
+    // Waits for live row `row` to be taken
+    task automatic wait_row(longint row, input int limit_cycles = 400000);
+      logic [31:0] data;
+      poll_at_least(TB_ROW, 32'(row), limit_cycles, $sformatf("wait for row %0d", row), data);
+    endtask
+
+
+    // measurement reader
+    // Pops words into meas_words with MEAS_LO then MEAS_HI. Records never
+    // interleave in the FIFO, so a word belongs to the cluster of the last
+    // first word before it.
+    bit [63:0] meas_words[$];
+    bit [63:0] cluster_words[4][$];
+    int        meas_owner = -1;
+    trk_meas_parser parser;
+
+    function automatic void meas_take(bit [63:0] w);
+      meas_words.push_back(w);
+      parser.push(w);
+      if (w[63]) meas_owner = int'(w[62:61]);
+      if (meas_owner < 0) fail($sformatf("measurement word %h before any first word", w));
+      else cluster_words[meas_owner].push_back(w);
+    endfunction
+
+    task automatic meas_pop(output bit got);
+      logic [31:0] lo;
+      logic [31:0] hi;
+      int resp;
+      got = 1'b0;
+      axi_read(MEAS_LO, lo, resp);
+      if (resp == SLVERR) return;
+      if (resp != OKAY) begin
+        fail($sformatf("MEAS_LO answered %0d", resp));
+        return;
+      end
+      rd(MEAS_HI, hi);
+      meas_take({hi, lo});
+      got = 1'b1;
+    endtask
+
+    task automatic meas_drain();
+      logic [31:0] count;
+      bit got;
+      rd(MEAS_COUNT, count);
+      repeat (count) meas_pop(got);
+    endtask
+
+    // background reader, on while meas_background is set
+    bit meas_background = 1'b0;
+    bit meas_reader_idle = 1'b1;
+
+    task automatic meas_reader();
+      bit got;
+      forever begin
+        while (!meas_background) @(posedge vif.core_clk);
+        meas_reader_idle = 1'b0;
+        while (meas_background) begin
+          logic [31:0] count;
+          rd(MEAS_COUNT, count);
+          if (count == 0) core_wait(64);
+          else repeat (count) meas_pop(got);
+        end
+        meas_reader_idle = 1'b1;
+      end
+    endtask
+
+    task automatic meas_reader_stop();
+      meas_background = 1'b0;
+      while (!meas_reader_idle) @(posedge vif.core_clk);
+    endtask
+
+
+    // bring-up
+    // All three resets are low from time 0. The sample reset stays low until
+    // the run has set the clusters up, so row 0 is the first row captured.
+    task automatic bring_up(bit samples = 1'b1);
+      #(40.3);
+      vif.core_rst_n = 1'b1;
+      vif.axi_rst_n = 1'b1;
+      core_wait(12);
+      vif.checks_on = 1'b1;
+      begin
+        bit ok;
+        poll(BRIDGE_STATUS, 32'h1, 32'h0, 2000, "core domain leaves reset", ok);
+      end
+      expect_read(ID, ID_VALUE, "ID after reset");
+      if (samples) release_sample_reset();
+    endtask
+
+    // firmware and channel rows
+    task automatic load_image(int k, trk_image img);
+      /*verilator unroll_disable*/
+      for (int a = 0; a < img.length * 4; a++) cwr(k, a, img.host_word(a));
+    endtask
+
+    task automatic start_engine(int k, int pc = 0);
+      cwr(k, START_PC, pc);
+      cwr(k, CTRL, 1);
+    endtask
+
+    task automatic halt_engine(int k);
+      bit ok;
+      cwr(k, CTRL, 0);
+      if (k == BROADCAST) begin
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 4; j++)
+          poll(cl(j, STATUS), 32'h1, 32'h1, 2000, $sformatf("cluster %0d halts", j), ok);
+      end else begin
+        poll(cl(k, STATUS), 32'h1, 32'h1, 2000, $sformatf("cluster %0d halts", k), ok);
+      end
+    endtask
+
+    task automatic wait_ebreak(int k, int limit_cycles = 20000);
+      bit ok;
+      poll(cl(k, STATUS), 32'h3, 32'h3, limit_cycles, $sformatf("cluster %0d reaches EBREAK", k), ok);
+    endtask
+
+    task automatic write_row(int k, int base, int ch, bit [255:0] row);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) cwr(k, base + 8 * ch + i, row[32 * i +: 32]);
+    endtask
+
+    task automatic read_row(int k, int base, int ch, output bit [255:0] row);
+      logic [31:0] data;
+      row = '0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        crd(k, base + 8 * ch + i, data);
+        row[32 * i +: 32] = data;
+      end
+    endtask
+
+    task automatic set_enables(int k, bit [63:0] en);
+      cwr(k, CHAN_EN0, en[31:0]);
+      cwr(k, CHAN_EN1, en[63:32]);
+    endtask
+
+    // A channel whose code never moves: no dump or epoch record, so the
+    // correlator runs without the firmware
+    function automatic bit [255:0] quiet_row(int ch, int band);
+      nco_t n = '0;
+      n.carrier_phase = 32'h0100_0000 * ch;
+      n.carrier_rate = 32'h0001_0000 + 32'h0000_1000 * ch;
+      n.length = 16'd16;
+      n.window = 16'h5A3C ^ 16'(ch);
+      n.g1 = 14'h3FFF;
+      n.g2 = 14'h0155;
+      n.band = 2'(band);
+      n.g1_mask = 14'h2C07;
+      n.g2_mask = 14'h3803;
+      n.g2_init = 14'h0155;
+      return nco_pack(n);
+    endfunction
+
+    // Engine program that zeroes the loop-filter memory, registers and ACC
+    function automatic trk_image clear_program();
+      trk_image img = new("clear");
+      int top;
+      img.put(bundle(ADDI(1, 0, 0)));
+      img.put(bundle(LUI(2, 1)));
+      top = img.here();
+      img.put(bundle(ADDI(1, 1, 4), NOP1, SW(1, 0)));
+      img.put(bundle(BNE(1, 2, offset(img.here(), top))));
+      /*verilator unroll_disable*/
+      for (int r = 1; r < 16; r++) img.put(bundle(ADDI(r, 0, 0)));
+      img.put(bundle(NOP0, MUL(0, 0, 0)));
+      img.put(NOP_BUNDLE);
+      img.put(bundle(EBREAK()));
+      return img;
+    endfunction
+
+    // sample rows
+    // Row j of the capture since its last reset completes on rising edge
+    // sample_origin + shift + 16 j + 15. The interface leaves the shift (the
+    // reset synchronizer and pin register) to the design, so row counts are
+    // read only in the middle of a row, where shifts of 0 to 4 agree.
+    function automatic longint rows_done(longint edge_count);
+      longint e;
+      e = edge_count - (vif.sample_origin + 2 + 15);
+      return e < 0 ? 0 : e / 16 + 1;
+    endfunction
+
+    // Waits for the middle of a capture row (phase 8 of 16 after the origin)
+    task automatic wait_mid_row();
+      @(posedge vif.sample_clk);
+      while (((vif.sample_edges - vif.sample_origin) & 15) != 8) @(posedge vif.sample_clk);
+    endtask
+
+    // expected records
+    // The scenario of a records run: initial rows, enables per bank, tap
+    // spacing and epochs per cluster, and the forwarder firmware. The model
+    // turns it into the words that each cluster must send.
+    bit [255:0] scene_nco[4][64];
+    bit [63:0]  scene_enable[4][32];
+    int         scene_spacing[4];
+    bit [35:0]  scene_epochs[$];
+    bit [255:0] scene_final_nco[4][64];
+    bit [63:0]  expected_words[4][$];
+
+    task automatic scene_clear();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        scene_spacing[k] = 0;
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 64; c++) scene_nco[k][c] = '0;
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 32; b++) scene_enable[k][b] = '0;
+      end
+      scene_epochs.delete();
+    endtask
+
+    function automatic void scene_expect(int banks, int shift);
+      bit [255:0] rows[$];
+      trk_correlator cor[4];
+      trk_engine eng[4];
+      trk_image fw = gated(fw_forward());
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        expected_words[k].delete();
+        cor[k] = new(taps);
+        cor[k].dump_at_word_end = 1'b1;
+        cor[k].tap_spacing = scene_spacing[k];
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 64; c++) cor[k].nco[c] = scene_nco[k][c];
+        /*verilator unroll_disable*/
+        foreach (scene_epochs[e]) cor[k].add_epoch(scene_epochs[e]);
+        eng[k] = new(k);
+        eng[k].load(fw);
+        eng[k].start(0);
+      end
+      /*verilator unroll_disable*/
+      for (int b = 0; b < banks; b++) begin
+        rows.delete();
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 64; r++) rows.push_back(row_at(64 * b + r, shift));
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          cor[k].set_enables(scene_enable[k][b]);
+          cor[k].records.delete();
+          cor[k].process_bank(64 * b, rows);
+          /*verilator unroll_disable*/
+          foreach (cor[k].records[i]) eng[k].push_record(cor[k].records[i]);
+          void'(eng[k].run(200000));
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        foreach (eng[k].meas[i]) expected_words[k].push_back(eng[k].meas[i].data);
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 64; c++) scene_final_nco[k][c] = cor[k].nco[c];
+      end
+    endfunction
+
+    // TAPS is a parameter of the partition, so it is read from the first
+    // dump header (bits 7:0 of record word 0, the high half of the first
+    // forwarded word). Dump headers have bits 31:28 = 1, so bit 60 is set.
+    int taps = 5;
+
+    function automatic void find_taps();
+      int found = -1;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < cluster_words[k].size(); i++) begin
+          bit [63:0] w = cluster_words[k][i];
+          if (w[63] && w[60] && w[59:57] == 0) begin
+            if (found < 0) found = int'(w[39:32]);
+            else if (int'(w[39:32]) != found)
+              fail($sformatf("dump headers give TAPS %0d and %0d", found, w[39:32]));
+          end
+        end
+      end
+      if (found < 0) return;
+      if (found < 3 || found > 7) fail($sformatf("dump header gives TAPS %0d, outside 3 to 7", found));
+      else if (found != taps) begin
+        taps = found;
+        note($sformatf("the clusters report TAPS = %0d in their dump headers", taps));
+      end
+    endfunction
+
+    // Words of cluster k that match the model from the start
+    function automatic int scene_prefix(int k);
+      int n = 0;
+      while (n < expected_words[k].size() && n < cluster_words[k].size() &&
+             expected_words[k][n] == cluster_words[k][n]) n++;
+      return n;
+    endfunction
+
+    // Compares every cluster's words with the model for the first `banks`
+    // banks. The shift from the sample origin to row 0 is found once, over
+    // 0 to 8 samples, and must then hold for every word of every cluster.
+    task automatic scene_check(int banks, bit exact_count, output int shift_found);
+      int best_shift = -1;
+      int best_total = -1;
+      shift_found = -1;
+      find_taps();
+      /*verilator unroll_disable*/
+      for (int shift = 0; shift <= 8; shift++) begin
+        int total = 0;
+        bit all = 1'b1;
+        scene_expect(banks, shift);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          int n = scene_prefix(k);
+          total += n;
+          if (n != expected_words[k].size()) all = 1'b0;
+          if (exact_count && cluster_words[k].size() != expected_words[k].size()) all = 1'b0;
+        end
+        if (all) begin
+          shift_found = shift;
+          break;
+        end
+        if (total > best_total) begin
+          best_total = total;
+          best_shift = shift;
+        end
+      end
+      if (shift_found >= 0) begin
+        int words = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) words += expected_words[k].size();
+        note($sformatf("records of %0d banks match the model: %0d words, row 0 starts %0d samples after the origin",
+                       banks, words, shift_found));
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++)
+          if (expected_words[k].size() == 0 && scene_enable[k][0] != 0)
+            fail($sformatf("cluster %0d: the model expects no words", k));
+        return;
+      end
+      scene_expect(banks, best_shift);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        int n = scene_prefix(k);
+        if (n < expected_words[k].size())
+          fail($sformatf("cluster %0d word %0d of %0d is %h, the model gives %h (shift %0d)", k, n,
+                         expected_words[k].size(), n < cluster_words[k].size() ? cluster_words[k][n] : 'x,
+                         expected_words[k][n], best_shift));
+        else if (exact_count && cluster_words[k].size() != expected_words[k].size())
+          fail($sformatf("cluster %0d sent %0d words, the model gives %0d; word %0d is %h", k, cluster_words[k].size(),
+                         expected_words[k].size(), n, n < cluster_words[k].size() ? cluster_words[k][n] : 64'h0));
+      end
+    endtask
+
+    // Waits until no cluster is busy: correlator idle and record queue empty
+    task automatic wait_quiet();
+      logic [31:0] status;
+      logic [31:0] queues;
+      longint start;
+      int busy;
+      start = vif.core_cycles;
+      forever begin
+        busy = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          crd(k, STATUS, status);
+          crd(k, QUEUES, queues);
+          if (status[3] || queues[4:0] != 0) busy++;
+        end
+        if (busy == 0) return;
+        if (vif.core_cycles - start > 20000) begin
+          fail($sformatf("clusters never went quiet (from cycle %0d to %0d)", start, vif.core_cycles));
+          /*verilator unroll_disable*/
+          for (int k = 0; k < 4; k++) show_cluster(k);
+          return;
+        end
+      end
+    endtask
+
+    task automatic show_cluster(int k);
+      logic [31:0] v[6];
+      crd(k, STATUS, v[0]);
+      crd(k, QUEUES, v[1]);
+      crd(k, PC, v[2]);
+      crd(k, UPDATES, v[3]);
+      crd(k, EXPECTED_ROW, v[4]);
+      rd(BW_LAG0 + 4 * k, v[5]);
+      note($sformatf("cluster %0d: STATUS %h QUEUES %h PC %0d UPDATES %0d EXPECTED_ROW %0d BW_LAG %h", k, v[0], v[1],
+                     v[2], v[3], v[4], v[5]));
+    endtask
+
+    // Stops the reader once the FIFO stays empty
+    task automatic drain_all();
+      logic [31:0] count;
+      meas_reader_stop();
+      do begin
+        meas_drain();
+        core_wait(200);
+        rd(MEAS_COUNT, count);
+      end while (count != 0);
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      parser.errors.delete();
+    endtask
+
+    // Row bookkeeping that every run ends with: no word dropped for a wrong
+    // row and the expected rows of the top and the clusters agree
+    task automatic check_rows(int k, string when);
+      logic [31:0] status;
+      logic [31:0] cluster_row;
+      logic [31:0] top_row;
+      crd(k, STATUS, status);
+      if (status[15:8] != 0) fail($sformatf("%s: cluster %0d dropped %0d band words", when, k, status[15:8]));
+      // A row can reach the cluster between the two reads, so a difference
+      // is read again in the middle of the next row before it counts.
+      /*verilator unroll_disable*/
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        wait_mid_row();
+        crd(k, EXPECTED_ROW, cluster_row);
+        rd(BW_EXPECTED0 + 4 * k, top_row);
+        if (cluster_row == top_row) return;
+      end
+      fail($sformatf("%s: cluster %0d expects row %0d, the top %0d", when, k, cluster_row, top_row));
+    endtask
+
+    // axi_errors
+    task automatic run_axi_errors();
+      logic [31:0] data;
+      int resp;
+      trk_image spin = new("spin");
+      trk_image stop = new("stop");
+      trk_image raise = new("raise");
+      logic [19:0] unmapped[9] = '{20'h0001C, 20'h00078, 20'h00800, 20'h00FFC, 20'h01000, 20'h0F000,
+                                   20'h60000, 20'hA0000, 20'hFFFFC};
+      int refused[5] = '{'h0C20, 'h0FFF, 'h1000, 'h2345, 'h3FFF};
+      spin.put(bundle(JAL(0, 0)));
+      stop.put(bundle(EBREAK()));
+      raise.put(bundle(NOP0, NOP1, IRQ()));
+      raise.put(bundle(EBREAK()));
+      bring_up(1'b0);
+
+      // reset values
+      expect_read(ID + 3, ID_VALUE, "address bits 1:0 ignored");
+      expect_read(TB_CTRL, 0, "TB_CTRL reset value");
+      expect_read(TB_ROW, 0, "TB_ROW with the sample domain in reset");
+      expect_read(EPOCH_INTERVAL, 16384, "EPOCH_INTERVAL reset value");
+      expect_read(EPOCH_COUNT, 0, "EPOCH_COUNT reset value");
+      expect_read(MEAS_COUNT, 0, "MEAS_COUNT reset value");
+      expect_read(MEAS_THRESHOLD, 1, "MEAS_THRESHOLD reset value");
+      expect_read(IRQ_STATUS, 0, "IRQ_STATUS reset value");
+      expect_read(IRQ_ENABLE, 0, "IRQ_ENABLE reset value");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        expect_read(BW_EXPECTED0 + 4 * k, 0, "BW_EXPECTED reset value");
+        expect_read(BW_LAG0 + 4 * k, 0, "BW_LAG reset value");
+        expect_read(BW_CREDITS0 + 4 * k, 128, "BW_CREDITS reset value");
+        expect_read(cl(k, STATUS), 32'h1, "cluster halted after reset", 32'hFF0F);
+        expect_read(cl(k, CTRL), 0, "CTRL reset value");
+        expect_read(cl(k, CHAN_EN0), 0, "CHAN_EN0 reset value");
+        expect_read(cl(k, CHAN_GEN1), 0, "CHAN_GEN1 reset value");
+        expect_read(cl(k, TAP_SPACING), 0, "TAP_SPACING reset value");
+      end
+      if (vif.irq !== 1'b0) fail("irq high after reset");
+
+      // decode errors
+      /*verilator unroll_disable*/
+      foreach (unmapped[i]) begin
+        logic [19:0] a;
+        a = unmapped[i];
+        axi_read(a, data, resp);
+        if (resp != DECERR) fail($sformatf("read of %h answered %0d, expected DECERR", a, resp));
+        axi_write(a, 32'h1, resp);
+        if (resp != DECERR) fail($sformatf("write to %h answered %0d, expected DECERR", a, resp));
+      end
+
+      // strobes and read-only registers
+      axi_write(TB_CTRL, 32'h1, resp, 4'h1);
+      if (resp != SLVERR) fail($sformatf("partial-strobe write answered %0d", resp));
+      expect_read(TB_CTRL, 0, "partial-strobe write changed nothing");
+      axi_write(cl(1, START_PC), 32'h77, resp, 4'h7);
+      if (resp != SLVERR) fail($sformatf("partial-strobe cluster write answered %0d", resp));
+      expect_read(cl(1, START_PC), 0, "partial-strobe cluster write changed nothing");
+      wr(ID, 32'h1234_5678);
+      expect_read(ID, ID_VALUE, "write to ID ignored");
+      wr(MEAS_COUNT, 32'h55);
+      expect_read(MEAS_COUNT, 0, "write to MEAS_COUNT ignored");
+      wr(BRIDGE_STATUS, 32'h1);
+      expect_read(BRIDGE_STATUS, 0, "BRIDGE_STATUS out of reset", 32'h1);
+      cwr(0, STATUS, 32'h0);
+      expect_read(cl(0, STATUS), 32'h1, "write to STATUS ignored", 32'h1);
+      wr(BW_CTRL, 32'h0);
+      expect_read(BW_CTRL, 0, "BW_CTRL reads 0");
+
+      // registers that clamp or mask
+      wr(EPOCH_INTERVAL, 100);
+      expect_read(EPOCH_INTERVAL, 16384, "EPOCH_INTERVAL below 16384");
+      wr(EPOCH_INTERVAL, 20001);
+      expect_read(EPOCH_INTERVAL, 20001, "EPOCH_INTERVAL");
+      wr(EPOCH_NEXT_LO, 32'hDEAD_BEEF);
+      expect_read(EPOCH_NEXT_LO, 32'hDEAD_BEEF, "EPOCH_NEXT_LO");
+      wr(EPOCH_NEXT_HI, 32'h0000_000A);
+      expect_read(EPOCH_NEXT_HI, 32'hA, "EPOCH_NEXT_HI", 32'hF);
+
+      // empty FIFO and the level interrupt
+      axi_read(MEAS_LO, data, resp);
+      if (resp != SLVERR) fail($sformatf("MEAS_LO on an empty FIFO answered %0d", resp));
+      wr(MEAS_THRESHOLD, 0);
+      expect_read(IRQ_STATUS, 1, "FIFO level bit with threshold 0", 32'h1);
+      core_wait(8);
+      if (vif.irq !== 1'b0) fail("irq high with IRQ_ENABLE 0");
+      wr(IRQ_ENABLE, 1);
+      core_wait(8);
+      if (vif.irq !== 1'b1) fail("irq low with the FIFO level bit enabled");
+      wr(MEAS_THRESHOLD, 1);
+      core_wait(8);
+      if (vif.irq !== 1'b0) fail("irq high after the threshold went back to 1");
+      wr(IRQ_ENABLE, 0);
+
+      // cluster address map
+      /*verilator unroll_disable*/
+      foreach (refused[i]) begin
+        int w;
+        w = refused[i];
+        axi_read(cl(2, w), data, resp);
+        if (resp != SLVERR || data !== 0)
+          fail($sformatf("read of cluster word %h answered %0d with %h", w, resp, data));
+        axi_write(cl(2, w), 32'h1, resp);
+        if (resp != SLVERR) fail($sformatf("write to cluster word %h answered %0d", w, resp));
+      end
+
+      // broadcast
+      wr(cl(BROADCAST, START_PC), 32'h5A);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) expect_read(cl(k, START_PC), 32'h5A, $sformatf("broadcast START_PC, cluster %0d", k));
+      axi_read(cl(BROADCAST, START_PC), data, resp);
+      if (resp != SLVERR) fail($sformatf("broadcast read answered %0d", resp));
+      axi_write(cl(BROADCAST, 'h0C20), 32'h1, resp);
+      if (resp != SLVERR) fail($sformatf("broadcast write to an unmapped word answered %0d", resp));
+
+      // firmware while running, and a broadcast that one cluster refuses
+      cwr(2, 'h9, 32'h0);
+      load_image(2, spin);
+      start_engine(2);
+      expect_read(cl(2, CTRL), 1, "CTRL reads 1 while running");
+      expect_read(cl(2, STATUS), 0, "STATUS while running", 32'h3);
+      axi_read(cl(2, 'h0), data, resp);
+      if (resp != SLVERR) fail($sformatf("firmware read while running answered %0d", resp));
+      axi_write(cl(2, 'h8), 32'h1111_2222, resp);
+      if (resp != SLVERR) fail($sformatf("firmware write while running answered %0d", resp));
+      axi_write(cl(BROADCAST, 'h9), 32'h3333_4444, resp);
+      if (resp != SLVERR) fail($sformatf("broadcast write that cluster 2 refuses answered %0d", resp));
+      begin
+        logic [31:0] first;
+        logic [31:0] second;
+        crd(2, RUN_CYCLES, first);
+        core_wait(40);
+        crd(2, RUN_CYCLES, second);
+        if (second <= first) fail($sformatf("RUN_CYCLES did not grow while running (%0d, %0d)", first, second));
+      end
+      expect_read(cl(2, PC), 0, "PC of the spinning engine", 32'hFF);
+      halt_engine(2);
+      expect_read(cl(2, 'h9), 32'h0000_0000, "cluster 2 firmware kept the refused broadcast out");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k += (k == 1) ? 2 : 1)
+        expect_read(cl(k, 'h9), 32'h3333_4444, $sformatf("broadcast firmware write, cluster %0d", k));
+
+      // EBREAK and firmware interrupts up to the irq pin
+      load_image(1, stop);
+      cwr(1, C_IRQ_ENABLE, 1);
+      wr(IRQ_ENABLE, 32'h200);
+      start_engine(1);
+      wait_ebreak(1);
+      expect_read(cl(1, C_IRQ_STATUS), 1, "EBREAK sets the cluster IRQ_STATUS bit 0", 32'h3);
+      expect_read(IRQ_STATUS, 32'h200, "cluster 1 irq in the top IRQ_STATUS", 32'hFF1);
+      core_wait(8);
+      if (vif.irq !== 1'b1) fail("irq low with cluster 1 interrupt enabled");
+      cwr(1, C_IRQ_STATUS, 1);
+      expect_read(cl(1, C_IRQ_STATUS), 0, "IRQ_STATUS bit 0 cleared by writing 1", 32'h3);
+      core_wait(8);
+      if (vif.irq !== 1'b0) fail("irq high after the cluster interrupt was cleared");
+      load_image(3, raise);
+      cwr(3, C_IRQ_ENABLE, 2);
+      wr(IRQ_ENABLE, 32'h800);
+      start_engine(3);
+      wait_ebreak(3);
+      expect_read(cl(3, C_IRQ_STATUS), 3, "IRQ instruction sets bit 1", 32'h3);
+      core_wait(8);
+      if (vif.irq !== 1'b1) fail("irq low with the firmware interrupt enabled");
+      cwr(3, C_IRQ_STATUS, 2);
+      core_wait(8);
+      if (vif.irq !== 1'b0) fail("irq high after the firmware interrupt was cleared");
+      wr(IRQ_ENABLE, 0);
+
+      // a write and a read in flight together
+      fork
+        wr(cl(0, START_PC), 32'h21);
+        expect_read(cl(0, START_PC), 32'h5A, "read beside a write", 32'h0);
+        expect_read(ID, ID_VALUE, "ID beside a cluster write");
+      join
+      expect_read(cl(0, START_PC), 32'h21, "START_PC after the concurrent write");
+    endtask
+
+    // engine
+    // Four hazard programs run at a time, one per cluster, each from cleared
+    // memory and registers. RUN_CYCLES less that of the baseline must equal
+    // the model's cycle count less the baseline's.
+    task automatic run_engine();
+      trk_image clear = clear_program();
+      trk_image base = fw_baseline();
+      longint base_dut = -1;
+      longint base_model;
+      logic [31:0] data;
+      begin
+        trk_engine m = new(0);
+        m.load(base);
+        m.start(0);
+        void'(m.run(100));
+        base_model = m.cycles;
+      end
+      bring_up(1'b0);
+      load_image(BROADCAST, base);
+      start_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_ebreak(k);
+        crd(k, RUN_CYCLES, data);
+        if (k == 0) base_dut = data;
+        else if (data != base_dut) fail($sformatf("baseline RUN_CYCLES %0d in cluster %0d, %0d in cluster 0", data, k, base_dut));
+      end
+      note($sformatf("baseline RUN_CYCLES %0d, model %0d", base_dut, base_model));
+
+      /*verilator unroll_disable*/
+      for (int first = 0; first < hazard_count(); first += 4) begin
+        trk_engine m[4];
+        trk_image img[4];
+        load_image(BROADCAST, clear);
+        start_engine(BROADCAST);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) wait_ebreak(k, 40000);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4 && first + k < hazard_count(); k++) begin
+          img[k] = hazard_program(first + k);
+          load_image(k, img[k]);
+          cwr(k, C_IRQ_STATUS, 3);
+          m[k] = new(k);
+          m[k].load(img[k]);
+          m[k].start(0);
+          if (m[k].run(100000) != ENGINE_EBREAK) fail($sformatf("model of %s does not reach EBREAK", img[k].name));
+        end
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4 && first + k < hazard_count(); k++) start_engine(k);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4 && first + k < hazard_count(); k++) begin
+          string name = img[k].name;
+          wait_ebreak(k);
+          crd(k, RUN_CYCLES, data);
+          if (longint'(data) - base_dut != m[k].cycles - base_model)
+            fail($sformatf("%s: RUN_CYCLES %0d is %0d over the baseline, the model gives %0d", name, data,
+                           longint'(data) - base_dut, m[k].cycles - base_model));
+          else
+            note($sformatf("%s: %0d cycles over the baseline, as the model", name, longint'(data) - base_dut));
+          if (m[k].irq_count > 0) expect_read(cl(k, C_IRQ_STATUS), 3, {name, ": IRQ_STATUS"}, 32'h3);
+          compare_loop_filter(k, m[k], name);
+        end
+      end
+    endtask
+
+    // Reads the words around everything the model wrote, in both banks
+    task automatic compare_loop_filter(int k, trk_engine m, string name);
+      logic [31:0] data;
+      /*verilator unroll_disable*/
+      for (int bank = 0; bank < 2; bank++) begin
+        int low = 256;
+        int high = -1;
+        /*verilator unroll_disable*/
+        for (int w = 0; w < 256; w++)
+          if (m.lf[bank][w] != 0) begin
+            if (w < low) low = w;
+            high = w;
+          end
+        if (high < 0) begin
+          low = 0;
+          high = 1;
+        end
+        low = (low < 2) ? 0 : low - 2;
+        high = (high > 253) ? 255 : high + 2;
+        /*verilator unroll_disable*/
+        for (int w = low; w <= high; w++)
+          for (int half = 0; half < 2; half++) begin
+            int a = LF_BASE + 512 * bank + 2 * w + half;
+            crd(k, a, data);
+            if (data !== m.lf_read(a))
+              fail($sformatf("%s: loop-filter word %h is %h, the model gives %h", name, a, data, m.lf_read(a)));
+          end
+      end
+    endtask
+
+    // records
+    // Three channels per cluster on varied bands, each cluster on its own tap
+    // spacing, two epochs, the forwarder firmware, and four banks compared
+    // word for word with the model.
+    task automatic run_records();
+      int channels[3] = '{3, 17, 40};
+      bit [63:0] en = '0;
+      logic [31:0] data;
+      logic [31:0] epoch_cycle[4];
+      longint first_epoch = 16 * 70 + 5;
+      longint second_epoch = 16 * 150 + 11;
+      int shift;
+      scene_clear();
+      bring_up(1'b0);
+      load_image(BROADCAST, fw_forward());
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        scene_spacing[k] = k;
+        cwr(k, TAP_SPACING, k);
+        /*verilator unroll_disable*/
+        foreach (channels[i]) begin
+          int c = channels[i];
+          int band = (i + k) % 4;
+          scene_nco[k][c] = nco_pack(src.channel(band, 0, 32'h0400_0000 * i, 32'h1000_0000 * (i + k)));
+          write_row(k, NCO_BASE, c, scene_nco[k][c]);
+          write_row(k, ACC_BASE, c, '0);
+          en[c] = 1'b1;
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
+      set_enables(BROADCAST, en);
+      expect_read(cl(2, CHAN_GEN0), en[31:0], "generation bits after the first enable");
+      scene_epochs.push_back(36'(first_epoch));
+      scene_epochs.push_back(36'(second_epoch));
+      wr(EPOCH_NEXT_HI, 0);
+      wr(EPOCH_NEXT_LO, 32'(first_epoch));
+      wr(TB_CTRL, 1);
+      cwr(BROADCAST, CYCLES, 0);
+      start_engine(BROADCAST);
+      meas_background = 1'b1;
+      release_sample_reset();
+
+      // first epoch
+      wait_row(72);
+      expect_read(EPOCH_COUNT, 1, "EPOCH_COUNT after the first epoch");
+      if (vif.timemark_count != 1) fail($sformatf("%0d timemark pulses after the first epoch", vif.timemark_count));
+      expect_read(EPOCH_NEXT_LO, 32'(first_epoch + 16384), "EPOCH_NEXT after the first epoch");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) crd(k, EPOCH_CYCLE, epoch_cycle[k]);
+      if (epoch_cycle[0] == 0) fail("EPOCH_CYCLE not set by the first epoch");
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 4; k++)
+        if (epoch_cycle[k] != epoch_cycle[0])
+          fail($sformatf("first epoch: EPOCH_CYCLE %0d in cluster %0d, %0d in cluster 0", epoch_cycle[k], k, epoch_cycle[0]));
+      rd(TB_ROW, data);
+      if (data >= 140) fail("the second epoch was set too late");
+      wr(EPOCH_NEXT_LO, 32'(second_epoch));
+      cwr(BROADCAST, CYCLES, 0);
+
+      // second epoch
+      wait_row(153);
+      expect_read(EPOCH_COUNT, 2, "EPOCH_COUNT after the second epoch");
+      if (vif.timemark_count != 2) fail($sformatf("%0d timemark pulses after the second epoch", vif.timemark_count));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) crd(k, EPOCH_CYCLE, epoch_cycle[k]);
+      if (epoch_cycle[0] == 0) fail("EPOCH_CYCLE not set by the second epoch");
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 4; k++)
+        if (epoch_cycle[k] != epoch_cycle[0])
+          fail($sformatf("second epoch: EPOCH_CYCLE %0d in cluster %0d, %0d in cluster 0", epoch_cycle[k], k, epoch_cycle[0]));
+
+      // four banks, then no more records
+      wait_row(4 * 64 + 8);
+      wait_quiet();
+      set_enables(BROADCAST, '0);
+      drain_all();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_mid_row();
+        check_rows(k, "records");
+      end
+      scene_check(4, 1'b1, shift);
+    endtask
+
+    // channels
+    // One enabled channel and two enabled channels, at the edges of the
+    // channel range, over eight or more banks. The firmware is stalled for a bank so
+    // that two full banks are processed back to back, which is where a
+    // channel's rows come from the write-back register.
+    int scene_channels[4][2] = '{'{7, -1}, '{7, 8}, '{0, -1}, '{62, 63}};
+
+    task automatic run_channels();
+      int shift;
+      logic [31:0] banks;
+      bit [255:0] row;
+      logic [31:0] lag;
+      scene_clear();
+      bring_up(1'b0);
+      load_image(BROADCAST, gated(fw_forward()));
+      cwr(BROADCAST, GATE_WORD, 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        bit [63:0] en = '0;
+        scene_spacing[k] = 1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2; i++) begin
+          int c = scene_channels[k][i];
+          if (c < 0) continue;
+          scene_nco[k][c] = nco_pack(src.channel((k + i) % 4, 0, 32'h0800_0000 * i, 32'h2000_0000 * i));
+          write_row(k, NCO_BASE, c, scene_nco[k][c]);
+          write_row(k, ACC_BASE, c, '0);
+          en[c] = 1'b1;
+        end
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
+        set_enables(k, en);
+      end
+      cwr(BROADCAST, TAP_SPACING, 1);
+      start_engine(BROADCAST);
+      meas_background = 1'b1;
+      release_sample_reset();
+
+      // stall between records, in the middle of bank 2
+      wait_row(2 * 64 + 20);
+      wait_quiet();
+      stall_firmware(BROADCAST, 32'h8000_0000);
+      wait_row(4 * 64 + 8);
+      rd(BW_LAG0, lag);
+      note($sformatf("cluster 0 lags %0d rows with its firmware stalled", lag));
+      if (lag == 0) fail("cluster 0 did not fall behind with its firmware stalled");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) release_firmware(k);
+
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        bit ok;
+        poll(BW_LAG0 + 4 * k, 32'hFFFF_FFFF, 32'h0, 40000, $sformatf("cluster %0d catches up", k), ok);
+      end
+      rd(TB_ROW, banks);
+      wait_row(64 * (banks / 64 + 1) + 8);
+      wait_quiet();
+      set_enables(BROADCAST, '0);
+      rd(TB_ROW, banks);
+      banks = banks / 64;
+      drain_all();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_mid_row();
+        check_rows(k, "channels");
+        rd(BW_LAG0 + 4 * k, lag);
+        if (lag > 1) fail($sformatf("cluster %0d still lags %0d rows", k, lag));
+      end
+      scene_check(banks, 1'b1, shift);
+      if (shift < 0) shift = 2;
+      scene_expect(banks, shift);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 2; i++) begin
+          int c = scene_channels[k][i];
+          if (c < 0) continue;
+          read_row(k, NCO_BASE, c, row);
+          if (row != scene_final_nco[k][c])
+            fail($sformatf("cluster %0d channel %0d NCO row %h, the model gives %h", k, c, row, scene_final_nco[k][c]));
+        end
+    endtask
+
+    // replay
+    // Cluster 2's firmware is stalled between records until the cluster lags
+    // by more than a bank; it then catches up by replay and every cluster's
+    // records are compared with the model, so a lost or repeated row shows.
+    // Then cluster 2 is stalled until it is lost, and restarted.
+    task automatic run_replay();
+      int shift;
+      logic [31:0] lag;
+      logic [31:0] data;
+      bit ok;
+      scene_clear();
+      bring_up(1'b0);
+      load_image(BROADCAST, gated(fw_forward()));
+      cwr(BROADCAST, GATE_WORD, 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        bit [63:0] en = '0;
+        scene_spacing[k] = 2;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2; i++) begin
+          int c = (i == 0) ? 5 : 33;
+          scene_nco[k][c] = nco_pack(src.channel((k + 2 * i) % 4, 0, 0, 32'h4000_0000 * i));
+          write_row(k, NCO_BASE, c, scene_nco[k][c]);
+          write_row(k, ACC_BASE, c, '0);
+          en[c] = 1'b1;
+        end
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
+        set_enables(k, en);
+      end
+      cwr(BROADCAST, TAP_SPACING, 2);
+      start_engine(BROADCAST);
+      meas_background = 1'b1;
+      release_sample_reset();
+
+      wait_row(64 + 20);
+      wait_quiet();
+      stall_firmware(2, 32'h8000_0000);
+      poll_at_least(BW_LAG0 + 8, 80, 60000, "cluster 2 falls behind", lag);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k += (k == 1) ? 2 : 1) begin
+        rd(BW_LAG0 + 4 * k, data);
+        if (data != 0) fail($sformatf("cluster %0d lags %0d rows while only cluster 2 is stalled", k, data));
+      end
+      rd(BW_CREDITS0 + 8, data);
+      if (data != 0) fail($sformatf("cluster 2 holds %0d credits while behind", data));
+      release_firmware(2);
+      poll(BW_LAG0 + 8, 32'hFFFF_FFFF, 32'h0, 40000, "cluster 2 catches up", ok);
+
+      rd(TB_ROW, data);
+      wait_row(64 * ((data + 63) / 64 + 1) + 8);
+      wait_quiet();
+      meas_reader_stop();
+      meas_drain();
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      parser.errors.delete();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_mid_row();
+        check_rows(k, "replay");
+      end
+      rd(TB_ROW, data);
+      scene_check(int'(data) / 64, 1'b0, shift);
+
+      // lost and restarted
+      meas_background = 1'b1;
+      wait_quiet();
+      stall_firmware(2, 32'h8000_0000);
+      poll(BW_LAG0 + 8, 32'h8000_0000, 32'h8000_0000, 200000, "cluster 2 is marked lost", ok);
+      rd(BW_LAG0 + 8, lag);
+      if (lag[30:0] <= 1000) fail($sformatf("cluster 2 lost at a lag of %0d rows", lag[30:0]));
+      expect_read(IRQ_STATUS, 32'h40, "lost flag of cluster 2 in IRQ_STATUS", 32'hF0);
+      wr(IRQ_ENABLE, 32'h40);
+      core_wait(8);
+      if (vif.irq !== 1'b1) fail("irq low with the lost interrupt enabled");
+      wr(IRQ_ENABLE, 0);
+      release_firmware(2);
+      cwr(2, RESYNC, 1);
+      expect_read(cl(2, STATUS), 32'h4, "resync pending", 32'h4);
+      wr(BW_CTRL, 32'h4);
+      expect_read(BW_CTRL, 0, "BW_CTRL reads 0");
+      rd(BW_LAG0 + 8, lag);
+      if (lag[31] || lag[30:0] > 1) fail($sformatf("cluster 2 after restart: BW_LAG %h", lag));
+      expect_read(IRQ_STATUS, 32'h0, "lost flag cleared by the restart", 32'hF0);
+      rd(TB_ROW, data);
+      wait_row(data + 3);
+      wait_mid_row();
+      check_rows(2, "after restart");
+      expect_read(cl(2, STATUS), 32'h0, "resync taken", 32'h4);
+      rd(TB_ROW, data);
+      wait_row(64 * ((data + 63) / 64 + 2) + 8);
+      wait_mid_row();
+      rd(BW_LAG0 + 8, lag);
+      if (lag != 0) fail($sformatf("cluster 2 lags %0d rows two banks after the restart", lag));
+      wait_mid_row();
+      check_rows(2, "two banks after restart");
+      meas_reader_stop();
+      meas_drain();
+    endtask
+
+    // updates
+    // Rate updates against disabled channels and stale generation bits. The
+    // NCO rows do not depend on the samples, so they are compared exactly
+    // with the model after each bank.
+    function automatic trk_image update_program(int ch[$], bit gen[$], bit code[$], bit [31:0] rate[$]);
+      trk_image img = new("updates");
+      /*verilator unroll_disable*/
+      foreach (ch[i]) begin
+        bit [31:0] sel = {25'd0, gen[i], 6'(ch[i])};
+        img.put(bundle(ADDI(1, 0, int'(sel))));
+        img.put(bundle(LUI(2, hi20(rate[i]))));
+        img.put(bundle(ADDI(2, 2, lo12(rate[i]))));
+        img.put(bundle(NOP0, NOP1, code[i] ? UPDK(1, 2) : UPDC(1, 2)));
+      end
+      img.put(bundle(EBREAK()));
+      return img;
+    endfunction
+
+    trk_correlator update_model;
+
+    // Waits for the next bank to be processed; runs it in the model too
+    task automatic update_bank(ref longint bank);
+      bit [255:0] rows[$];
+      bank++;
+      wait_row(64 * (bank + 1) + 8);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (int r = 0; r < 64; r++) rows.push_back(row_at(64 * bank + r, 2));
+      update_model.process_bank(64 * bank, rows);
+    endtask
+
+    task automatic check_update_rows(int chans[$], string when);
+      bit [255:0] row;
+      /*verilator unroll_disable*/
+      foreach (chans[i]) begin
+        read_row(0, NCO_BASE, chans[i], row);
+        if (row != update_model.nco[chans[i]])
+          fail($sformatf("%s: channel %0d NCO row %h, the model gives %h", when, chans[i], row, update_model.nco[chans[i]]));
+      end
+    endtask
+
+    task automatic run_updates();
+      longint bank = -1;
+      logic [31:0] data;
+      logic [31:0] gen;
+      trk_image img;
+      int chans[$] = '{5, 9};
+      update_model = new(taps);
+      update_model.dump_at_word_end = 1'b1;
+      bring_up(1'b0);
+      /*verilator unroll_disable*/
+      foreach (chans[i]) begin
+        update_model.nco[chans[i]] = quiet_row(chans[i], i);
+        write_row(0, NCO_BASE, chans[i], update_model.nco[chans[i]]);
+        write_row(0, ACC_BASE, chans[i], '0);
+      end
+      update_model.set_enables(64'h220);
+      set_enables(0, 64'h220);
+      crd(0, CHAN_GEN0, gen);
+      if (gen[5] != update_model.generation[5] || gen[9] != update_model.generation[9])
+        fail($sformatf("CHAN_GEN0 %h after the first enable", gen));
+      release_sample_reset();
+      update_bank(bank);
+      check_update_rows(chans, "bank 0");
+
+      // an update for a channel disabled after it was queued
+      img = update_program('{5, 9, 9}, '{gen[5], gen[9], gen[9]}, '{0, 0, 1},
+                           '{32'h0123_4567, 32'h0002_3456, 32'h0000_0400});
+      load_image(0, img);
+      start_engine(0);
+      wait_ebreak(0);
+      expect_read(cl(0, QUEUES), 32'h300, "three updates queued", 32'h700);
+      update_model.update_queue.push_back('{1'b0, 6'd5, gen[5], 32'h0123_4567});
+      update_model.update_queue.push_back('{1'b0, 6'd9, gen[9], 32'h0002_3456});
+      update_model.update_queue.push_back('{1'b1, 6'd9, gen[9], 32'h0000_0400});
+      set_enables(0, 64'h200);
+      update_model.set_enables(64'h200);
+      update_bank(bank);
+      expect_read(cl(0, QUEUES), 32'h0, "update queue drained", 32'h700);
+      check_update_rows(chans, "disabled channel at the head");
+
+      // a full queue behind a disabled channel's update
+      // The interface drops such an update when it reaches the head, the
+      // plan when the scheduler next reads rows. Both must let the queue
+      // drain by the end of the next bank, so all four channel 9 updates
+      // carry one rate and either reading gives the same rows.
+      img = update_program('{5, 9, 9, 9, 9}, '{gen[5], gen[9], gen[9], gen[9], gen[9]}, '{0, 0, 0, 0, 0},
+                           '{32'h0BAD_0000, 32'h0003_0001, 32'h0003_0001, 32'h0003_0001, 32'h0003_0001});
+      load_image(0, img);
+      start_engine(0);
+      rd(TB_ROW, data);
+      if (data % 64 > 40) fail("update program started too close to the end of a bank");
+      update_model.update_queue.push_back('{1'b0, 6'd5, gen[5], 32'h0BAD_0000});
+      /*verilator unroll_disable*/
+      for (int i = 1; i <= 4; i++) update_model.update_queue.push_back('{1'b0, 6'd9, gen[9], 32'h0003_0001});
+      update_bank(bank);
+      expect_read(cl(0, STATUS), 32'h3, "engine past the full update queue by the end of the bank", 32'h3);
+      update_bank(bank);
+      expect_read(cl(0, QUEUES), 32'h0, "update queue drained two banks later", 32'h700);
+      check_update_rows(chans, "queue behind a disabled channel");
+
+      // stale generation after re-enabling
+      set_enables(0, 64'h220);
+      update_model.set_enables(64'h220);
+      crd(0, CHAN_GEN0, data);
+      if (data[5] == gen[5]) fail("generation bit of channel 5 did not toggle on re-enable");
+      img = update_program('{5, 5}, '{gen[5], !gen[5]}, '{0, 0}, '{32'h0777_0000, 32'h0004_0404});
+      load_image(0, img);
+      start_engine(0);
+      wait_ebreak(0);
+      update_model.update_queue.push_back('{1'b0, 6'd5, gen[5], 32'h0777_0000});
+      update_model.update_queue.push_back('{1'b0, 6'd5, !gen[5], 32'h0004_0404});
+      update_bank(bank);
+      expect_read(cl(0, QUEUES), 32'h0, "update queue drained after re-enable", 32'h700);
+      check_update_rows(chans, "stale generation after re-enable");
+      expect_read(cl(0, NCO_BASE + 8 * 5 + 1), 32'h0004_0404, "channel 5 carrier rate from the current generation");
+    endtask
+
+    // firmware gate
+    // gated() puts a gate in front of every POP of a forwarder or the loop
+    // filter, on the loop-filter word at GATE_WORD. While the word is
+    // negative the engine spins on it, and while it is positive the engine
+    // counts it down, so it runs but takes no records, the record queue
+    // fills and the correlator stops. A halt would not do, because a halted
+    // engine discards its records. The countdown lets the engine resume on
+    // its own while a host write waits and blocks every other access.
+
+    function automatic trk_image gated(trk_image img);
+      int g = img.here();
+      if (img.get(0) != bundle(NOP0, NOP1, POP(1))) fail($sformatf("%s does not start with POP x1", img.name));
+      img.set(0, bundle(JAL(0, offset(0, g))));
+      img.put(bundle(ADDI(6, 0, 'h7F8)));
+      img.put(bundle(NOP0, NOP1, LW(7, 6)));
+      img.put(bundle(BEQ(7, 0, offset(g + 2, g + 6))));
+      img.put(bundle(BLT(7, 0, offset(g + 3, g + 1))));
+      img.put(bundle(ADDI(7, 7, -1)));
+      img.put(bundle(JAL(0, offset(g + 5, g + 1)), NOP1, SW(6, 7)));
+      img.put(bundle(JAL(0, offset(g + 6, 1)), NOP1, POP(1)));
+      return img;
+    endfunction
+
+    task automatic stall_firmware(int k, logic [31:0] count);
+      cwr(k, GATE_WORD, count);
+    endtask
+
+    task automatic release_firmware(int k);
+      cwr(k, GATE_WORD, 0);
+    endtask
+
+    // held host write
+    // Cluster k tracks one channel under the gated forwarder. The firmware
+    // is stalled, so the correlator stops in the middle of the channel's run
+    // in bank 1 with the channel's rows inside. The channel is then disabled
+    // and its carrier rate written: the write must wait until the firmware
+    // resumes and the run is written back.
+
+    bit         held_done = 1'b0;
+    int         held_resp = NO_RESPONSE;
+    longint     held_issued = 0;
+    logic [31:0] held_stall_updates = 0;
+    bit [255:0] held_row = '0;
+
+    task automatic held_setup(int k);
+      load_image(k, gated(fw_forward()));
+      cwr(k, GATE_WORD, 0);
+      held_row = nco_pack(src.channel(0, 0));
+      held_row[127:96] = 32'h6000_0000;
+      write_row(k, NCO_BASE, HELD_CHANNEL, held_row);
+      write_row(k, ACC_BASE, HELD_CHANNEL, '0);
+      set_enables(k, 64'd1 << HELD_CHANNEL);
+      start_engine(k);
+      meas_background = 1'b1;
+    endtask
+
+    // Returns with the write pending, or ok = 0
+    task automatic held_write(int k, output bit ok);
+      logic [31:0] status;
+      logic [31:0] first;
+      logic [31:0] second;
+      longint start;
+      ok = 1'b0;
+      held_done = 1'b0;
+      wait_row(64 + 8);
+      wait_quiet();
+      stall_firmware(k, HELD_SPIN);
+      poll(cl(k, STATUS), 32'h8, 32'h8, 20000, "bank 1 starts", ok);
+      ok = 1'b0;
+      start = vif.core_cycles;
+      do begin
+        crd(k, UPDATES, first);
+        core_wait(300);
+        crd(k, UPDATES, second);
+        crd(k, STATUS, status);
+      end while ((first != second || !status[3]) && vif.core_cycles - start < 20000);
+      if (first != second || !status[3] || second % 64 == 0) begin
+        fail($sformatf("correlator did not stop inside a run (UPDATES %0d, STATUS %h)", second, status));
+        return;
+      end
+      held_stall_updates = second;
+      set_enables(k, '0);
+      held_issued = vif.core_cycles;
+      fork
+        begin
+          int resp;
+          axi_write(cl(k, NCO_BASE + 8 * HELD_CHANNEL + 1), HELD_RATE, resp);
+          held_resp = resp;
+          held_done = 1'b1;
+        end
+      join_none
+      core_wait(300);
+      if (held_done) begin
+        fail($sformatf("write to disabled channel %0d answered while its rows were in the correlator", HELD_CHANNEL));
+        return;
+      end
+      ok = 1'b1;
+    endtask
+
+    // The held write's outcome once the firmware has resumed
+    task automatic held_check(int k);
+      logic [31:0] updates;
+      bit [255:0] row;
+      bit [31:0] rate = held_row[63:32];
+      crd(k, UPDATES, updates);
+      if (updates < 64 * (held_stall_updates / 64 + 1))
+        fail($sformatf("UPDATES %0d after the held write, its channel's run ends at %0d", updates,
+                       64 * (held_stall_updates / 64 + 1)));
+      wait_quiet();
+      read_row(k, NCO_BASE, HELD_CHANNEL, row);
+      if (row[63:32] != HELD_RATE)
+        fail($sformatf("carrier rate %h after the write-back, the host wrote %h", row[63:32], HELD_RATE));
+      if (row[31:0] != held_row[31:0] + 32'd2048 * rate)
+        fail($sformatf("carrier phase %h after two banks, expected %h", row[31:0], held_row[31:0] + 32'd2048 * rate));
+    endtask
+
+    // host_conflicts
+    int first_scene_bank = 0;
+
+    task automatic run_host_conflicts();
+      int shift;
+      logic [31:0] data;
+      logic [31:0] updates;
+      int resp;
+      bit ok;
+      bit [255:0] row;
+      bit [255:0] row_before;
+      trk_image img;
+      bring_up(1'b0);
+
+      // R5: writes to an enabled channel's rows are refused
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 64; c++) begin
+        write_row(1, NCO_BASE, c, quiet_row(c, c % 4));
+        write_row(1, ACC_BASE, c, '0);
+      end
+      set_enables(1, '1);
+      held_setup(2);
+      release_sample_reset();
+      read_row(1, NCO_BASE, 12, row_before);
+      axi_write(cl(1, NCO_BASE + 8 * 12 + 7), 32'h0FFF_FFFF, resp);
+      if (resp != SLVERR) fail($sformatf("write to an enabled channel's NCO row answered %0d", resp));
+      axi_write(cl(1, ACC_BASE + 8 * 12 + 2), 32'h1234_5678, resp);
+      if (resp != SLVERR) fail($sformatf("write to an enabled channel's accumulator row answered %0d", resp));
+      read_row(1, NCO_BASE, 12, row);
+      if (row[255:128] != row_before[255:128]) fail("refused write changed the NCO row");
+      expect_read(cl(1, ACC_BASE + 8 * 12 + 2), 32'h0, "refused write changed the accumulator row");
+
+      // R5 while the correlator runs: refused writes and static words read back
+      wait_row(64 + 2);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 24; i++) begin
+        int c = (i * 11) % 64;
+        axi_write(cl(1, NCO_BASE + 8 * c + 7), 32'h0, resp);
+        if (resp != SLVERR) fail($sformatf("write to enabled channel %0d during a bank answered %0d", c, resp));
+        expect_read(cl(1, NCO_BASE + 8 * c + 7), quiet_row(c, c % 4)[255:224], "static NCO word during a bank");
+      end
+
+      // S4: a write to a channel just disabled waits for the write-back
+      held_write(2, ok);
+      if (ok) begin
+        while (!held_done && vif.core_cycles - held_issued < 40000) @(posedge vif.core_clk);
+        if (!held_done) fail("held write never answered");
+        else if (held_resp != OKAY) fail($sformatf("held write answered %0d", held_resp));
+        note($sformatf("held write answered after %0d cycles", vif.core_cycles - held_issued));
+        held_check(2);
+      end
+
+      // R5 and S1: host writes while the engine stores to the same bank
+      img = new("store_hold");
+      begin
+        bit [31:0] v1 = 32'hA5A5_0001;
+        img.put(bundle(LUI(5, hi20(v1))));
+        img.put(bundle(ADDI(5, 5, lo12(v1))));
+        img.put(bundle(ADDI(4, 0, 'h10)));
+        img.put(bundle(ADDI(6, 0, 'h08), NOP1, NOP2, LOOP1(5, 4095)));
+        img.put(bundle(NOP0, NOP1, SW(6, 5), LOOP0(5, 4095)));
+        img.put(bundle(NOP0, NOP1, LW(3, 4)));
+        img.put(bundle(JAL(0, 0)));
+      end
+      meas_reader_stop();
+      halt_engine(2);
+      load_image(2, img);
+      cwr(2, LF_BASE + 2, 32'h0);
+      cwr(2, LF_BASE + 3, 32'h0);
+      start_engine(2);
+      core_wait(20);
+      cwr(2, LF_BASE + 3, 32'h1111_0003);
+      expect_read(cl(2, LF_BASE + 2), 32'hA5A5_0001, "engine store seen by the host after a host write to the other half");
+      expect_read(cl(2, LF_BASE + 3), 32'h1111_0003, "host write beside a held engine store");
+      cwr(2, LF_BASE + 2, 32'h2222_0002);
+      expect_read(cl(2, LF_BASE + 2), 32'h2222_0002, "host write over a held engine store");
+      expect_read(cl(2, STATUS), 32'h0, "engine still running after the host accesses", 32'h1);
+      halt_engine(2);
+      expect_read(cl(2, LF_BASE + 2), 32'h2222_0002, "host write kept after halt");
+      expect_read(cl(2, LF_BASE + 3), 32'h1111_0003, "host write to the other half kept after halt");
+
+      // R5: a stream of engine stores beside host writes to the other half
+      img = new("store_stream");
+      img.put(bundle(ADDI(6, 0, 'h18)));
+      img.put(bundle(ADDI(5, 5, 1), NOP1, SW(6, 5)));
+      img.put(bundle(JAL(0, offset(2, 1))));
+      load_image(2, img);
+      cwr(2, LF_BASE + 6, 32'h0);
+      cwr(2, LF_BASE + 7, 32'h0);
+      start_engine(2);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 12; i++) begin
+        cwr(2, LF_BASE + 7, 32'h3000_0000 + i);
+        expect_read(cl(2, LF_BASE + 7), 32'h3000_0000 + i, "host half beside engine stores");
+      end
+      halt_engine(2);
+      expect_read(cl(2, LF_BASE + 7), 32'h3000_000B, "host half after halt");
+      crd(2, LF_BASE + 6, data);
+      if (data == 0) fail("engine stores never reached the word");
+
+      // R5: host writes to bank 0 while the engine pops and forwards records
+      // The channel is enabled while bank first_scene_bank fills. Cluster 3 forwards a fast-dumping channel while the host writes a
+      // spare bank-0 word every few cycles. Slot 2 must wait for the host's
+      // access without losing a POP or an MPUSH, so every record must still
+      // match the model.
+      scene_clear();
+      scene_spacing[3] = 0;
+      scene_nco[3][20] = nco_pack(src.channel(1, 0));
+      scene_nco[3][20][127:96] = 32'h6000_0000;
+      load_image(3, gated(fw_forward()));
+      cwr(3, GATE_WORD, 0);
+      write_row(3, NCO_BASE, 20, scene_nco[3][20]);
+      write_row(3, ACC_BASE, 20, '0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 3; k++) cluster_words[k].delete();
+      cluster_words[3].delete();
+      start_engine(3);
+      meas_background = 1'b1;
+      begin
+        logic [31:0] row_now;
+        rd(TB_ROW, row_now);
+        if (row_now % 64 > 56) begin
+          wait_row(64 * (row_now / 64 + 1) + 1);
+          rd(TB_ROW, row_now);
+        end
+        first_scene_bank = row_now / 64;
+      end
+      set_enables(3, 64'd1 << 20);
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 32; b++) scene_enable[3][b] = (b < first_scene_bank) ? '0 : 64'd1 << 20;
+      wait_row(64 * first_scene_bank + 60);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3000; i++) begin
+        cwr(3, 'h5F0, i);
+        if (i % 200 == 0) begin
+          logic [31:0] row_now;
+          rd(TB_ROW, row_now);
+          if (row_now >= 64 * (first_scene_bank + 3) + 8) break;
+        end
+      end
+      wait_row(64 * (first_scene_bank + 3) + 8);
+      wait_quiet();
+      set_enables(3, '0);
+      drain_all();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 3; k++) cluster_words[k].delete();
+      scene_check(first_scene_bank + 3, 1'b1, shift);
+    endtask
+
+
+    // reset_core
+    // A core reset while a host write waits in cluster 1, released in the
+    // middle of a row after an odd number of captured rows
+    task automatic run_reset_core();
+      logic [31:0] data;
+      logic [31:0] id_data;
+      int id_resp;
+      int write_resp;
+      bit ok = 1'b0;
+      bit blocked = 1'b1;
+      logic [31:0] phase;
+      longint release_edge;
+      bring_up(1'b0);
+      held_setup(1);
+      wr(TB_CTRL, 0);
+      wr(MEAS_THRESHOLD, 5);
+      wr(EPOCH_INTERVAL, 20000);
+      cwr(3, START_PC, 32'h11);
+      release_sample_reset();
+      wait_row(64 + 8);
+      meas_reader_stop();
+      held_write(1, ok);
+      if (!ok) begin
+        fail("no held write to reset on");
+        return;
+      end
+      core_wait(6);
+      if (held_done) fail("held write answered before the core reset");
+
+      // reset with the write in the core half
+      vif.checks_on = 1'b0;
+      #(0.37);
+      vif.core_rst_n = 1'b0;
+      fork
+        begin
+          longint start = vif.core_cycles;
+          while (!held_done && vif.core_cycles - start <= 400) @(posedge vif.core_clk);
+        end
+      join
+      if (!held_done) fail("held write not answered during the core reset");
+      else if (held_resp != SLVERR) fail($sformatf("held write answered %0d across the core reset, expected SLVERR", held_resp));
+      expect_read(BRIDGE_STATUS, 1, "BRIDGE_STATUS during the core reset", 32'h1);
+
+      // accesses presented during the reset wait for its end
+      fork
+        axi_read(ID, id_data, id_resp);
+        axi_write(cl(3, START_PC), 32'h33, write_resp);
+        begin
+          repeat (40) begin
+            @(posedge vif.axi_clk);
+            if (vif.s_axi_arready === 1'b1 || vif.s_axi_awready === 1'b1) blocked = 1'b0;
+          end
+          if (!blocked) fail("AWREADY or ARREADY high during the core reset");
+          while (!((rows_done(vif.sample_edges) % 2) == 1 && ((vif.sample_edges - vif.sample_origin) & 15) == 8))
+            @(posedge vif.sample_clk);
+          #(1.7);
+          release_edge = vif.sample_edges;
+          vif.core_rst_n = 1'b1;
+        end
+      join
+      if (id_resp != OKAY || id_data != ID_VALUE)
+        fail($sformatf("ID read across the core reset answered %0d with %h", id_resp, id_data));
+      if (write_resp != OKAY) fail($sformatf("cluster write across the core reset answered %0d", write_resp));
+      core_wait(8);
+      vif.checks_on = 1'b1;
+      expect_read(BRIDGE_STATUS, 0, "BRIDGE_STATUS after the core reset", 32'h1);
+      expect_read(cl(3, START_PC), 32'h33, "cluster write accepted after the core reset");
+      expect_read(TB_CTRL, 0, "TB_CTRL after the core reset");
+      expect_read(MEAS_THRESHOLD, 1, "MEAS_THRESHOLD after the core reset");
+      expect_read(EPOCH_INTERVAL, 16384, "EPOCH_INTERVAL after the core reset");
+      expect_read(cl(1, CHAN_EN0), 0, "CHAN_EN0 after the core reset");
+      expect_read(cl(1, STATUS), 1, "engine halted after the core reset", 32'h3);
+      begin
+        logic [31:0] credits;
+        logic [31:0] expected_row;
+        wait_mid_row();
+        rd(BW_CREDITS0 + 4, credits);
+        rd(BW_EXPECTED0 + 4, expected_row);
+        if (expected_row >= 64 || credits + expected_row != 128)
+          fail($sformatf("cluster 1 holds %0d credits with %0d rows taken since the core reset", credits, expected_row));
+      end
+
+      // R11: rows counted from the release, none added by the reset
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        longint want;
+        wait_mid_row();
+        want = rows_done(vif.sample_edges) - rows_done(release_edge);
+        rd(TB_ROW, data);
+        if (data != want) fail($sformatf("TB_ROW %0d, %0d rows captured since the core reset", data, want));
+        check_rows(1, "after the core reset");
+        repeat (16 * (i + 1)) @(posedge vif.sample_clk);
+      end
+    endtask
+
+    // reset_axi
+    task automatic run_reset_axi();
+      logic [31:0] data;
+      int resp;
+      int write_resp;
+      bit ok = 1'b0;
+      logic [31:0] phase;
+      bring_up(1'b0);
+      held_setup(2);
+      release_sample_reset();
+      wait_row(64 + 8);
+      meas_reader_stop();
+      held_write(2, ok);
+      if (!ok) begin
+        fail("no held write to reset on");
+        return;
+      end
+      core_wait(6);
+      if (held_done) fail("held write answered before the AXI reset");
+
+      // reset with the write in the core half
+      #(0.41);
+      vif.axi_rst_n = 1'b0;
+      vif.axi_abort = 1'b1;
+      while (!held_done) @(posedge vif.core_clk);
+      repeat (4) @(posedge vif.axi_clk);
+      repeat (8) begin
+        @(posedge vif.axi_clk);
+        if (vif.s_axi_awready === 1'b1 || vif.s_axi_arready === 1'b1 || vif.s_axi_wready === 1'b1)
+          fail("a ready output high during the AXI reset");
+        if (vif.s_axi_bvalid === 1'b1 || vif.s_axi_rvalid === 1'b1) fail("a response during the AXI reset");
+      end
+      #(0.29);
+      vif.axi_rst_n = 1'b1;
+      vif.axi_abort = 1'b0;
+
+      // first accesses after the reset
+      fork
+        axi_read(cl(2, UPDATES), data, resp);
+        axi_write(TB_CTRL, 32'h0, write_resp);
+      join
+      if (resp != OKAY) fail($sformatf("first read after the AXI reset answered %0d", resp));
+      if (write_resp != OKAY) fail($sformatf("first write after the AXI reset answered %0d", write_resp));
+      if (data < 64 * (held_stall_updates / 64 + 1))
+        fail($sformatf("read accepted before the held write was done (UPDATES %0d)", data));
+      note($sformatf("first read after the AXI reset answered after %0d cycles: UPDATES %0d",
+                     vif.core_cycles - held_issued, data));
+      expect_read(ID, ID_VALUE, "ID after the AXI reset");
+      held_check(2);
+      cwr(0, START_PC, 32'h44);
+      expect_read(cl(0, START_PC), 32'h44, "cluster write after the AXI reset");
+      wait_mid_row();
+      check_rows(2, "after the AXI reset");
+    endtask
+
+    // reset_sample
+    // Sample resets after an odd and an even number of rows, with reads in
+    // flight throughout. TB_ROW must stand still during a reset and then
+    // count only rows captured after it.
+    // Shared with a forked branch, so they are members rather than locals
+    bit sample_reading = 1'b0;
+    int sample_reads = 0;
+
+    task automatic sample_reader();
+      logic [31:0] value;
+      while (sample_reading) begin
+        crd(0, CHAN_EN0, value);
+        if (value != 32'h0000_F00F) fail($sformatf("CHAN_EN0 read %h during sample resets", value));
+        sample_reads++;
+      end
+    endtask
+
+    // Waits for the middle of a row after a count of captured rows with the
+    // given parity
+    task automatic wait_row_parity(int parity);
+      longint rows;
+      longint phase;
+      forever begin
+        @(posedge vif.sample_clk);
+        rows = rows_done(vif.sample_edges);
+        phase = (vif.sample_edges - vif.sample_origin) & 15;
+        if (rows % 2 == parity && phase == 8) return;
+      end
+    endtask
+
+    task automatic run_reset_sample();
+      logic [31:0] data;
+      longint rows_before;
+      longint rows_earlier = 0;
+      int hold;
+      bit [63:0] en = 64'h0000_0000_0000_F00F;
+      bring_up(1'b0);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 64; c++)
+        if (en[c]) begin
+          write_row(0, NCO_BASE, c, quiet_row(c, c % 4));
+          write_row(0, ACC_BASE, c, '0);
+        end
+      set_enables(0, en);
+      release_sample_reset();
+      wait_row(64 + 5);
+      sample_reading = 1'b1;
+      sample_reads = 0;
+      fork
+        sample_reader();
+      join_none
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 2; round++) begin
+        hold = (round == 0) ? 37 : 5;
+        wait_row_parity(round == 0 ? 1 : 0);
+        repeat (3) @(posedge vif.sample_clk);
+        rd(TB_ROW, data);
+        rows_before = data;
+        note($sformatf("sample reset %0d after %0d rows, held for %0d samples", round, data, hold));
+        if (rows_before != rows_earlier + rows_done(vif.sample_edges))
+          fail($sformatf("TB_ROW %0d before the sample reset, %0d + %0d rows captured", data, rows_earlier,
+                         rows_done(vif.sample_edges)));
+        #(2.3);
+        vif.sample_rst_n = 1'b0;
+        repeat (hold) @(posedge vif.sample_clk);
+        rd(TB_ROW, data);
+        if (data != rows_before) fail($sformatf("TB_ROW moved from %0d to %0d during the sample reset", rows_before, data));
+        release_sample_reset();
+        rows_earlier = rows_before;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 5; i++) begin
+          wait_mid_row();
+          rd(TB_ROW, data);
+          if (data != rows_before + rows_done(vif.sample_edges))
+            fail($sformatf("TB_ROW %0d after the sample reset, expected %0d + %0d captured", data, rows_before,
+                           rows_done(vif.sample_edges)));
+          repeat (4 + 8 * i) @(posedge vif.sample_clk);
+        end
+      end
+      sample_reading = 1'b0;
+      core_wait(200);
+      if (sample_reads < 10) fail($sformatf("only %0d reads during the sample resets", sample_reads));
+      rd(TB_ROW, data);
+      wait_row(64 * (data / 64 + 1) + 4);
+      wait_quiet();
+      wait_mid_row();
+      check_rows(0, "after the sample resets");
+      rd(BW_LAG0, data);
+      if (data != 0) fail($sformatf("cluster 0 lags %0d rows after the sample resets", data));
+    endtask
+
+    // meas
+    // Pusher firmware: three-word records whose low words count up by one per
+    // word, paced by a delay word at loop-filter host address 0x410
+    function automatic trk_image pusher_program(int k);
+      trk_image img = new("pusher");
+      int top;
+      int wait_loop;
+      img.put(bundle(ADDI(1, 0, 0)));
+      img.put(bundle(LUI(2, 'h01000 | (k << 8))));
+      img.put(bundle(LUI(3, 'h00ABC)));
+      img.put(bundle(ADDI(6, 0, 'h40)));
+      top = img.here();
+      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 2, 0)));
+      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 3, 0)));
+      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 3, 1)));
+      img.put(bundle(NOP0, NOP1, LW(4, 6)));
+      img.put(bundle(ADDI(5, 4, 0)));
+      img.put(bundle(BEQ(5, 0, offset(img.here(), top))));
+      wait_loop = img.here();
+      img.put(bundle(ADDI(5, 5, -1)));
+      img.put(bundle(BNE(5, 0, offset(img.here(), wait_loop))));
+      img.put(bundle(JAL(0, offset(img.here(), top))));
+      return img;
+    endfunction
+
+    localparam int PUSHER_TOP = 4;
+
+    // Every pusher word of every cluster, in order, with no gap
+    task automatic check_pusher_words(string when, bit [31:0] first_seq[4], output bit [31:0] next_seq[4]);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        bit [31:0] seq = first_seq[k];
+        int position = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < cluster_words[k].size(); i++) begin
+          bit [63:0] w = cluster_words[k][i];
+          if (w[63] && w[60:56] == 5'd31) begin
+            position = 0;
+            continue;
+          end
+          if (w[63] && w[60:56] == 5'd5 && k == 1) continue;
+          if (w[31:0] != seq) begin
+            fail($sformatf("%s: cluster %0d word %0d low half %h, expected %h", when, k, i, w[31:0], seq));
+            break;
+          end
+          if (position == 0 && w[63:32] != {1'b1, 2'(k), 5'd1, 4'(k), 20'd0})
+            fail($sformatf("%s: cluster %0d first word %h", when, k, w));
+          if (position != 0 && w[63:32] != 32'h00AB_C000)
+            fail($sformatf("%s: cluster %0d word %h", when, k, w));
+          position = (position + 1) % 3;
+          seq++;
+        end
+        next_seq[k] = seq;
+        cluster_words[k].delete();
+      end
+    endtask
+
+    task automatic run_meas();
+      logic [31:0] data;
+      logic [31:0] count;
+      bit seen[513];
+      int missing = 0;
+      bit got;
+      bit [31:0] seq[4] = '{0, 0, 0, 0};
+      bit [31:0] next_seq[4];
+      int others = 0;
+      bring_up(1'b0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) load_image(k, pusher_program(k));
+      cwr(BROADCAST, LF_BASE + 'h10, 0);
+      /*verilator unroll_disable*/
+      foreach (seen[i]) seen[i] = 1'b0;
+
+      // R8: four clusters back to back into a FIFO that nobody reads
+      start_engine(BROADCAST);
+      core_wait(3000);
+      expect_read(MEAS_COUNT, 512, "FIFO full with four pushers");
+      expect_read(IRQ_STATUS, 1, "FIFO level bit", 32'h1);
+      core_wait(500);
+      expect_read(MEAS_COUNT, 512, "FIFO holds at 512");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) expect_read(cl(k, STATUS), 0, "pusher waits, still running", 32'h1);
+
+      // R7: read at every level while the pushers go on at a slower pace
+      cwr(BROADCAST, LF_BASE + 'h10, 400);
+      do begin
+        rd(MEAS_COUNT, count);
+        if (count > 512) fail($sformatf("MEAS_COUNT %0d", count));
+        else seen[count] = 1'b1;
+        if (count <= 4) cwr(BROADCAST, LF_BASE + 'h10, 32'h7FFF_FFFF);
+        if (count != 0) meas_pop(got);
+      end while (count > 0);
+      /*verilator unroll_disable*/
+      for (int c = 1; c <= 512; c++) if (!seen[c]) missing++;
+      if (missing > 0) fail($sformatf("%0d FIFO levels never read", missing));
+      core_wait(4000);
+      meas_drain();
+      check_pusher_words("pushers", seq, next_seq);
+      seq = next_seq;
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      parser.errors.delete();
+
+      // S3: cluster 1 halted in the middle of a record
+      halt_engine(BROADCAST);
+      load_image(1, fw_open_record());
+      cwr(BROADCAST, LF_BASE + 'h10, 30);
+      start_engine(1);
+      core_wait(100);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) if (k != 1) start_engine(k, PUSHER_TOP);
+      core_wait(2000);
+      meas_drain();
+      halt_engine(1);
+      core_wait(2000);
+      meas_drain();
+      halt_engine(BROADCAST);
+      core_wait(200);
+      meas_drain();
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      begin
+        int open_index = -1;
+        /*verilator unroll_disable*/
+        foreach (parser.records[i]) begin
+          trk_meas_record r = parser.records[i];
+          if (r.cluster == 1 && r.kind == 5) begin
+            open_index = i;
+            if (!r.aborted) fail("cluster 1's open record was not ended by an abort word");
+            if (r.words.size() != 1 || r.words[0] != meas_first(1, 5, 56'h0000_0000_0123))
+              fail($sformatf("cluster 1's open record holds %0d words, first %h", r.words.size(), r.words[0]));
+          end else if (open_index >= 0 && r.cluster != 1) others++;
+        end
+        if (open_index < 0) fail("cluster 1's open record never reached the FIFO");
+        if (others == 0) fail("no record of the other clusters after cluster 1's abort");
+        note($sformatf("%0d records of clusters 0, 2 and 3 after the abort", others));
+      end
+      check_pusher_words("pushers around the abort", seq, next_seq);
+    endtask
+
+    // workload
+    // 64 channels per cluster under the loop-filter firmware. Each band has
+    // a 1,023-chip code with a period of about 1,600 rows, and the channels
+    // of a band are spread over it, so a cluster sees two or three dumps per
+    // bank. A long code keeps the updates near a period's end, which the
+    // correlator spaces out, as rare as in real tracking. More would
+    // deadlock the firmware: each dump queues two rate updates for channels
+    // whose next run is in the next bank, and a fifth update waits while the
+    // record queue fills and stops the correlator.
+    task automatic run_workload();
+      logic [31:0] updates[4];
+      logic [31:0] cycles[4];
+      logic [31:0] data;
+      real busy = 0.0;
+      real rate = 2.0;
+      bit ok;
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++)
+        src.set_band(b, 14'h2C07 ^ 14'(b), 14'h3803 ^ 14'(4 * b), 14'h0155 + 14'(b), 1023,
+                     32'h0A3D_70A4 + 32'h0000_1000 * b, 32'h0123_4567 * (b + 1), 32'h1111_1111 * b,
+                     longint'(b) << 34, 120, 80);
+      bring_up(1'b0);
+      load_image(BROADCAST, gated(fw_loop_filter()));
+      cwr(BROADCAST, GATE_WORD, 0);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 64; c++) begin
+        nco_t n = src.channel(c % 4, -100 * (c / 4), 32'h0020_0000 * c, 0);
+        write_row(BROADCAST, NCO_BASE, c, nco_pack(n));
+        write_row(BROADCAST, ACC_BASE, c, '0);
+        cwr(BROADCAST, filter_host_addr(c, CARRIER_BASE), n.carrier_rate);
+        cwr(BROADCAST, filter_host_addr(c, CARRIER_INTEGRATOR), 0);
+        cwr(BROADCAST, filter_host_addr(c, CODE_BASE), n.code_rate);
+        cwr(BROADCAST, filter_host_addr(c, CODE_INTEGRATOR), 0);
+      end
+      cwr(BROADCAST, TAP_SPACING, 1);
+      set_enables(BROADCAST, '1);
+      start_engine(BROADCAST);
+      meas_background = 1'b1;
+      release_sample_reset();
+
+      // live: one bank period, from the end of bank 0 to the end of bank 1
+      poll(cl(0, STATUS), 32'h8, 32'h8, 40000, "bank 0 starts", ok);
+      poll(cl(0, STATUS), 32'h8, 32'h0, 20000, "bank 0 ends", ok);
+      cwr(BROADCAST, CYCLES, 0);
+      poll(cl(0, STATUS), 32'h8, 32'h8, 20000, "bank 1 starts", ok);
+      poll(cl(0, STATUS), 32'h8, 32'h0, 20000, "bank 1 ends", ok);
+      if (!ok) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) show_cluster(k);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, UPDATES, updates[k]);
+        crd(k, CYCLES, cycles[k]);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        real pct = 100.0 * updates[k] / cycles[k];
+        note($sformatf("live: cluster %0d %0d updates in %0d cycles, %0.2f%%", k, updates[k], cycles[k], pct));
+        if (updates[k] != 4096) fail($sformatf("cluster %0d made %0d updates in one bank of 64 channels", k, updates[k]));
+        if (pct > busy) busy = pct;
+      end
+      $display("FIGURE correlator_busy_pct %0.2f", busy);
+      if (busy >= 50.0) fail($sformatf("correlator %0.2f%% busy in live tracking", busy));
+
+      // replay burst
+      // The loop filter would deadlock on a backlog of dumps (see above), so
+      // the burst runs under the gated forwarder, loaded between banks.
+      wait_quiet();
+      halt_engine(BROADCAST);
+      load_image(BROADCAST, gated(fw_forward()));
+      start_engine(BROADCAST);
+      stall_firmware(BROADCAST, 32'h8000_0000);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) poll_at_least(BW_LAG0 + 4 * k, 100, 80000, $sformatf("cluster %0d falls behind", k), data);
+      release_firmware(BROADCAST);
+      core_wait(100);
+      cwr(BROADCAST, CYCLES, 0);
+      core_wait(4000);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, UPDATES, updates[k]);
+        crd(k, CYCLES, cycles[k]);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        real r = 1.0 * updates[k] / cycles[k];
+        rd(BW_LAG0 + 4 * k, data);
+        note($sformatf("replay: cluster %0d %0d updates in %0d cycles, still %0d rows behind", k, updates[k], cycles[k],
+                       data));
+        if (data == 0) fail($sformatf("cluster %0d caught up inside the measuring window", k));
+        if (r < rate) rate = r;
+      end
+      $display("FIGURE updates_per_cycle %0.3f", rate);
+      if (rate < 0.95) fail($sformatf("%0.3f updates per cycle during the replay burst", rate));
+
+      // caught up, no row lost
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) poll(BW_LAG0 + 4 * k, 32'hFFFF_FFFF, 0, 60000, $sformatf("cluster %0d catches up", k), ok);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_mid_row();
+        check_rows(k, "after the replay burst");
+      end
+      meas_reader_stop();
+      meas_drain();
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      begin
+        int per_cluster[4] = '{0, 0, 0, 0};
+        /*verilator unroll_disable*/
+        foreach (parser.records[i]) if (!parser.records[i].aborted) per_cluster[parser.records[i].cluster]++;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          note($sformatf("cluster %0d: %0d measurement records", k, per_cluster[k]));
+          if (per_cluster[k] == 0) fail($sformatf("cluster %0d sent no measurement record", k));
+        end
+      end
+    endtask
+
+
+  endclass
+
+endpackage

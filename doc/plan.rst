@@ -353,12 +353,30 @@ channels after a resync.
 Rate updates
 ~~~~~~~~~~~~
 
-``UPDC`` and ``UPDK`` write a four-entry update queue. When the scheduler reads
-a channel's rows, it applies every update at the head of the queue for that
-channel (the rate replaces word 1 or word 3) and removes it. An update at the
-head whose channel is disabled, or whose generation bit differs from the
-channel's, is removed without effect. Any other update waits for its channel's
-next run.
+``UPDC`` and ``UPDK`` write a four-entry update queue. The update at the head
+of the queue is carried out as soon as it can be, and never waits for the
+correlator to reach its channel:
+
+======================================================  =====================================================
+Channel of the head update                              Outcome
+======================================================  =====================================================
+disabled, or its generation bit differs from the        removed without effect
+update's
+rows in the prefetch register                           the rate replaces word 1 or 3 there
+running                                                 the rate is used from the next word that enters the
+                                                        update pipeline, and is written back with the row
+rows waiting for write-back                             the rate replaces word 1 or 3 in the write-back
+                                                        register
+not in the correlator                                   the rate is written into the NCO row in the SRAM, as
+                                                        a read-modify-write in two reserved cycles
+======================================================  =====================================================
+
+An update that reaches the head therefore takes a few cycles at most, whatever
+the correlator is doing. The rule matters because the correlator can wait for
+room in the record queue, which only the engine empties: if an update had to
+wait for its channel's next run, an engine stalled on a full update queue and a
+correlator stalled on a full record queue would wait for each other. With a
+dump rate of a few per bank, that happened within one bank.
 
 Top data flow
 -------------

@@ -24,7 +24,10 @@ Clock              Period    Notes
 =================  ========  =====================================================
 
 Each domain has its own active-low reset pin (``core_rst_n``, ``axi_rst_n``,
-``sample_rst_n``). A pin may be asserted and released at any time. It is
+``sample_rst_n``). A pin may be asserted and released at any time, but must
+stay low for at least eight cycles of its clock with the clock running, so
+that every synchronizer of that reset (the top's and each partition's for
+``core_rst_n``) and the AXI half's view of the core reset all see it. It is
 synchronized by two flops in its own domain and then used synchronously. In
 ``test_mode`` the synchronizers are bypassed and the pins act directly. The
 partition has only ``core_clk`` and ``core_rst_n``, which the top passes from
@@ -47,8 +50,7 @@ A reset of one domain alone has these effects.
    holds ``AWREADY`` and ``ARREADY`` low until no host request is outstanding
    in the core half, and then accepts accesses normally.
 ``sample_rst_n``
-   The pin must be held low for at least four ``sample_clk`` cycles with the
-   clock running. The capture discards its partial row and restarts at sample
+   The capture discards its partial row and restarts at sample
    0 of a new row.
    No row is produced by the reset itself, and the core side sees no row until
    16 samples have been captured after the reset ends. Receiver time stops
@@ -197,11 +199,15 @@ of the word are bits ``16t+4b+3:16t+4b`` of the row.
 Epochs
 ~~~~~~
 
-The timebase issues an epoch when it takes a live row r with
-``EPOCH_NEXT - 16(r+1) < 0`` (36-bit signed difference) while ``TB_CTRL`` bit
-0 is set. The epoch carries
-``EPOCH_NEXT`` as its sample time, and ``EPOCH_NEXT`` then grows by
-``EPOCH_INTERVAL``. At most one epoch is issued per row. The epoch leaves the
+While ``TB_CTRL`` bit 0 is set, the timebase compares ``EPOCH_NEXT`` with
+each live row r that it takes (36-bit signed differences). If ``EPOCH_NEXT``
+lies in row r (``16r <= EPOCH_NEXT < 16(r+1)``), it issues an epoch with
+``EPOCH_NEXT`` as its sample time. If ``EPOCH_NEXT`` lies in an earlier row, no
+epoch is issued. In both cases ``EPOCH_NEXT`` then grows by
+``EPOCH_INTERVAL``, so a value in the past is stepped forward, one interval per
+row, until it lies ahead, and epochs are always at least 16,384 samples apart.
+A write of ``EPOCH_NEXT_HI`` is held until the next write of
+``EPOCH_NEXT_LO``, which sets all 36 bits at once. The epoch leaves the
 timebase register in cycle c, drives ``timemark`` high in cycle c+1, passes the
 hub register in cycle c+1 and is captured by every cluster's port register in
 cycle c+2, so all four clusters see ``epoch_valid`` in the same cycle.
@@ -259,9 +265,11 @@ one-cycle ``bw_credit`` pulse, for each row slot that its correlator has
 finished with.
 
 A cluster also checks the row: a word whose ``bw_row`` differs from the
-cluster's expected row is dropped and counted in ``STATUS``. After a write to
-the cluster's ``RESYNC`` register, the next band-0 word is taken whatever its
-row, and its row becomes the expected row.
+cluster's expected row is dropped and counted in ``STATUS``, and a dropped
+band-0 word returns its row's credit at once, since no slot was used. After a
+write to the cluster's ``RESYNC`` register, the next band-0 word is taken
+whatever its row, and its row becomes the expected row. To restart a cluster
+the host writes ``BW_CTRL`` first and the cluster's ``RESYNC`` second.
 
 Broadcast and replay rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +306,7 @@ started to send live (-1 before the first).
   are still delivered, its returned credits are counted, and no new row starts
   for it until the host restarts it with ``BW_CTRL``, which sets ``E[k]`` to
   ``N + 1`` and clears the flag. A restart in the cycle in which a live row
-  starts sets ``E[k]`` to the row after it. The host must also write the
+  starts sets ``E[k]`` to the row after it. The host then writes the
   cluster's ``RESYNC`` register. The limit keeps every row chosen for replay
   in the ring until it has been read, with 24 rows to spare.
 * A credit may be used in the cycle after its pulse reaches the top's input
@@ -349,9 +357,8 @@ Host port
 and ``host_wdata``. The cluster answers every request with exactly one
 ``host_ack`` pulse. The top issues a new request to a cluster only after it has
 seen the acknowledge of the previous one, so at most one request per cluster
-is outstanding. The port sets no upper bound on the latency. Inside the
-cluster it is at most 8 cycles, except for a write to a channel row, which can
-wait for the correlator to finish with that channel (up to 140 cycles).
+is outstanding. Inside the cluster every request is answered within 8
+cycles, so no host access ever waits for the correlator or the engine.
 
 Measurement gather
 ~~~~~~~~~~~~~~~~~~
@@ -450,8 +457,8 @@ bank                                         write buffer to commit, then holds 
                                              (two cycles for a write); slot 2 waits meanwhile
 Host access to firmware while running        Refused with ``host_error``
 Host write to an enabled channel's row       Refused with ``host_error``; the row is unchanged
-Host write to a disabled channel whose rows  The request waits, unacknowledged, until the correlator has
-are still in the correlator                  written them back, and is then carried out
+Host write to a disabled channel whose rows  Refused with ``host_error``; the row is unchanged. The host
+are still in the correlator                  retries later
 Host read of an enabled channel's row        Returns the SRAM copy, which can be older than the correlator's
 Host read and correlator on one channel      The correlator goes first; the host read takes the next free
 SRAM                                         cycle

@@ -319,15 +319,20 @@ The correlator writes records to a 16-word record queue, which slot 2 reads
 with ``POP``. A run waits while the queue lacks room for a whole record. In
 one update the dump record comes before the epoch record. While the engine is
 halted the queue is emptied and records are discarded, so a halted engine
-never stops the correlator (and never holds up a host write that waits for a
-channel's write-back).
+never stops the correlator. Records are kept or discarded whole: the choice is
+made at a record's first word, so a record that the correlator started while
+the engine was halted is discarded whole even if the engine starts before its
+last word.
 
 An update that can produce a record (one whose word holds a pending epoch, or
 whose prompt chip is within 8 chips of L) is issued only when no other such
 update is in flight and the queue has room for both records, and the cycle
 behind it is left empty, because the tap sums pass twice (before and after the
-dump). This costs a cycle or two per code period and channel, under 0.1% of the
-correlator's time for the codes that the receiver tracks.
+dump). A word counts as able to dump when its prompt chip is within 8 chips of
+L, because the exact test needs the advance that the pipeline computes later.
+For a GPS C/A code (about 0.16 chips per word) that is about 50 words in each
+6,250-word period, which cost about 2 to 3% of the correlator's cycles, so a
+replay burst runs at about 0.96 updates per cycle.
 
 ==========  ==========================================================================
 Word        Dump record
@@ -355,7 +360,10 @@ Rate updates
 
 ``UPDC`` and ``UPDK`` write a four-entry update queue. The update at the head
 of the queue is carried out as soon as it can be, and never waits for the
-correlator to reach its channel:
+correlator to reach its channel. It goes into every copy of the channel's rows
+that the correlator holds, and into the SRAM row only if the correlator holds
+none (a channel that runs again straight from the write-back register has two
+copies):
 
 ======================================================  =====================================================
 Channel of the head update                              Outcome

@@ -207,7 +207,11 @@ epoch is issued. In both cases ``EPOCH_NEXT`` then grows by
 ``EPOCH_INTERVAL``, so a value in the past is stepped forward, one interval per
 row, until it lies ahead, and epochs are always at least 16,384 samples apart.
 A write of ``EPOCH_NEXT_HI`` is held until the next write of
-``EPOCH_NEXT_LO``, which sets all 36 bits at once. The epoch leaves the
+``EPOCH_NEXT_LO``, which sets all 36 bits at once. Until then
+``EPOCH_NEXT_HI`` reads the high bits in use, and a write of
+``EPOCH_NEXT_LO`` alone keeps them. The host writes ``EPOCH_NEXT`` only while
+``TB_CTRL`` bit 0 is clear, because a new value written just after an epoch
+could bring the next one closer than 16,384 samples. The epoch leaves the
 timebase register in cycle c, drives ``timemark`` high in cycle c+1, passes the
 hub register in cycle c+1 and is captured by every cluster's port register in
 cycle c+2, so all four clusters see ``epoch_valid`` in the same cycle.

@@ -1,4 +1,4 @@
-// Timebase: counts live rows and issues an epoch when a row passes
+// Timebase: counts live rows and issues an epoch when a row holds
 // EPOCH_NEXT. The strobe leaves the timebase register, passes one hub
 // register and reaches every cluster port register in the same cycle.
 module trk_timebase (
@@ -22,18 +22,28 @@ module trk_timebase (
   output logic        timemark
 );
 
-  logic [31:0] ahead;
+  logic [31:0] behind;
+  logic        in_row;
+  logic        step;
   logic        epoch_due;
   logic [35:0] advanced;
+  logic [3:0]  high_held;
+  logic        high_pending;
+  logic [3:0]  high_written;
   logic        epoch_valid;
   logic [35:0] epoch_sample;
 
-  // EPOCH_NEXT - 16(r+1) has the sign of EPOCH_NEXT[35:4] - r - 1, because
-  // the low four bits cannot carry it across zero. This keeps the compare
-  // right across the wrap and needs no increment of the row count.
-  assign ahead = epoch_next[35:4] + ~row_count;
-  assign epoch_due = live_valid && epochs_enabled && ahead[31];
+  // EPOCH_NEXT - 16r has the sign of EPOCH_NEXT[35:4] - r, because the low
+  // four bits cannot carry it across zero, and lies in 0 to 15 exactly when
+  // the two are equal. Both tests hold across the wrap.
+  assign behind = epoch_next[35:4] - row_count;
+  assign in_row = epoch_next[35:4] == row_count;
+  assign step = live_valid && epochs_enabled && (behind[31] || in_row);
+  assign epoch_due = live_valid && epochs_enabled && in_row;
   assign advanced = epoch_next + {4'd0, interval};
+
+  // A lone low-half write keeps the high bits as they stand.
+  assign high_written = high_pending ? high_held : epoch_next[35:32];
 
   // rows and epochs
   always_ff @(posedge clk) begin
@@ -42,6 +52,8 @@ module trk_timebase (
       epoch_next <= '0;
       epoch_count <= '0;
       epoch_valid <= 1'b0;
+      high_held <= '0;
+      high_pending <= 1'b0;
     end else begin
       if (live_valid)
         row_count <= row_count + 32'd1;
@@ -49,15 +61,19 @@ module trk_timebase (
       if (epoch_due)
         epoch_count <= epoch_count + 32'd1;
 
-      // A host write in the epoch cycle replaces only the half it writes.
+      // held high half
+      if (next_write_high) begin
+        high_held <= write_data[3:0];
+        high_pending <= 1'b1;
+      end else if (next_write_low) begin
+        high_pending <= 1'b0;
+      end
+
+      // A host write in a step cycle wins over the step.
       if (next_write_low)
-        epoch_next[31:0] <= write_data;
-      else if (epoch_due)
-        epoch_next[31:0] <= advanced[31:0];
-      if (next_write_high)
-        epoch_next[35:32] <= write_data[3:0];
-      else if (epoch_due)
-        epoch_next[35:32] <= advanced[35:32];
+        epoch_next <= {high_written, write_data};
+      else if (step)
+        epoch_next <= advanced;
     end
   end
 

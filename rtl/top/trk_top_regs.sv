@@ -79,7 +79,8 @@ module trk_top_regs (
   assign lag = caught_up_row - expected[cluster];
   assign irq_status = {cluster_irq, lost, 3'd0, meas_count >= meas_threshold};
 
-  // read decode
+  // read decode. EPOCH_NEXT_HI reads the time in use, so a high half held
+  // in the timebase for the next EPOCH_NEXT_LO write is not seen.
   always_comb begin
     known = 1'b1;
     read_value = '0;

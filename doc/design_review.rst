@@ -6,7 +6,9 @@ and were given only the requirements and the plan. Each finding below is a
 case that failed on the plan as first written, the fix that the plan now
 carries, and the testbench run or layout run that covers it. Runs are the
 testbench's ``+test=`` names (see the testbench README). A second review of
-the plan and requirements added the cases S1 to S5.
+the plan and requirements added the cases S1 to S5. The testbench then found
+T1, and the changes that followed were reviewed again in the same way, which
+gave V1 to V9.
 
 =====  ==============================================  ========  ==================================================  ==========================
 Id     Failing case                                    Severity  Fix                                                 Covered by
@@ -60,4 +62,32 @@ S4     The correlator's write-back overwrites a host   high      A write to a di
 S5     A load or store through a register written by   high      The bundle waits until the register file holds the  ``engine``
        a load or multiply-accumulate uses the old                value (hazard table in the plan)
        address
+T1     Many dumps in one bank: rate updates wait for   high      The head update is carried out at once, in          ``updates`` (dump storm)
+       their channel's next run, the engine stalls               whichever copy holds its channel's rows
+       on a full update queue, the correlator on a
+       full record queue, and both wait for ever
+V1     A host write to an in-flight channel waits      high      Such a write is refused with ``host_error`` and     ``host_conflicts``
+       while the correlator waits for the engine,                retried; no host access waits for the correlator
+       which waits for a full FIFO that the host
+       cannot read past the waiting write
+V2     A rate update lands in the write-back copy      medium    The update goes into every copy the correlator      ``updates``
+       while the running copy, forwarded from it,                holds
+       overwrites the row later
+V3     The one-bit generation aliases when a channel   medium    Not fixed: the host must not re-enable a channel    open, listed
+       is re-enabled twice while its old record                  twice while its records can still be queued; a
+       waits                                                     wider generation is the fix
+V4     Records could be cut when discarding stops      medium    Records are kept or discarded whole, decided at     ``meas``
+       in the middle of a record                                 the first word
+V5     An ``EPOCH_NEXT`` in the past issues one        medium    A past value steps forward without issuing; the     ``records``, own epoch
+       epoch per row and overruns the two-entry                  36-bit write is atomic                              bench
+       epoch queues; a torn write does the same
+V6     A live row sent between ``BW_CTRL`` and         medium    A dropped band-0 word returns its credit; the host  ``replay``
+       ``RESYNC`` leaks a credit; the other order                writes ``BW_CTRL`` before ``RESYNC``
+       starves the cluster
+V7     A short ``core_rst_n`` pulse is caught by some  medium    Every reset pin must stay low for eight cycles of   ``reset_core``
+       synchronizers and missed by others                        its clock
+V8     Words that may dump cost 2 to 3% of the         low       The figure in the plan is corrected; the            ``workload``
+       correlator for C/A codes, not under 0.1%                  replay burst measures 0.956
+V9     Equal ``EPOCH_CYCLE`` values show equal skew,   low       The netlist epoch simulation checks the capture     own epoch netlist
+       not capture in one cycle                                  cycle at each partition's port register           simulation
 =====  ==============================================  ========  ==================================================  ==========================

@@ -89,5 +89,5 @@ V7     A short ``core_rst_n`` pulse is caught by some  medium    Every reset pin
 V8     Words that may dump cost 2 to 3% of the         low       The figure in the plan is corrected; the            ``workload``
        correlator for C/A codes, not under 0.1%                  replay burst measures 0.956
 V9     Equal ``EPOCH_CYCLE`` values show equal skew,   low       The netlist epoch simulation checks the capture     own epoch netlist
-       not capture in one cycle                                  cycle at each partition's port register           simulation
+       not capture in one cycle                                  cycle at every partition's input register           simulation
 =====  ==============================================  ========  ==================================================  ==========================

@@ -379,18 +379,18 @@ not in the correlator                                   the rate is written into
                                                         a read-modify-write in two reserved cycles
 ======================================================  =====================================================
 
-The generation bit is one bit, so a channel that is enabled twice while one of
-its old records still waits in the record queue makes that record, and the
-updates that firmware builds from it, look current. The host therefore halts
-the engine (which empties the record queue) before it enables a channel a
-second time without a record of the channel in between.
-
 An update that reaches the head therefore takes a few cycles at most, whatever
 the correlator is doing. The rule matters because the correlator can wait for
 room in the record queue, which only the engine empties: if an update had to
 wait for its channel's next run, an engine stalled on a full update queue and a
 correlator stalled on a full record queue would wait for each other. With a
 dump rate of a few per bank, that happened within one bank.
+
+The generation bit is one bit, so a channel that is enabled twice while one of
+its old records still waits in the record queue makes that record, and the
+updates that firmware builds from it, look current. The host therefore halts
+the engine (which empties the record queue) before it enables a channel a
+second time without a record of the channel in between.
 
 Top data flow
 -------------

@@ -1259,24 +1259,35 @@ package trk_bench_pkg;
     endtask
 
     // updates
-    // Rate updates against disabled channels and stale generation bits. The
-    // NCO rows do not depend on the samples, so they are compared exactly
-    // with the model after each bank.
+    // A rate update lands in the channel's rows within a few cycles of
+    // reaching the head of the queue. The update programs run while the
+    // correlator is idle between banks, so every update is a
+    // read-modify-write of the SRAM row and the NCO rows, which do not
+    // depend on the samples, are compared exactly with the model.
     function automatic trk_image update_program(int ch[$], bit gen[$], bit code[$], bit [31:0] rate[$]);
       trk_image img = new("updates");
+      if (ch.size() > 7) fail($sformatf("update program with %0d updates, at most 7 fit the registers", ch.size()));
+
+      // operands
       /*verilator unroll_disable*/
       foreach (ch[i]) begin
         bit [31:0] sel = {25'd0, gen[i], 6'(ch[i])};
-        img.put(bundle(ADDI(1, 0, int'(sel))));
-        img.put(bundle(LUI(2, hi20(rate[i]))));
-        img.put(bundle(ADDI(2, 2, lo12(rate[i]))));
-        img.put(bundle(NOP0, NOP1, code[i] ? UPDK(1, 2) : UPDC(1, 2)));
+        img.put(bundle(ADDI(2 * i + 1, 0, int'(sel))));
+        img.put(bundle(LUI(2 * i + 2, hi20(rate[i]))));
+        img.put(bundle(ADDI(2 * i + 2, 2 * i + 2, lo12(rate[i]))));
       end
+
+      // Back to back, so that a head update that takes two cycles lets the
+      // queue fill and holds the engine on a full queue
+      /*verilator unroll_disable*/
+      foreach (ch[i])
+        img.put(bundle(NOP0, NOP1, code[i] ? UPDK(2 * i + 1, 2 * i + 2) : UPDC(2 * i + 1, 2 * i + 2)));
       img.put(bundle(EBREAK()));
       return img;
     endfunction
 
     trk_correlator update_model;
+    int update_chans[$] = '{5, 9};
 
     // Waits for the next bank to be processed; runs it in the model too
     task automatic update_bank(ref longint bank);
@@ -1289,30 +1300,63 @@ package trk_bench_pkg;
       update_model.process_bank(64 * bank, rows);
     endtask
 
-    task automatic check_update_rows(int chans[$], string when);
+    task automatic check_update_rows(string when);
       bit [255:0] row;
       /*verilator unroll_disable*/
-      foreach (chans[i]) begin
-        read_row(0, NCO_BASE, chans[i], row);
-        if (row != update_model.nco[chans[i]])
-          fail($sformatf("%s: channel %0d NCO row %h, the model gives %h", when, chans[i], row, update_model.nco[chans[i]]));
+      foreach (update_chans[i]) begin
+        int c = update_chans[i];
+        read_row(0, NCO_BASE, c, row);
+        if (row != update_model.nco[c])
+          fail($sformatf("%s: channel %0d NCO row %h, the model gives %h", when, c, row, update_model.nco[c]));
       end
+    endtask
+
+    // Runs an update program on cluster 0 between two banks. The queue must
+    // be empty and every update in the rows by the time EBREAK is seen.
+    task automatic issue_updates(rate_update_t list[$], string what);
+      int ch[$];
+      bit gen[$];
+      bit code[$];
+      bit [31:0] rate[$];
+      logic [31:0] start_row;
+      logic [31:0] end_row;
+      /*verilator unroll_disable*/
+      foreach (list[i]) begin
+        ch.push_back(int'(list[i].channel));
+        gen.push_back(list[i].generation);
+        code.push_back(list[i].code);
+        rate.push_back(list[i].rate);
+      end
+      load_image(0, update_program(ch, gen, code, rate));
+      rd(TB_ROW, start_row);
+      start_engine(0);
+      wait_ebreak(0, 2000);
+      rd(TB_ROW, end_row);
+
+      // Bank processing for two channels ends within two rows of its start
+      if (start_row / 64 != end_row / 64 || start_row % 64 < 4 || end_row % 64 > 62)
+        fail($sformatf("%s: update program ran from row %0d to %0d, across a bank", what, start_row, end_row));
+
+      /*verilator unroll_disable*/
+      foreach (list[i]) update_model.rate_update(list[i]);
+      expect_read(cl(0, QUEUES), 32'h0, {what, ": update queue empty at EBREAK"}, 32'h700);
+      check_update_rows({what, ", before the next bank"});
     endtask
 
     task automatic run_updates();
       longint bank = -1;
       logic [31:0] data;
       logic [31:0] gen;
-      trk_image img;
-      int chans[$] = '{5, 9};
       update_model = new(taps);
       update_model.dump_at_word_end = 1'b1;
+      storm_bands();
       bring_up(1'b0);
       /*verilator unroll_disable*/
-      foreach (chans[i]) begin
-        update_model.nco[chans[i]] = quiet_row(chans[i], i);
-        write_row(0, NCO_BASE, chans[i], update_model.nco[chans[i]]);
-        write_row(0, ACC_BASE, chans[i], '0);
+      foreach (update_chans[i]) begin
+        int c = update_chans[i];
+        update_model.nco[c] = quiet_row(c, i);
+        write_row(0, NCO_BASE, c, update_model.nco[c]);
+        write_row(0, ACC_BASE, c, '0);
       end
       update_model.set_enables(64'h220);
       set_enables(0, 64'h220);
@@ -1321,59 +1365,265 @@ package trk_bench_pkg;
         fail($sformatf("CHAN_GEN0 %h after the first enable", gen));
       release_sample_reset();
       update_bank(bank);
-      check_update_rows(chans, "bank 0");
+      check_update_rows("bank 0");
 
-      // an update for a channel disabled after it was queued
-      img = update_program('{5, 9, 9}, '{gen[5], gen[9], gen[9]}, '{0, 0, 1},
-                           '{32'h0123_4567, 32'h0002_3456, 32'h0000_0400});
-      load_image(0, img);
-      start_engine(0);
-      wait_ebreak(0);
-      expect_read(cl(0, QUEUES), 32'h300, "three updates queued", 32'h700);
-      update_model.update_queue.push_back('{1'b0, 6'd5, gen[5], 32'h0123_4567});
-      update_model.update_queue.push_back('{1'b0, 6'd9, gen[9], 32'h0002_3456});
-      update_model.update_queue.push_back('{1'b1, 6'd9, gen[9], 32'h0000_0400});
+      // updates between banks, then a channel disabled after its update
+      issue_updates('{'{1'b0, 6'd5, gen[5], 32'h0123_4567}, '{1'b0, 6'd9, gen[9], 32'h0002_3456},
+                      '{1'b1, 6'd9, gen[9], 32'h0000_0400}}, "three updates");
       set_enables(0, 64'h200);
       update_model.set_enables(64'h200);
       update_bank(bank);
-      expect_read(cl(0, QUEUES), 32'h0, "update queue drained", 32'h700);
-      check_update_rows(chans, "disabled channel at the head");
+      check_update_rows("channel 5 disabled after its update");
 
-      // a full queue behind a disabled channel's update
-      // The interface drops such an update when it reaches the head, the
-      // plan when the scheduler next reads rows. Both must let the queue
-      // drain by the end of the next bank, so all four channel 9 updates
-      // carry one rate and either reading gives the same rows.
-      img = update_program('{5, 9, 9, 9, 9}, '{gen[5], gen[9], gen[9], gen[9], gen[9]}, '{0, 0, 0, 0, 0},
-                           '{32'h0BAD_0000, 32'h0003_0001, 32'h0003_0001, 32'h0003_0001, 32'h0003_0001});
-      load_image(0, img);
-      start_engine(0);
-      rd(TB_ROW, data);
-      if (data % 64 > 40) fail("update program started too close to the end of a bank");
-      update_model.update_queue.push_back('{1'b0, 6'd5, gen[5], 32'h0BAD_0000});
-      /*verilator unroll_disable*/
-      for (int i = 1; i <= 4; i++) update_model.update_queue.push_back('{1'b0, 6'd9, gen[9], 32'h0003_0001});
+      // a disabled channel's update ahead of a full queue
+      issue_updates('{'{1'b0, 6'd5, gen[5], 32'h0BAD_0000}, '{1'b0, 6'd9, gen[9], 32'h0003_0001},
+                      '{1'b0, 6'd9, gen[9], 32'h0003_0002}, '{1'b1, 6'd9, gen[9], 32'h0000_0500},
+                      '{1'b0, 6'd9, gen[9], 32'h0003_0004}}, "queue behind a disabled channel");
       update_bank(bank);
-      expect_read(cl(0, STATUS), 32'h3, "engine past the full update queue by the end of the bank", 32'h3);
-      update_bank(bank);
-      expect_read(cl(0, QUEUES), 32'h0, "update queue drained two banks later", 32'h700);
-      check_update_rows(chans, "queue behind a disabled channel");
+      check_update_rows("queue behind a disabled channel, one bank later");
 
       // stale generation after re-enabling
       set_enables(0, 64'h220);
       update_model.set_enables(64'h220);
       crd(0, CHAN_GEN0, data);
       if (data[5] == gen[5]) fail("generation bit of channel 5 did not toggle on re-enable");
-      img = update_program('{5, 5}, '{gen[5], !gen[5]}, '{0, 0}, '{32'h0777_0000, 32'h0004_0404});
-      load_image(0, img);
-      start_engine(0);
-      wait_ebreak(0);
-      update_model.update_queue.push_back('{1'b0, 6'd5, gen[5], 32'h0777_0000});
-      update_model.update_queue.push_back('{1'b0, 6'd5, !gen[5], 32'h0004_0404});
+      issue_updates('{'{1'b0, 6'd5, gen[5], 32'h0777_0000}, '{1'b0, 6'd5, !gen[5], 32'h0004_0404}},
+                    "stale generation after re-enable");
       update_bank(bank);
-      expect_read(cl(0, QUEUES), 32'h0, "update queue drained after re-enable", 32'h700);
-      check_update_rows(chans, "stale generation after re-enable");
+      check_update_rows("stale generation after re-enable, one bank later");
       expect_read(cl(0, NCO_BASE + 8 * 5 + 1), 32'h0004_0404, "channel 5 carrier rate from the current generation");
+
+      run_dump_storm();
+    endtask
+
+    // dump storm
+    // Every cluster runs the loop filter on 64 channels with codes of 151 to
+    // 167 chips, about 16 dumps per bank, each queueing two rate updates for
+    // channels that are mostly past their run in the bank. If an update
+    // waited for its channel's next run, the full update queue would stop
+    // the engine, the full record queue the correlator, and the cluster
+    // would never finish the bank.
+    localparam int STORM_BANKS = 4;
+    localparam int STORM_LAG = 64;
+    localparam int STORM_DUMPS = 10;
+    int storm_length[4] = '{151, 163, 157, 167};
+    bit [31:0] storm_carrier_base[64];
+
+    // The quiet channels of the first phases ignore the samples, so the
+    // bands carry the storm's codes from row 0
+    function automatic void storm_bands();
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++)
+        src.set_band(b, 14'h2C07 ^ 14'(b), 14'h3803 ^ 14'(4 * b), 14'h0155 + 14'(b), storm_length[b],
+                     32'h0A3D_70A4 + 32'h0000_1000 * b, 32'h0123_4567 * (b + 1), 32'h1111_1111 * b,
+                     longint'(b) << 34, 120, 80);
+    endfunction
+
+    function automatic int dump_records(int k);
+      int n = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < cluster_words[k].size(); i++) if (cluster_words[k][i][63] && cluster_words[k][i][60]) n++;
+      return n;
+    endfunction
+
+    task automatic run_dump_storm();
+      logic [31:0] data;
+      longint first;
+      longint behind_since[4] = '{-1, -1, -1, -1};
+      bit stuck[4] = '{0, 0, 0, 0};
+      int dumps_before[4];
+      int gate = fw_loop_filter().here();
+      bit ok;
+
+      // firmware and filter state
+      set_enables(BROADCAST, '0);
+      wait_quiet();
+      load_image(BROADCAST, gated(fw_loop_filter()));
+      cwr(BROADCAST, GATE_WORD, 0);
+      cwr(BROADCAST, TAP_SPACING, 1);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 64; c++) begin
+        write_row(BROADCAST, ACC_BASE, c, '0);
+        cwr(BROADCAST, filter_host_addr(c, CARRIER_INTEGRATOR), 0);
+        cwr(BROADCAST, filter_host_addr(c, CODE_INTEGRATOR), 0);
+      end
+
+      // NCO rows for the first row of the bank after next, spread over the code
+      rd(TB_ROW, data);
+      first = 64 * (longint'(data) / 64 + 2);
+      /*verilator unroll_disable*/
+      for (int c = 0; c < 64; c++) begin
+        int b = c % 4;
+        nco_t n = src.channel(b, first - longint'(storm_length[b]) * longint'(c / 4) / 10, 32'h0020_0000 * c, 0);
+        storm_carrier_base[c] = n.carrier_rate;
+        write_row(BROADCAST, NCO_BASE, c, nco_pack(n));
+        cwr(BROADCAST, filter_host_addr(c, CARRIER_BASE), n.carrier_rate);
+        cwr(BROADCAST, filter_host_addr(c, CODE_BASE), n.code_rate);
+      end
+      rd(TB_ROW, data);
+      if (data >= first) fail($sformatf("storm set-up ended at row %0d, after its first row %0d", data, first));
+
+      // enable inside the first bank, so it is processed with all channels
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) cluster_words[k].delete();
+      parser = new();
+      start_engine(BROADCAST);
+      meas_background = 1'b1;
+      wait_row(first + 8);
+      set_enables(BROADCAST, '1);
+      note($sformatf("dump storm from row %0d", first));
+
+      // keep-up checks every 8 rows
+      // TB_ROW is read after the cluster's registers, so a row taken in
+      // between can only make the distance larger by one.
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) dumps_before[k] = 0;
+      /*verilator unroll_disable*/
+      // The rows are counted on the sample clock, because polling TB_ROW
+      // would take read slots from the measurement reader
+      for (longint r = first + 16; r <= first + 64 * (STORM_BANKS + 1); r += 8) begin
+        while (rows_done(vif.sample_edges) < r) @(posedge vif.sample_clk);
+        wait_mid_row();
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] lag;
+          logic [31:0] expected;
+          logic [31:0] live;
+          if (stuck[k]) continue;
+          crd(k, EXPECTED_ROW, expected);
+          rd(BW_LAG0 + 4 * k, lag);
+          rd(TB_ROW, live);
+          if (lag[31] || lag[30:0] > STORM_LAG || int'(live - expected) > STORM_LAG + 1) begin
+            fail($sformatf("dump storm: cluster %0d expects row %0d at live row %0d, BW_LAG %h", k, expected, live,
+                           lag));
+            stuck[k] = 1'b1;
+          end else if (lag[30:0] == 0) begin
+            behind_since[k] = -1;
+          end else if (behind_since[k] < 0) begin
+            behind_since[k] = live;
+          end else if (live - behind_since[k] > STORM_LAG) begin
+            fail($sformatf("dump storm: cluster %0d behind from row %0d to %0d", k, behind_since[k], live));
+            stuck[k] = 1'b1;
+          end
+        end
+
+        // Records per bank, from the end of the first storm bank on. The
+        // reader runs behind the FIFO by a few hundred cycles at most.
+        if ((r - first) % 64 == 0) begin
+          /*verilator unroll_disable*/
+          for (int k = 0; k < 4; k++) begin
+            int n = dump_records(k);
+            if (r - first >= 128 && !stuck[k]) begin
+              note($sformatf("dump storm: cluster %0d sent %0d loop-filter records in the bank before row %0d", k,
+                             n - dumps_before[k], r));
+              if (n - dumps_before[k] < STORM_DUMPS) begin
+                fail($sformatf("dump storm: cluster %0d sent %0d loop-filter records in the bank before row %0d", k,
+                               n - dumps_before[k], r));
+                stuck[k] = 1'b1;
+              end
+            end
+            dumps_before[k] = n;
+          end
+        end
+        if (stuck[0] || stuck[1] || stuck[2] || stuck[3]) break;
+      end
+      if (stuck[0] || stuck[1] || stuck[2] || stuck[3]) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) show_cluster(k);
+      end
+
+      // Park the engines at the gate, between records, so that every update
+      // issued belongs to a record in the FIFO, then halt and disable
+      stall_firmware(BROADCAST, 32'h8000_0000);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        int parked = 0;
+        longint start = vif.core_cycles;
+        while (parked < 2 && vif.core_cycles - start < 4000) begin
+          crd(k, PC, data);
+          parked = (data[7:0] > gate && data[7:0] <= gate + 3) ? parked + 1 : 0;
+        end
+        if (parked < 2) fail($sformatf("dump storm: cluster %0d not parked at the gate, PC %0d", k, data[7:0]));
+      end
+      halt_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, QUEUES), 32'h0, $sformatf("dump storm: cluster %0d update queue after the halt", k), 32'h700);
+      set_enables(BROADCAST, '0);
+      wait_quiet();
+      drain_all();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) check_rows(k, "after the dump storm");
+      storm_rates();
+    endtask
+
+    // The last loop-filter record of a channel carries the rates of its
+    // last updates: word 2 is {carrier rate, code rate} with bit 63 forced
+    // to 0, word 1 {carrier error, code error}. The carrier rate's top bit
+    // is rebuilt from the filter state: base + integrator + error.
+    task automatic storm_rates();
+      trk_meas_record last[4][64];
+      int count[4][64];
+      int total = 0;
+      int wrong[4] = '{0, 0, 0, 0};
+      int silent[4] = '{0, 0, 0, 0};
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 64; c++) begin
+          last[k][c] = null;
+          count[k][c] = 0;
+        end
+      end
+      /*verilator unroll_disable*/
+      foreach (parser.records[i]) begin
+        trk_meas_record m = parser.records[i];
+        int c;
+        if (m.aborted || !m.words[0][60]) continue;
+        if (m.words.size() != 3) begin
+          fail($sformatf("dump storm: cluster %0d loop-filter record of %0d words", m.cluster, m.words.size()));
+          continue;
+        end
+        c = int'(m.words[0][53:48]);
+        last[m.cluster][c] = m;
+        count[m.cluster][c]++;
+        total++;
+      end
+      note($sformatf("dump storm: %0d loop-filter records", total));
+
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < 64; c++) begin
+          logic [31:0] integrator;
+          logic [31:0] carrier;
+          logic [31:0] code;
+          bit [31:0] error;
+          bit [31:0] want;
+          trk_meas_record m = last[k][c];
+          if (m == null) begin
+            if (silent[k] == 0) fail($sformatf("dump storm: cluster %0d channel %0d sent no loop-filter record", k, c));
+            silent[k]++;
+            continue;
+          end
+          crd(k, filter_host_addr(c, CARRIER_INTEGRATOR), integrator);
+          crd(k, NCO_BASE + 8 * c + 1, carrier);
+          crd(k, NCO_BASE + 8 * c + 3, code);
+          error = {m.words[1][62], m.words[1][62:32]};
+          want = storm_carrier_base[c] + integrator + error;
+          if (want[30:0] != m.words[2][62:32])
+            fail($sformatf("dump storm: cluster %0d channel %0d carrier rate %h from the filter state, %h in the record",
+                           k, c, want, m.words[2][62:32]));
+          if (carrier != want || code != m.words[2][31:0]) begin
+            if (wrong[k] == 0)
+              fail($sformatf("dump storm: cluster %0d channel %0d NCO rates %h %h, the last of %0d records gives %h %h",
+                             k, c, carrier, code, count[k][c], want, m.words[2][31:0]));
+            wrong[k]++;
+          end
+        end
+        if (wrong[k] > 1) fail($sformatf("dump storm: cluster %0d has wrong rates in %0d channels", k, wrong[k]));
+        if (silent[k] > 1) fail($sformatf("dump storm: cluster %0d has %0d channels without a record", k, silent[k]));
+      end
     endtask
 
     // firmware gate
@@ -2029,10 +2279,8 @@ package trk_bench_pkg;
     // a 1,023-chip code with a period of about 1,600 rows, and the channels
     // of a band are spread over it, so a cluster sees two or three dumps per
     // bank. A long code keeps the updates near a period's end, which the
-    // correlator spaces out, as rare as in real tracking. More would
-    // deadlock the firmware: each dump queues two rate updates for channels
-    // whose next run is in the next bank, and a fifth update waits while the
-    // record queue fills and stops the correlator.
+    // correlator spaces out, as rare as in real tracking. The updates run
+    // has the many-dumps case.
     task automatic run_workload();
       logic [31:0] updates[4];
       logic [31:0] cycles[4];
@@ -2090,12 +2338,8 @@ package trk_bench_pkg;
       if (busy >= 50.0) fail($sformatf("correlator %0.2f%% busy in live tracking", busy));
 
       // replay burst
-      // The loop filter would deadlock on a backlog of dumps (see above), so
-      // the burst runs under the gated forwarder, loaded between banks.
-      wait_quiet();
-      halt_engine(BROADCAST);
-      load_image(BROADCAST, gated(fw_forward()));
-      start_engine(BROADCAST);
+      // The loop filter stays loaded, so its rate updates land while the
+      // correlator works through the backlog
       stall_firmware(BROADCAST, 32'h8000_0000);
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) poll_at_least(BW_LAG0 + 4 * k, 100, 80000, $sformatf("cluster %0d falls behind", k), data);

@@ -650,7 +650,6 @@ package trk_model_pkg;
     bit [255:0] acc[64];
     bit [63:0] enable;
     bit [63:0] generation;
-    rate_update_t update_queue[$];
     bit [35:0] epochs[$];
     bit [31:0] records[$];
     int unsigned update_count;
@@ -687,19 +686,12 @@ package trk_model_pkg;
       return tap_spacing == 0 ? 1 : tap_spacing == 1 ? 2 : 4;
     endfunction
 
-    function void apply_updates(int ch);
-      while (update_queue.size() > 0) begin
-        rate_update_t u = update_queue[0];
-        if (!enable[u.channel] || u.generation != generation[u.channel]) begin
-          void'(update_queue.pop_front());
-        end else if (int'(u.channel) == ch) begin
-          if (u.code) nco[ch][127:96] = u.rate;
-          else nco[ch][63:32] = u.rate;
-          void'(update_queue.pop_front());
-        end else begin
-          break;
-        end
-      end
+    // Applied at once, as the hardware does within a few cycles. Exact only
+    // while the correlator is idle, when the SRAM row is the only copy.
+    function void rate_update(rate_update_t u);
+      if (!enable[u.channel] || u.generation != generation[u.channel]) return;
+      if (u.code) nco[u.channel][127:96] = u.rate;
+      else nco[u.channel][63:32] = u.rate;
     endfunction
 
     // One update of channel ch with the band word of row `row`
@@ -805,7 +797,6 @@ package trk_model_pkg;
       epochs = keep;
       for (int ch = 0; ch < 64; ch++) begin
         if (!enable[ch]) continue;
-        apply_updates(ch);
         for (int r = 0; r < rows.size(); r++)
           update(ch, band_word(rows[r], int'(nco[ch][191:190])), first_row + longint'(r));
       end

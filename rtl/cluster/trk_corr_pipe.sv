@@ -39,6 +39,12 @@ module trk_corr_pipe #(
   output logic [255:0]         wb_acc_row,
   input  logic                 wb_done,
 
+  // rate update for the running channel or the write-back register
+  input  logic                 rate_run,
+  input  logic                 rate_wb,
+  input  logic                 rate_code,
+  input  logic [31:0]          rate_value,
+
   // sample buffer
   output logic                 sample_read,
   output logic                 sample_bank,
@@ -216,6 +222,35 @@ module trk_corr_pipe #(
     end
   end
 
+  // A new rate counts from the next update issued. A job never starts in the
+  // cycle its own channel takes a rate, so rate_run with job_take belongs to
+  // the run that is ending and goes to the write-back register instead.
+  logic        rate_carrier;
+  logic        rate_code_step;
+
+  assign rate_carrier = rate_run && !rate_code && !job_take;
+  assign rate_code_step = rate_run && rate_code && !job_take;
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      u0_omega <= job_omega;
+      u0_omega3 <= {1'b0, job_omega} + {job_omega, 1'b0};
+    end else if (rate_carrier) begin
+      u0_omega <= rate_value;
+      u0_omega3 <= {1'b0, rate_value} + {rate_value, 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_take) begin
+      u0_rho <= job_rho;
+      u0_rho3 <= {1'b0, job_rho} + {job_rho, 1'b0};
+    end else if (rate_code_step) begin
+      u0_rho <= rate_value;
+      u0_rho3 <= {1'b0, rate_value} + {rate_value, 1'b0};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (job_take) begin
       u0_forward <= job_forward;
@@ -223,10 +258,6 @@ module trk_corr_pipe #(
       u0_generation <= job_generation;
       run_bank <= job_bank;
       u0_band <= job_band;
-      u0_omega <= job_omega;
-      u0_omega3 <= {1'b0, job_omega} + {job_omega, 1'b0};
-      u0_rho <= job_rho;
-      u0_rho3 <= {1'b0, job_rho} + {job_rho, 1'b0};
       u0_length <= job_length;
       u0_g1_mask <= job_g1_mask;
       u0_g2_mask <= job_g2_mask;
@@ -682,13 +713,26 @@ module trk_corr_pipe #(
     end
   end
 
+  // the rate of an update that arrives with the last issue goes straight here
+  always_ff @(posedge clk) begin
+    if (issue && u0_last)
+      wb_omega <= rate_run && !rate_code ? rate_value : u0_omega;
+    else if (rate_wb && !rate_code)
+      wb_omega <= rate_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && u0_last)
+      wb_rho <= rate_run && rate_code ? rate_value : u0_rho;
+    else if (rate_wb && rate_code)
+      wb_rho <= rate_value;
+  end
+
   always_ff @(posedge clk) begin
     if (issue && u0_last) begin
       wb_channel <= run_channel;
       wb_phase <= next_phase;
       wb_fraction <= fraction_sum[31:0];
-      wb_omega <= u0_omega;
-      wb_rho <= u0_rho;
       wb_length <= u0_length;
       wb_band <= u0_band;
       wb_g1_mask <= u0_g1_mask;

@@ -1,12 +1,13 @@
 // Correlator control. A full sample bank is walked channel by channel in
 // increasing order; each enabled channel's NCO and accumulator rows are read
-// into the prefetch register while the previous run is still going, rate
-// updates at the head of the update queue are applied there, and the run
-// pipeline takes the job when its current run ends. A channel that is still
-// in the pipeline is never read: if it is the running channel the job is
+// into the prefetch register while the previous run is still going, and the
+// run pipeline takes the job when its current run ends. A channel that is
+// still in the pipeline is never read: if it is the running channel the job is
 // forwarded (the pipeline carries on from its own state), otherwise the walk
-// waits for its write-back. The host reaches the two row SRAMs in the cycles
-// the correlator leaves free.
+// waits for its write-back. The rate update at the head of the update queue
+// goes straight to whichever copy of its channel's row we hold (prefetch, run,
+// write-back or SRAM), so it never waits for the walk. The host reaches the
+// two row SRAMs in the cycles the correlator leaves free.
 module trk_correlator #(
   parameter int TAPS = 3
 ) (
@@ -155,6 +156,8 @@ module trk_correlator #(
   logic [255:0]         wb_nco_row;
   logic [255:0]         wb_acc_row;
   logic                 wb_go;
+  logic                 update_run;
+  logic                 update_wb;
 
   trk_corr_pipe #(
     .TAPS (TAPS)
@@ -181,6 +184,10 @@ module trk_correlator #(
     .wb_nco_row     (wb_nco_row),
     .wb_acc_row     (wb_acc_row),
     .wb_done        (wb_go),
+    .rate_run       (update_run),
+    .rate_wb        (update_wb),
+    .rate_code      (head_code),
+    .rate_value     (head_rate),
     .sample_read    (sample_read),
     .sample_bank    (sample_bank),
     .sample_address (sample_address),
@@ -215,6 +222,8 @@ module trk_correlator #(
   logic        prefetch_go;
   logic        forward_go;
   logic        host_blocks;
+  logic        host_go;
+  logic        update_writing;
 
   // next enabled channel at or above the cursor
   assign remaining = channel_enable & (~64'd0 << cursor);
@@ -243,7 +252,7 @@ module trk_correlator #(
   assign candidate_blocked = wb_busy && wb_channel == candidate_channel;
   assign forward_go = walk_step && candidate_found && prefetch_free && forward_ok;
   assign prefetch_go = walk_step && candidate_found && prefetch_free && !forward_ok && !candidate_blocked &&
-                       !host_blocks && !wb_go;
+                       !host_blocks && !update_writing && !wb_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,22 +305,71 @@ module trk_correlator #(
     end
   end
 
-  // ---------------------------------------------------------------- prefetch
-  logic         apply_update;
+  // ---------------------------------------------------------------- rate updates
+  logic         nco_port_free;
+  logic [5:0]   head_index;
+  logic         head_live;
+  logic         head_in_prefetch;
+  logic         head_in_run;
+  logic         head_in_wb;
+  logic         head_moving;
+  logic         head_free;
   logic         drop_update;
+  logic         apply_update;
+  logic         update_read;
   logic [255:0] nco_rdata;
   logic [255:0] acc_rdata;
+  logic [255:0] update_merged;
 
-  assign apply_update = head_valid && prefetch_valid && head_channel[5:0] == prefetch_channel &&
-                        head_channel[6] == channel_generation[prefetch_channel] &&
-                        channel_enable[prefetch_channel];
-  assign drop_update = head_valid && (!channel_enable[head_channel[5:0]] ||
-                                      head_channel[6] != channel_generation[head_channel[5:0]]);
-  assign head_pop = apply_update || drop_update;
+  assign head_index = head_channel[5:0];
+  assign head_live = channel_enable[head_index] && head_channel[6] == channel_generation[head_index];
+  assign head_free = head_valid && !update_writing;
 
-  // every update waiting at the head for this channel goes in before the run
-  assign job_ready = prefetch_valid && !apply_update;
+  assign head_in_prefetch = prefetch_valid && prefetch_channel == head_index;
+  assign head_in_run = run_active && run_channel == head_index;
+  assign head_in_wb = wb_busy && wb_channel == head_index;
 
+  // A row on its way into the prefetch register or out to the SRAM has no
+  // copy we can change this cycle. Each case lasts one cycle.
+  assign head_moving = (prefetch_pending && prefetch_channel == head_index) ||
+                       (forward_go && candidate_channel == head_index) ||
+                       (wb_go && head_in_wb);
+
+  // Every copy the correlator holds takes the rate at once. A forwarded
+  // channel has one in the prefetch register and one in the run.
+  assign drop_update = head_free && !head_live;
+  assign apply_update = head_free && head_live && !head_moving &&
+                        (head_in_prefetch || head_in_run || head_in_wb);
+  assign update_run = apply_update && head_in_run;
+  assign update_wb = apply_update && head_in_wb;
+
+  // Otherwise the NCO row is read now and written back next cycle. A host
+  // access goes first, because the host expects its answer within 8 cycles.
+  // It comes at most once per acknowledge, so the update is never held long.
+  assign update_read = head_free && head_live && !head_moving &&
+                       !head_in_prefetch && !head_in_run && !head_in_wb && nco_port_free && !host_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      update_writing <= 1'b0;
+    else
+      update_writing <= update_read;
+  end
+
+  always_comb begin
+    update_merged = nco_rdata;
+    if (head_code)
+      update_merged[127:96] = head_rate;
+    else
+      update_merged[63:32] = head_rate;
+  end
+
+  assign head_pop = drop_update || apply_update || update_writing;
+
+  // the job waits a cycle for an update to its own prefetched row
+  assign job_ready = prefetch_valid && !(apply_update && head_in_prefetch);
+
+  // ---------------------------------------------------------------- prefetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_pending <= 1'b0;
@@ -345,7 +403,7 @@ module trk_correlator #(
       prefetch_acc <= acc_rdata[32*TAPS-1:0];
     end else if (forward_go) begin
       prefetch_row <= run_row;
-    end else if (apply_update) begin
+    end else if (apply_update && head_in_prefetch) begin
       if (head_code)
         prefetch_row[127:96] <= head_rate;
       else
@@ -361,7 +419,6 @@ module trk_correlator #(
   } host_state_t;
 
   host_state_t  host_state;
-  logic         host_go;
   logic         host_in_flight;
   logic         host_accumulator;
   logic [5:0]   host_channel;
@@ -377,14 +434,15 @@ module trk_correlator #(
   logic [5:0]   acc_addr;
   logic [255:0] acc_wdata;
 
-  // the second cycle of a host read-modify-write belongs to the host
+  // the second cycle of a read-modify-write belongs to the host or the update
   assign host_blocks = host_state == HOST_WRITE;
-  assign wb_go = wb_ready && !host_blocks;
+  assign wb_go = wb_ready && !host_blocks && !update_writing;
+  assign nco_port_free = !wb_go && !prefetch_go && !host_blocks && !update_writing;
 
   assign host_in_flight = ((prefetch_pending || prefetch_valid) && prefetch_channel == row_channel) ||
                           (run_active && run_channel == row_channel) ||
                           (wb_busy && wb_channel == row_channel);
-  assign host_go = row_request && host_state == HOST_IDLE && !wb_go && !prefetch_go &&
+  assign host_go = row_request && host_state == HOST_IDLE && !wb_go && !prefetch_go && !update_writing &&
                    !(row_write && host_in_flight);
 
   always_ff @(posedge clk) begin
@@ -413,8 +471,9 @@ module trk_correlator #(
     host_merged[32*host_word +: 32] = row_wdata;
   end
 
-  assign nco_ce = wb_go || prefetch_go || (host_go && !row_accumulator) || (host_blocks && !host_accumulator);
-  assign nco_we = wb_go || (host_blocks && !host_accumulator);
+  assign nco_ce = wb_go || prefetch_go || update_read || update_writing || (host_go && !row_accumulator) ||
+                  (host_blocks && !host_accumulator);
+  assign nco_we = wb_go || update_writing || (host_blocks && !host_accumulator);
   assign acc_ce = wb_go || prefetch_go || (host_go && row_accumulator) || (host_blocks && host_accumulator);
   assign acc_we = wb_go || (host_blocks && host_accumulator);
 
@@ -428,13 +487,24 @@ module trk_correlator #(
     end else if (host_blocks) begin
       nco_addr = host_channel;
       acc_addr = host_channel;
+    end else if (update_read || update_writing) begin
+      nco_addr = head_index;
+      acc_addr = head_index;
     end else begin
       nco_addr = row_channel;
       acc_addr = row_channel;
     end
   end
 
-  assign nco_wdata = host_blocks ? host_merged : wb_nco_row;
+  always_comb begin
+    if (host_blocks)
+      nco_wdata = host_merged;
+    else if (update_writing)
+      nco_wdata = update_merged;
+    else
+      nco_wdata = wb_nco_row;
+  end
+
   assign acc_wdata = host_blocks ? host_merged : wb_acc_row;
 
   trk_sram_64x256 u_nco_sram (

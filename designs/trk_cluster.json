@@ -45,34 +45,7 @@
  "bench": {
   "top": "trk_top_tb",
   "files": [
-   "rtl/common/trk_clock_gate.sv",
-   "rtl/common/trk_reset_sync.sv",
-   "rtl/common/trk_sram_256x128.sv",
    "rtl/common/trk_sram_256x256.sv",
-   "rtl/common/trk_sram_256x64.sv",
-   "rtl/common/trk_sram_64x256.sv",
-   "rtl/common/trk_sync.sv",
-   "rtl/cluster/trk_band_input.sv",
-   "rtl/cluster/trk_carrier_wipe.sv",
-   "rtl/cluster/trk_cluster.sv",
-   "rtl/cluster/trk_code_gen.sv",
-   "rtl/cluster/trk_corr_pipe.sv",
-   "rtl/cluster/trk_correlator.sv",
-   "rtl/cluster/trk_engine.sv",
-   "rtl/cluster/trk_engine_alu.sv",
-   "rtl/cluster/trk_engine_decode.sv",
-   "rtl/cluster/trk_engine_fetch.sv",
-   "rtl/cluster/trk_engine_host.sv",
-   "rtl/cluster/trk_engine_loop_step.sv",
-   "rtl/cluster/trk_engine_lsu.sv",
-   "rtl/cluster/trk_engine_mac.sv",
-   "rtl/cluster/trk_engine_regfile.sv",
-   "rtl/cluster/trk_epoch_queue.sv",
-   "rtl/cluster/trk_host_target.sv",
-   "rtl/cluster/trk_meas_port.sv",
-   "rtl/cluster/trk_record_queue.sv",
-   "rtl/cluster/trk_tap_sum.sv",
-   "rtl/cluster/trk_update_queue.sv",
    "rtl/top/trk_axi_bridge.sv",
    "rtl/top/trk_bridge_axi.sv",
    "rtl/top/trk_bridge_core.sv",

@@ -45,6 +45,11 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# The workload runs on the top's bench, which builds the ring SRAMs too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -62,3 +67,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["bw_replay"]
+reason = "the partition takes live and replayed band words alike, so it has no use for the flag that the top sends with them"

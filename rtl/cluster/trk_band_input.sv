@@ -1,6 +1,7 @@
 // Band-word input: takes the words of the expected row into the sample
 // buffer, fills the two banks in turn and hands a row slot back as a credit
-// once the correlator has finished with its bank.
+// once the correlator has finished with its bank. A row dropped for a wrong
+// row index used no slot, so its band-0 word returns the credit at once.
 module trk_band_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,6 +29,7 @@ module trk_band_input (
 
   logic       take_resync;
   logic       accept;
+  logic       drop_credit;
   logic [6:0] fill_slot;
   logic [7:0] credits_owed;
 
@@ -74,14 +76,17 @@ module trk_band_input (
       first_row[fill_slot[6]] <= word_row;
   end
 
-  // 64 credit pulses per finished bank, one per cycle
+  // Credits owed: 64 per finished bank and one per dropped row, sent one
+  // pulse a cycle. The top holds at most 128, so the count never passes 128.
+  assign drop_credit = word_valid && word_band == 2'd0 && !accept;
   assign credit = credits_owed != 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       credits_owed <= 8'd0;
     else
-      credits_owed <= credits_owed + (bank_done[0] ? 8'd64 : 8'd0) + (bank_done[1] ? 8'd64 : 8'd0) - 8'(credit);
+      credits_owed <= credits_owed + (bank_done[0] ? 8'd64 : 8'd0) + (bank_done[1] ? 8'd64 : 8'd0) +
+                      8'(drop_credit) - 8'(credit);
   end
 
   // the top sends only rows it holds a credit for

@@ -168,6 +168,7 @@ module trk_cluster #(
   logic [2:0]  row_word;
   logic [31:0] row_wdata;
   logic        row_done;
+  logic        row_error;
   logic [31:0] row_rdata;
   logic [63:0] channel_enable;
   logic [63:0] channel_generation;
@@ -214,6 +215,7 @@ module trk_cluster #(
     .row_word           (row_word),
     .row_wdata          (row_wdata),
     .row_done           (row_done),
+    .row_error          (row_error),
     .row_rdata          (row_rdata),
     .channel_enable     (channel_enable),
     .channel_generation (channel_generation),
@@ -328,6 +330,7 @@ module trk_cluster #(
     .row_word           (row_word),
     .row_wdata          (row_wdata),
     .row_done           (row_done),
+    .row_error          (row_error),
     .row_rdata          (row_rdata),
     .record_count       (record_count),
     .update_count       (update_count),

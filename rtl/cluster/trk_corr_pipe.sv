@@ -134,8 +134,8 @@ module trk_corr_pipe #(
   logic        u0_last;
   logic [31:0] next_phase;
   logic [35:0] fraction_sum;
-  logic [31:0] phase_step [4];
-  logic [34:0] code_step [4];
+  logic [16:0] phase_low [1:3];
+  logic [16:0] code_low [1:3];
   logic [1:0]  epoch_hit_entry;
   logic        epoch_hit;
   logic [3:0]  epoch_hit_offset;
@@ -153,14 +153,15 @@ module trk_corr_pipe #(
   assign next_phase = u0_phase + {u0_omega[27:0], 4'd0};
   assign fraction_sum = {4'd0, u0_fraction} + {u0_rho, 4'd0};
 
-  assign phase_step[0] = u0_phase;
-  assign phase_step[1] = u0_phase + u0_omega;
-  assign phase_step[2] = u0_phase + {u0_omega[30:0], 1'b0};
-  assign phase_step[3] = u0_phase + u0_omega3[31:0];
-  assign code_step[0] = {3'd0, u0_fraction};
-  assign code_step[1] = {3'd0, u0_fraction} + {3'd0, u0_rho};
-  assign code_step[2] = {3'd0, u0_fraction} + {2'd0, u0_rho, 1'b0};
-  assign code_step[3] = {3'd0, u0_fraction} + {2'd0, u0_rho3};
+  // Steps of 1 to 3 samples. Only the low 16 bits are added here and the
+  // carry goes on to U1, where the high bits are finished ahead of the
+  // per-sample carries; a full-width add in each stage did not fit the cycle.
+  assign phase_low[1] = {1'b0, u0_phase[15:0]} + {1'b0, u0_omega[15:0]};
+  assign phase_low[2] = {1'b0, u0_phase[15:0]} + {1'b0, u0_omega[14:0], 1'b0};
+  assign phase_low[3] = {1'b0, u0_phase[15:0]} + {1'b0, u0_omega3[15:0]};
+  assign code_low[1] = {1'b0, u0_fraction[15:0]} + {1'b0, u0_rho[15:0]};
+  assign code_low[2] = {1'b0, u0_fraction[15:0]} + {1'b0, u0_rho[14:0], 1'b0};
+  assign code_low[3] = {1'b0, u0_fraction[15:0]} + {1'b0, u0_rho3[15:0]};
 
   // epoch sample in this word
   always_comb begin
@@ -276,8 +277,10 @@ module trk_corr_pipe #(
   logic        u1_generation;
   logic        u1_epoch;
   logic [3:0]  u1_epoch_offset;
-  logic [31:0] u1_phase_step [4];
-  logic [34:0] u1_code_step [4];
+  logic [31:0] u1_phase;
+  logic [31:0] u1_fraction;
+  logic [16:0] u1_phase_low [1:3];
+  logic [16:0] u1_code_low [1:3];
   logic [31:0] u1_omega;
   logic [32:0] u1_omega3;
   logic [31:0] u1_rho;
@@ -304,6 +307,10 @@ module trk_corr_pipe #(
   logic [15:0] load_generator_chip;
   logic [15:0] load_to_wrap;
 
+  logic [31:0] omega_step [4];
+  logic [34:0] rho_step [4];
+  logic [31:0] phase_step [4];
+  logic [34:0] code_step [4];
   logic [31:0] phase_offset [4];
   logic [35:0] code_offset [4];
   logic [2:0]  octant [16];
@@ -332,8 +339,10 @@ module trk_corr_pipe #(
     u1_epoch <= epoch_hit;
     u1_epoch_offset <= epoch_hit_offset;
     u1_advance <= fraction_sum[35:32];
-    u1_phase_step <= phase_step;
-    u1_code_step <= code_step;
+    u1_phase <= u0_phase;
+    u1_fraction <= u0_fraction;
+    u1_phase_low <= phase_low;
+    u1_code_low <= code_low;
     u1_omega <= u0_omega;
     u1_omega3 <= u0_omega3;
     u1_rho <= u0_rho;
@@ -388,6 +397,27 @@ module trk_corr_pipe #(
     end
   end
 
+  // steps of v = 0 to 3 samples, finished from U0's low halves
+  assign omega_step[0] = 32'd0;
+  assign omega_step[1] = u1_omega;
+  assign omega_step[2] = {u1_omega[30:0], 1'b0};
+  assign omega_step[3] = u1_omega3[31:0];
+  assign rho_step[0] = 35'd0;
+  assign rho_step[1] = {3'd0, u1_rho};
+  assign rho_step[2] = {2'd0, u1_rho, 1'b0};
+  assign rho_step[3] = {2'd0, u1_rho3};
+
+  always_comb begin
+    phase_step[0] = u1_phase;
+    code_step[0] = {3'd0, u1_fraction};
+    for (int v = 1; v < 4; v++) begin
+      phase_step[v][15:0] = u1_phase_low[v][15:0];
+      phase_step[v][31:16] = u1_phase[31:16] + omega_step[v][31:16] + {15'd0, u1_phase_low[v][16]};
+      code_step[v][15:0] = u1_code_low[v][15:0];
+      code_step[v][34:16] = {3'd0, u1_fraction[31:16]} + rho_step[v][34:16] + {18'd0, u1_code_low[v][16]};
+    end
+  end
+
   // per-sample phases, t = 4u + v
   assign phase_offset[0] = 32'd0;
   assign phase_offset[1] = {u1_omega[29:0], 2'd0};
@@ -402,16 +432,18 @@ module trk_corr_pipe #(
     for (int t = 0; t < 16; t++) begin
       logic [31:0] phase;
       logic [35:0] code;
-      phase = u1_phase_step[t % 4] + phase_offset[t / 4];
-      code = {1'd0, u1_code_step[t % 4]} + code_offset[t / 4];
+      phase = phase_step[t % 4] + phase_offset[t / 4];
+      code = {1'd0, code_step[t % 4]} + code_offset[t / 4];
       octant[t] = phase[31:29];
       quarter_chip[t] = code[35:30];
     end
   end
 
-  // channel state at the epoch sample
-  assign epoch_phase = u1_phase_step[u1_epoch_offset[1:0]] + phase_offset[u1_epoch_offset[3:2]];
-  assign epoch_code = {1'd0, u1_code_step[u1_epoch_offset[1:0]]} + code_offset[u1_epoch_offset[3:2]];
+  // channel state at the epoch sample, from the base so that the selection
+  // does not wait for the steps
+  assign epoch_phase = u1_phase + omega_step[u1_epoch_offset[1:0]] + phase_offset[u1_epoch_offset[3:2]];
+  assign epoch_code = {4'd0, u1_fraction} + {1'd0, rho_step[u1_epoch_offset[1:0]]} +
+                      code_offset[u1_epoch_offset[3:2]];
 
   // chips left in the period; a word spans at most eight
   assign dump_threshold = (to_end > 16'd8) ? 4'd9 : to_end[3:0];

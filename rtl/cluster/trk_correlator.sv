@@ -7,7 +7,8 @@
 // waits for its write-back. The rate update at the head of the update queue
 // goes straight to whichever copy of its channel's row we hold (prefetch, run,
 // write-back or SRAM), so it never waits for the walk. The host reaches the
-// two row SRAMs in the cycles the correlator leaves free.
+// two row SRAMs in the cycles the correlator leaves free, and a host write to
+// a channel whose rows we hold is refused rather than held.
 module trk_correlator #(
   parameter int TAPS = 3
 ) (
@@ -51,6 +52,7 @@ module trk_correlator #(
   input  logic [2:0]  row_word,
   input  logic [31:0] row_wdata,
   output logic        row_done,
+  output logic        row_error,
   output logic [31:0] row_rdata,
 
   output logic [4:0]  record_count,
@@ -415,11 +417,13 @@ module trk_correlator #(
   typedef enum logic [1:0] {
     HOST_IDLE,
     HOST_READ,
-    HOST_WRITE
+    HOST_WRITE,
+    HOST_REFUSED
   } host_state_t;
 
   host_state_t  host_state;
   logic         host_in_flight;
+  logic         host_refuse;
   logic         host_accumulator;
   logic [5:0]   host_channel;
   logic [2:0]   host_word;
@@ -442,12 +446,17 @@ module trk_correlator #(
   assign host_in_flight = ((prefetch_pending || prefetch_valid) && prefetch_channel == row_channel) ||
                           (run_active && run_channel == row_channel) ||
                           (wb_busy && wb_channel == row_channel);
+  // A write to a channel whose rows we hold would be lost at write-back, and
+  // waiting for it could take a whole run, so it is refused at once.
+  assign host_refuse = row_request && host_state == HOST_IDLE && row_write && host_in_flight;
   assign host_go = row_request && host_state == HOST_IDLE && !wb_go && !prefetch_go && !update_writing &&
-                   !(row_write && host_in_flight);
+                   !host_refuse;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       host_state <= HOST_IDLE;
+    else if (host_refuse)
+      host_state <= HOST_REFUSED;
     else if (host_go)
       host_state <= row_write ? HOST_WRITE : HOST_READ;
     else
@@ -463,6 +472,7 @@ module trk_correlator #(
   end
 
   assign row_done = host_state != HOST_IDLE;
+  assign row_error = host_state == HOST_REFUSED;
   assign host_row = host_accumulator ? acc_rdata : nco_rdata;
   assign row_rdata = host_state == HOST_READ ? host_row[32*host_word +: 32] : 32'd0;
 

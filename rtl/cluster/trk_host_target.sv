@@ -1,7 +1,7 @@
 // Host port target: decodes each request into the engine's memories, a
 // channel row or a cluster register and answers it with one acknowledge.
 // Register accesses answer in the next cycle, the others when the engine or
-// the correlator has finished with them.
+// the correlator has served or refused them, within a few cycles.
 module trk_host_target (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,6 +41,7 @@ module trk_host_target (
   output logic [2:0]  row_word,
   output logic [31:0] row_wdata,
   input  logic        row_done,
+  input  logic        row_error,
   input  logic [31:0] row_rdata,
 
   // correlator and input
@@ -112,7 +113,7 @@ module trk_host_target (
   assign mem_addr = address[10:0];
   assign mem_wdata = wdata;
 
-  // channel rows, held until the correlator is done
+  // channel rows, held until the correlator answers
   always_ff @(posedge clk) begin
     if (request && state == IDLE) begin
       row_write <= write;
@@ -147,6 +148,7 @@ module trk_host_target (
       rdata = (mem_write_pending || mem_error) ? 32'd0 : mem_rdata;
     end else if (state == WAIT_ROW && row_done) begin
       ack = 1'b1;
+      error = row_error;
       rdata = row_write ? 32'd0 : row_rdata;
     end
   end

@@ -28,7 +28,6 @@ interface trk_bench_if;
   logic [1:0]  s_axi_rresp;
   logic        irq;
   logic        timemark;
-  logic [15:0] sample_data = '0;
   logic [11:0] scan_out;
 
   longint sample_edges = 0;

@@ -70,10 +70,11 @@ package trk_bench_pkg;
   // loop-filter word of the firmware gate, byte address 0x7F8
   localparam int GATE_WORD = 'h5FE;
 
-  // held host write
+  // refused host write
   localparam logic [31:0] HELD_RATE = 32'h00C0_FFEE;
   localparam int HELD_CHANNEL = 12;
   localparam int HELD_SPIN = 600;
+  localparam int REFUSAL_CYCLES = 60;
 
   class trk_bench;
     virtual trk_bench_if vif;
@@ -698,13 +699,15 @@ package trk_bench_pkg;
     endtask
 
     // Row bookkeeping that every run ends with: no word dropped for a wrong
-    // row and the expected rows of the top and the clusters agree
-    task automatic check_rows(int k, string when);
+    // row beyond those that the run caused, and the expected rows of the top
+    // and the clusters agree
+    task automatic check_rows(int k, string when, int dropped = 0);
       logic [31:0] status;
       logic [31:0] cluster_row;
       logic [31:0] top_row;
       crd(k, STATUS, status);
-      if (status[15:8] != 0) fail($sformatf("%s: cluster %0d dropped %0d band words", when, k, status[15:8]));
+      if (status[15:8] != dropped)
+        fail($sformatf("%s: cluster %0d dropped %0d band words, expected %0d", when, k, status[15:8], dropped));
       // A row can reach the cluster between the two reads, so a difference
       // is read again in the middle of the next row before it counts.
       /*verilator unroll_disable*/
@@ -790,10 +793,19 @@ package trk_bench_pkg;
       expect_read(EPOCH_INTERVAL, 16384, "EPOCH_INTERVAL below 16384");
       wr(EPOCH_INTERVAL, 20001);
       expect_read(EPOCH_INTERVAL, 20001, "EPOCH_INTERVAL");
+
+      // EPOCH_NEXT_HI waits for the next EPOCH_NEXT_LO
       wr(EPOCH_NEXT_LO, 32'hDEAD_BEEF);
       expect_read(EPOCH_NEXT_LO, 32'hDEAD_BEEF, "EPOCH_NEXT_LO");
       wr(EPOCH_NEXT_HI, 32'h0000_000A);
-      expect_read(EPOCH_NEXT_HI, 32'hA, "EPOCH_NEXT_HI", 32'hF);
+      expect_read(EPOCH_NEXT_HI, 32'h0, "EPOCH_NEXT_HI held until EPOCH_NEXT_LO", 32'hF);
+      expect_read(EPOCH_NEXT_LO, 32'hDEAD_BEEF, "EPOCH_NEXT_LO beside a held EPOCH_NEXT_HI");
+      wr(EPOCH_NEXT_LO, 32'h0123_4567);
+      expect_read(EPOCH_NEXT_HI, 32'hA, "EPOCH_NEXT_HI set by EPOCH_NEXT_LO", 32'hF);
+      expect_read(EPOCH_NEXT_LO, 32'h0123_4567, "EPOCH_NEXT_LO with the held EPOCH_NEXT_HI");
+      wr(EPOCH_NEXT_LO, 32'h89AB_CDEF);
+      expect_read(EPOCH_NEXT_HI, 32'hA, "EPOCH_NEXT_HI kept by a lone EPOCH_NEXT_LO", 32'hF);
+      expect_read(EPOCH_NEXT_LO, 32'h89AB_CDEF, "lone EPOCH_NEXT_LO");
 
       // empty FIFO and the level interrupt
       axi_read(MEAS_LO, data, resp);
@@ -892,6 +904,39 @@ package trk_bench_pkg;
         expect_read(ID, ID_VALUE, "ID beside a cluster write");
       join
       expect_read(cl(0, START_PC), 32'h21, "START_PC after the concurrent write");
+
+      epoch_past();
+    endtask
+
+    // A past EPOCH_NEXT
+    // Three intervals before sample 16 * 8 + 5, so rows 0 to 2 each step it
+    // forward by one interval without an epoch, and row 8 issues the epoch.
+    task automatic epoch_past();
+      longint interval = 20001;
+      longint target = 16 * 8 + 5;
+      bit [35:0] start = 36'(target - 3 * interval);
+      expect_read(EPOCH_INTERVAL, 32'(interval), "EPOCH_INTERVAL before the past EPOCH_NEXT");
+      wr(EPOCH_NEXT_HI, 32'(start[35:32]));
+      wr(EPOCH_NEXT_LO, start[31:0]);
+      wr(TB_CTRL, 1);
+      release_sample_reset();
+      /*verilator unroll_disable*/
+      for (longint n = 1; n <= 10; n++) begin
+        bit [35:0] want;
+        logic [31:0] lo;
+        logic [31:0] hi;
+        logic [31:0] count;
+        want = 36'(n < 3 ? start + 36'(n * interval) : n < 9 ? target : target + interval);
+        while (rows_done(vif.sample_edges) < n) @(posedge vif.sample_clk);
+        wait_mid_row();
+        rd(EPOCH_NEXT_LO, lo);
+        rd(EPOCH_NEXT_HI, hi);
+        rd(EPOCH_COUNT, count);
+        if ({hi[3:0], lo} != want || count != (n < 9 ? 0 : 1))
+          fail($sformatf("past EPOCH_NEXT after %0d rows: EPOCH_NEXT %h, EPOCH_COUNT %0d; expected %h, %0d", n,
+                         {hi[3:0], lo}, count, want, n < 9 ? 0 : 1));
+      end
+      if (vif.timemark_count != 1) fail($sformatf("%0d timemark pulses from a past EPOCH_NEXT", vif.timemark_count));
     endtask
 
     // engine
@@ -1046,7 +1091,11 @@ package trk_bench_pkg;
           fail($sformatf("first epoch: EPOCH_CYCLE %0d in cluster %0d, %0d in cluster 0", epoch_cycle[k], k, epoch_cycle[0]));
       rd(TB_ROW, data);
       if (data >= 140) fail("the second epoch was set too late");
+      // EPOCH_NEXT is written only with epochs off; a lone LO keeps HI
+      wr(TB_CTRL, 0);
       wr(EPOCH_NEXT_LO, 32'(second_epoch));
+      wr(TB_CTRL, 1);
+      expect_read(EPOCH_NEXT_HI, 0, "EPOCH_NEXT_HI after a lone EPOCH_NEXT_LO", 32'hF);
       cwr(BROADCAST, CYCLES, 0);
 
       // second epoch
@@ -1161,10 +1210,14 @@ package trk_bench_pkg;
     // by more than a bank; it then catches up by replay and every cluster's
     // records are compared with the model, so a lost or repeated row shows.
     // Then cluster 2 is stalled until it is lost, and restarted.
+    localparam int RESTART_DROPS = 8;
+
     task automatic run_replay();
       int shift;
       logic [31:0] lag;
       logic [31:0] data;
+      longint restart_row;
+      longint stop_row;
       bit ok;
       scene_clear();
       bring_up(1'b0);
@@ -1235,17 +1288,33 @@ package trk_bench_pkg;
       if (vif.irq !== 1'b1) fail("irq low with the lost interrupt enabled");
       wr(IRQ_ENABLE, 0);
       release_firmware(2);
-      cwr(2, RESYNC, 1);
-      expect_read(cl(2, STATUS), 32'h4, "resync pending", 32'h4);
+      poll(BW_CREDITS0 + 8, 32'hFF, 32'd128, 40000, "cluster 2 gets its credits back while lost", ok);
+
+      // BW_CTRL two rows before a bank boundary, so that the cluster drops
+      // both rows for their row number and returns their credits at once,
+      // then RESYNC, so that the boundary row is the first one taken
+      rd(TB_ROW, data);
+      restart_row = 64 * (longint'(data) / 64 + 1);
+      if (restart_row - longint'(data) < 4) restart_row += 64;
+      while (rows_done(vif.sample_edges) < restart_row - 2) @(posedge vif.sample_clk);
+      wait_mid_row();
       wr(BW_CTRL, 32'h4);
       expect_read(BW_CTRL, 0, "BW_CTRL reads 0");
       rd(BW_LAG0 + 8, lag);
       if (lag[31] || lag[30:0] > 1) fail($sformatf("cluster 2 after restart: BW_LAG %h", lag));
       expect_read(IRQ_STATUS, 32'h0, "lost flag cleared by the restart", 32'hF0);
-      rd(TB_ROW, data);
-      wait_row(data + 3);
+      while (rows_done(vif.sample_edges) < restart_row) @(posedge vif.sample_clk);
       wait_mid_row();
-      check_rows(2, "after restart");
+      crd(2, STATUS, data);
+      if (data[15:8] != RESTART_DROPS)
+        fail($sformatf("cluster 2 dropped %0d band words between BW_CTRL and RESYNC, expected %0d", data[15:8],
+                       RESTART_DROPS));
+      expect_read(BW_CREDITS0 + 8, 128, "credits of the rows dropped before RESYNC");
+      cwr(2, RESYNC, 1);
+      expect_read(cl(2, STATUS), 32'h4, "resync pending", 32'h4);
+      wait_row(restart_row + 3);
+      wait_mid_row();
+      check_rows(2, "after restart", RESTART_DROPS);
       expect_read(cl(2, STATUS), 32'h0, "resync taken", 32'h4);
       rd(TB_ROW, data);
       wait_row(64 * ((data + 63) / 64 + 2) + 8);
@@ -1253,7 +1322,21 @@ package trk_bench_pkg;
       rd(BW_LAG0 + 8, lag);
       if (lag != 0) fail($sformatf("cluster 2 lags %0d rows two banks after the restart", lag));
       wait_mid_row();
-      check_rows(2, "two banks after restart");
+      check_rows(2, "two banks after restart", RESTART_DROPS);
+
+      // Credits conserved: samples stop at a bank boundary, where every
+      // cluster has taken whole banks, so all credits must come back
+      rd(TB_ROW, data);
+      stop_row = 64 * (longint'(data) / 64 + 1);
+      while (rows_done(vif.sample_edges) < stop_row) @(posedge vif.sample_clk);
+      wait_mid_row();
+      vif.sample_rst_n = 1'b0;
+      wait_quiet();
+      core_wait(200);
+      expect_read(TB_ROW, 32'(stop_row), "rows taken before the samples stopped");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(BW_CREDITS0 + 4 * k, 128, $sformatf("cluster %0d credits once traffic stops", k));
       meas_reader_stop();
       meas_drain();
     endtask
@@ -1657,18 +1740,16 @@ package trk_bench_pkg;
       cwr(k, GATE_WORD, 0);
     endtask
 
-    // held host write
+    // refused host write
     // Cluster k tracks one channel under the gated forwarder. The firmware
-    // is stalled, so the correlator stops in the middle of the channel's run
-    // in bank 1 with the channel's rows inside. The channel is then disabled
-    // and its carrier rate written: the write must wait until the firmware
-    // resumes and the run is written back.
+    // gate counts down, so the correlator stops in the middle of the
+    // channel's run in bank 1 with the channel's rows inside, and resumes
+    // on its own. The channel is then disabled and its rows written: every
+    // write is refused at once and changes nothing until the run has been
+    // written back, and the retry that succeeds must survive the write-back.
 
-    bit         held_done = 1'b0;
-    int         held_resp = NO_RESPONSE;
-    longint     held_issued = 0;
-    logic [31:0] held_stall_updates = 0;
     bit [255:0] held_row = '0;
+    logic [31:0] held_stall_updates = 0;
 
     task automatic held_setup(int k);
       load_image(k, gated(fw_forward()));
@@ -1682,14 +1763,13 @@ package trk_bench_pkg;
       meas_background = 1'b1;
     endtask
 
-    // Returns with the write pending, or ok = 0
-    task automatic held_write(int k, output bit ok);
+    // Returns once the correlator stands still inside the channel's run
+    task automatic held_stop(int k, output bit ok);
       logic [31:0] status;
       logic [31:0] first;
       logic [31:0] second;
       longint start;
       ok = 1'b0;
-      held_done = 1'b0;
       wait_row(64 + 8);
       wait_quiet();
       stall_firmware(k, HELD_SPIN);
@@ -1707,39 +1787,77 @@ package trk_bench_pkg;
         return;
       end
       held_stall_updates = second;
-      set_enables(k, '0);
-      held_issued = vif.core_cycles;
-      fork
-        begin
-          int resp;
-          axi_write(cl(k, NCO_BASE + 8 * HELD_CHANNEL + 1), HELD_RATE, resp);
-          held_resp = resp;
-          held_done = 1'b1;
-        end
-      join_none
-      core_wait(300);
-      if (held_done) begin
-        fail($sformatf("write to disabled channel %0d answered while its rows were in the correlator", HELD_CHANNEL));
-        return;
-      end
       ok = 1'b1;
     endtask
 
-    // The held write's outcome once the firmware has resumed
-    task automatic held_check(int k);
+    task automatic refused_write(int k);
+      localparam int RATE_WORD = NCO_BASE + 8 * HELD_CHANNEL + 1;
+      localparam int ACC_WORD = ACC_BASE + 8 * HELD_CHANNEL + 2;
       logic [31:0] updates;
+      logic [31:0] acc_before;
+      logic [31:0] data;
+      bit [255:0] row_before;
       bit [255:0] row;
       bit [31:0] rate = held_row[63:32];
+      longint run_end;
+      longint issued;
+      longint latency;
+      longint start;
+      int resp;
+      int refusals = 0;
+      bit ok;
+      held_stop(k, ok);
+      if (!ok) return;
+      run_end = 64 * (held_stall_updates / 64 + 1);
+      set_enables(k, '0);
+      read_row(k, NCO_BASE, HELD_CHANNEL, row_before);
+      crd(k, ACC_WORD, acc_before);
+
+      // refused at once
+      issued = vif.core_cycles;
+      axi_write(cl(k, RATE_WORD), HELD_RATE, resp);
+      latency = vif.core_cycles - issued;
+      if (resp != SLVERR)
+        fail($sformatf("write to disabled channel %0d with its rows in the correlator answered %0d after %0d cycles",
+                       HELD_CHANNEL, resp, latency));
+      else if (latency > REFUSAL_CYCLES)
+        fail($sformatf("write to disabled channel %0d refused after %0d cycles", HELD_CHANNEL, latency));
+      axi_write(cl(k, ACC_WORD), 32'h1234_5678, resp);
+      if (resp != SLVERR)
+        fail($sformatf("accumulator write to disabled channel %0d with its rows in the correlator answered %0d",
+                       HELD_CHANNEL, resp));
       crd(k, UPDATES, updates);
-      if (updates < 64 * (held_stall_updates / 64 + 1))
-        fail($sformatf("UPDATES %0d after the held write, its channel's run ends at %0d", updates,
-                       64 * (held_stall_updates / 64 + 1)));
+      if (updates != held_stall_updates)
+        fail($sformatf("correlator moved during the refused writes (UPDATES %0d, stopped at %0d)", updates,
+                       held_stall_updates));
+      read_row(k, NCO_BASE, HELD_CHANNEL, row);
+      if (row != row_before) fail($sformatf("refused write changed the NCO row to %h from %h", row, row_before));
+      expect_read(cl(k, ACC_WORD), acc_before, "refused write changed the accumulator row");
+
+      // retries until the run is written back
+      start = vif.core_cycles;
+      forever begin
+        axi_write(cl(k, RATE_WORD), HELD_RATE, resp);
+        if (resp != SLVERR || vif.core_cycles - start > 40000) break;
+        refusals++;
+        core_wait(40);
+      end
+      crd(k, UPDATES, updates);
+      note($sformatf("write to disabled channel %0d refused %0d times, taken after %0d cycles", HELD_CHANNEL,
+                     refusals + 1, vif.core_cycles - issued));
+      if (resp != OKAY) fail($sformatf("retried write to disabled channel %0d answered %0d", HELD_CHANNEL, resp));
+      if (updates < run_end)
+        fail($sformatf("retried write taken at UPDATES %0d, before its channel's run ends at %0d", updates, run_end));
+
+      // the write-back left the host's rate
       wait_quiet();
       read_row(k, NCO_BASE, HELD_CHANNEL, row);
       if (row[63:32] != HELD_RATE)
         fail($sformatf("carrier rate %h after the write-back, the host wrote %h", row[63:32], HELD_RATE));
       if (row[31:0] != held_row[31:0] + 32'd2048 * rate)
         fail($sformatf("carrier phase %h after two banks, expected %h", row[31:0], held_row[31:0] + 32'd2048 * rate));
+      crd(k, ACC_WORD, data);
+      if (data == 32'h1234_5678) fail("refused accumulator write reached the row");
     endtask
 
     // host_conflicts
@@ -1784,15 +1902,8 @@ package trk_bench_pkg;
         expect_read(cl(1, NCO_BASE + 8 * c + 7), quiet_row(c, c % 4)[255:224], "static NCO word during a bank");
       end
 
-      // S4: a write to a channel just disabled waits for the write-back
-      held_write(2, ok);
-      if (ok) begin
-        while (!held_done && vif.core_cycles - held_issued < 40000) @(posedge vif.core_clk);
-        if (!held_done) fail("held write never answered");
-        else if (held_resp != OKAY) fail($sformatf("held write answered %0d", held_resp));
-        note($sformatf("held write answered after %0d cycles", vif.core_cycles - held_issued));
-        held_check(2);
-      end
+      // S4: writes to a channel just disabled are refused until the write-back
+      refused_write(2);
 
       // R5 and S1: host writes while the engine stores to the same bank
       img = new("store_hold");
@@ -1892,6 +2003,43 @@ package trk_bench_pkg;
     endtask
 
 
+    // reset under a write
+    // Starts a cluster write and drops a reset pin one AXI cycle after the
+    // write is accepted, while the write is in the core half: no cluster
+    // answers within the three core cycles that this leaves.
+    bit pending_done = 1'b0;
+    int pending_resp = NO_RESPONSE;
+
+    task automatic write_into_reset(logic [19:0] addr, logic [31:0] data, bit axi_domain);
+      bit address_done = 1'b0;
+      bit data_done = 1'b0;
+      pending_done = 1'b0;
+      pending_resp = NO_RESPONSE;
+      fork
+        begin
+          int resp;
+          axi_write(addr, data, resp);
+          pending_resp = resp;
+          pending_done = 1'b1;
+        end
+      join_none
+      while (!(address_done && data_done)) begin
+        @(posedge vif.axi_clk);
+        if (vif.s_axi_awvalid && vif.s_axi_awready) address_done = 1'b1;
+        if (vif.s_axi_wvalid && vif.s_axi_wready) data_done = 1'b1;
+      end
+      @(posedge vif.axi_clk);
+      if (pending_done) fail($sformatf("write to %h answered one AXI cycle after it was accepted", addr));
+      if (!axi_domain) vif.checks_on = 1'b0;
+      #(0.37);
+      if (axi_domain) begin
+        vif.axi_rst_n = 1'b0;
+        vif.axi_abort = 1'b1;
+      end else begin
+        vif.core_rst_n = 1'b0;
+      end
+    endtask
+
     // reset_core
     // A core reset while a host write waits in cluster 1, released in the
     // middle of a row after an odd number of captured rows
@@ -1900,7 +2048,6 @@ package trk_bench_pkg;
       logic [31:0] id_data;
       int id_resp;
       int write_resp;
-      bit ok = 1'b0;
       bit blocked = 1'b1;
       logic [31:0] phase;
       longint release_edge;
@@ -1913,26 +2060,16 @@ package trk_bench_pkg;
       release_sample_reset();
       wait_row(64 + 8);
       meas_reader_stop();
-      held_write(1, ok);
-      if (!ok) begin
-        fail("no held write to reset on");
-        return;
-      end
-      core_wait(6);
-      if (held_done) fail("held write answered before the core reset");
 
-      // reset with the write in the core half
-      vif.checks_on = 1'b0;
-      #(0.37);
-      vif.core_rst_n = 1'b0;
-      fork
-        begin
-          longint start = vif.core_cycles;
-          while (!held_done && vif.core_cycles - start <= 400) @(posedge vif.core_clk);
-        end
-      join
-      if (!held_done) fail("held write not answered during the core reset");
-      else if (held_resp != SLVERR) fail($sformatf("held write answered %0d across the core reset, expected SLVERR", held_resp));
+      // reset with a write in the core half
+      write_into_reset(cl(1, NCO_BASE + 8 * 13 + 1), HELD_RATE, 1'b0);
+      begin
+        longint start = vif.core_cycles;
+        while (!pending_done && vif.core_cycles - start <= 400) @(posedge vif.core_clk);
+      end
+      if (!pending_done) fail("write in the core half not answered during the core reset");
+      else if (pending_resp != SLVERR)
+        fail($sformatf("write in the core half answered %0d across the core reset, expected SLVERR", pending_resp));
       expect_read(BRIDGE_STATUS, 1, "BRIDGE_STATUS during the core reset", 32'h1);
 
       // accesses presented during the reset wait for its end
@@ -1992,26 +2129,16 @@ package trk_bench_pkg;
       logic [31:0] data;
       int resp;
       int write_resp;
-      bit ok = 1'b0;
-      logic [31:0] phase;
       bring_up(1'b0);
       held_setup(2);
       release_sample_reset();
       wait_row(64 + 8);
       meas_reader_stop();
-      held_write(2, ok);
-      if (!ok) begin
-        fail("no held write to reset on");
-        return;
-      end
-      core_wait(6);
-      if (held_done) fail("held write answered before the AXI reset");
 
-      // reset with the write in the core half
-      #(0.41);
-      vif.axi_rst_n = 1'b0;
-      vif.axi_abort = 1'b1;
-      while (!held_done) @(posedge vif.core_clk);
+      // reset with a write in the core half
+      write_into_reset(cl(2, NCO_BASE + 8 * 13 + 1), HELD_RATE, 1'b1);
+      while (!pending_done) @(posedge vif.core_clk);
+      if (pending_resp != NO_RESPONSE) fail($sformatf("write answered %0d across the AXI reset", pending_resp));
       repeat (4) @(posedge vif.axi_clk);
       repeat (8) begin
         @(posedge vif.axi_clk);
@@ -2023,19 +2150,15 @@ package trk_bench_pkg;
       vif.axi_rst_n = 1'b1;
       vif.axi_abort = 1'b0;
 
-      // first accesses after the reset
+      // first accesses after the reset, and the write carried out
       fork
-        axi_read(cl(2, UPDATES), data, resp);
+        axi_read(cl(2, NCO_BASE + 8 * 13 + 1), data, resp);
         axi_write(TB_CTRL, 32'h0, write_resp);
       join
       if (resp != OKAY) fail($sformatf("first read after the AXI reset answered %0d", resp));
       if (write_resp != OKAY) fail($sformatf("first write after the AXI reset answered %0d", write_resp));
-      if (data < 64 * (held_stall_updates / 64 + 1))
-        fail($sformatf("read accepted before the held write was done (UPDATES %0d)", data));
-      note($sformatf("first read after the AXI reset answered after %0d cycles: UPDATES %0d",
-                     vif.core_cycles - held_issued, data));
+      if (data != HELD_RATE) fail($sformatf("write across the AXI reset left %h, it wrote %h", data, HELD_RATE));
       expect_read(ID, ID_VALUE, "ID after the AXI reset");
-      held_check(2);
       cwr(0, START_PC, 32'h44);
       expect_read(cl(0, START_PC), 32'h44, "cluster write after the AXI reset");
       wait_mid_row();

@@ -7,38 +7,87 @@ module trk_top_tb;
 
   trk_bench_if bench_if ();
 
+  // pins
+  // Every input of the design is a variable of this module. The runs write
+  // the interface from class methods, and the sign-off's simulator does not
+  // re-evaluate logic that reads such a signal only through a port, so a
+  // decode that is combinational in a netlist would keep its time-0 value.
+  // The process below copies each input on every change of the interface
+  // signal, in the same time step, so the design sees the runs' timing.
+  logic        core_clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  logic        sample_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic        sample_rst_n = 1'b0;
+  logic        s_axi_awvalid = 1'b0;
+  logic [19:0] s_axi_awaddr = '0;
+  logic [2:0]  s_axi_awprot = 3'b000;
+  logic        s_axi_wvalid = 1'b0;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = 4'hF;
+  logic        s_axi_bready = 1'b0;
+  logic        s_axi_arvalid = 1'b0;
+  logic [19:0] s_axi_araddr = '0;
+  logic [2:0]  s_axi_arprot = 3'b000;
+  logic        s_axi_rready = 1'b0;
+  logic [15:0] sample_data = '0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [11:0] scan_in = 12'h000;
+
+  initial begin : pins
+    forever begin
+      core_rst_n    = bench_if.core_rst_n;
+      axi_rst_n     = bench_if.axi_rst_n;
+      sample_rst_n  = bench_if.sample_rst_n;
+      s_axi_awvalid = bench_if.s_axi_awvalid;
+      s_axi_awaddr  = bench_if.s_axi_awaddr;
+      s_axi_wvalid  = bench_if.s_axi_wvalid;
+      s_axi_wdata   = bench_if.s_axi_wdata;
+      s_axi_wstrb   = bench_if.s_axi_wstrb;
+      s_axi_bready  = bench_if.s_axi_bready;
+      s_axi_arvalid = bench_if.s_axi_arvalid;
+      s_axi_araddr  = bench_if.s_axi_araddr;
+      s_axi_rready  = bench_if.s_axi_rready;
+      @(bench_if.core_rst_n or bench_if.axi_rst_n or bench_if.sample_rst_n or bench_if.s_axi_awvalid or
+        bench_if.s_axi_awaddr or bench_if.s_axi_wvalid or bench_if.s_axi_wdata or bench_if.s_axi_wstrb or
+        bench_if.s_axi_bready or bench_if.s_axi_arvalid or bench_if.s_axi_araddr or bench_if.s_axi_rready);
+    end
+  end
+
   trk_top dut (
-    .core_clk      (bench_if.core_clk),
-    .axi_clk       (bench_if.axi_clk),
-    .sample_clk    (bench_if.sample_clk),
-    .core_rst_n    (bench_if.core_rst_n),
-    .axi_rst_n     (bench_if.axi_rst_n),
-    .sample_rst_n  (bench_if.sample_rst_n),
-    .s_axi_awvalid (bench_if.s_axi_awvalid),
+    .core_clk      (core_clk),
+    .axi_clk       (axi_clk),
+    .sample_clk    (sample_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .sample_rst_n  (sample_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (bench_if.s_axi_awready),
-    .s_axi_awaddr  (bench_if.s_axi_awaddr),
-    .s_axi_awprot  (3'b000),
-    .s_axi_wvalid  (bench_if.s_axi_wvalid),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
     .s_axi_wready  (bench_if.s_axi_wready),
-    .s_axi_wdata   (bench_if.s_axi_wdata),
-    .s_axi_wstrb   (bench_if.s_axi_wstrb),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
     .s_axi_bvalid  (bench_if.s_axi_bvalid),
-    .s_axi_bready  (bench_if.s_axi_bready),
+    .s_axi_bready  (s_axi_bready),
     .s_axi_bresp   (bench_if.s_axi_bresp),
-    .s_axi_arvalid (bench_if.s_axi_arvalid),
+    .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (bench_if.s_axi_arready),
-    .s_axi_araddr  (bench_if.s_axi_araddr),
-    .s_axi_arprot  (3'b000),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
     .s_axi_rvalid  (bench_if.s_axi_rvalid),
-    .s_axi_rready  (bench_if.s_axi_rready),
+    .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (bench_if.s_axi_rdata),
     .s_axi_rresp   (bench_if.s_axi_rresp),
     .irq           (bench_if.irq),
     .timemark      (bench_if.timemark),
-    .sample_data   (bench_if.sample_data),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (12'h000),
+    .sample_data   (sample_data),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
     .scan_out      (bench_if.scan_out)
   );
 
@@ -58,17 +107,22 @@ module trk_top_tb;
 
   // clocks
   // axi_clk toggles on every core_clk rising edge, in the same process and
-  // time step, so their rising edges coincide without a race.
+  // time step, so their rising edges coincide without a race. The design's
+  // clocks and the interface's change together, so the runs sample the
+  // design's outputs before the edge acts.
   initial begin : clocks
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $rtoi(period_ns * 500.0) / 1000.0;
     forever begin
       #(period_ns - high_ns);
-      bench_if.core_clk = 1'b1;
-      bench_if.axi_clk = ~bench_if.axi_clk;
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      bench_if.core_clk = core_clk;
+      bench_if.axi_clk = axi_clk;
       #(high_ns);
-      bench_if.core_clk = 1'b0;
+      core_clk = 1'b0;
+      bench_if.core_clk = core_clk;
     end
   end
 
@@ -77,9 +131,11 @@ module trk_top_tb;
   initial begin : sample_clock
     #(3.217);
     forever begin
-      bench_if.sample_clk = 1'b1;
+      sample_clk = 1'b1;
+      bench_if.sample_clk = sample_clk;
       #5.0;
-      bench_if.sample_clk = 1'b0;
+      sample_clk = 1'b0;
+      bench_if.sample_clk = sample_clk;
       #5.0;
     end
   end
@@ -91,7 +147,7 @@ module trk_top_tb;
   always @(posedge bench_if.sample_clk) bench_if.sample_edges <= bench_if.sample_edges + 1;
 
   always @(negedge bench_if.sample_clk)
-    if (src != null) bench_if.sample_data <= src.sample(bench_if.sample_edges - bench_if.sample_origin);
+    if (src != null) sample_data <= src.sample(bench_if.sample_edges - bench_if.sample_origin);
 
   always @(posedge bench_if.core_clk) bench_if.core_cycles <= bench_if.core_cycles + 1;
 

@@ -5,6 +5,7 @@
 module trk_band_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,
 
   input  logic        word_valid,
   input  logic [1:0]  word_band,
@@ -91,7 +92,7 @@ module trk_band_input (
 
   // the top sends only rows it holds a credit for
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (settled)
       assert (!(accept && bank_full[fill_slot[6]])) else $error("band word for a full bank");
   end
 

@@ -44,12 +44,14 @@ module trk_cluster #(
 );
 
   logic rst_n;
+  logic settled;
 
   trk_reset_sync u_reset_sync (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (rst_n)
+    .rst_n     (rst_n),
+    .settled   (settled)
   );
 
   // scan chains are stitched in the layout
@@ -245,6 +247,7 @@ module trk_cluster #(
   trk_band_input u_band_input (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .settled        (settled),
     .word_valid     (bw_valid_q),
     .word_band      (bw_band_q),
     .word_row       (bw_row_q),
@@ -301,6 +304,7 @@ module trk_cluster #(
   ) u_correlator (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .settled            (settled),
     .channel_enable     (channel_enable),
     .channel_generation (channel_generation),
     .tap_spacing        (tap_spacing),

@@ -12,6 +12,7 @@ module trk_corr_pipe #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 settled,
   input  logic [1:0]           tap_spacing,
 
   // next job
@@ -638,7 +639,7 @@ module trk_corr_pipe #(
 
   // the slot behind an update that may dump is always empty
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (settled)
       assert (!(u3_second && u2_valid && u3_valid)) else $error("no empty slot behind a dump");
   end
 
@@ -801,7 +802,7 @@ module trk_corr_pipe #(
   // The last update of a run is issued 64 cycles after the previous one, by
   // which time its write-back has long been done.
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (settled)
       assert (!(issue && u0_last && wb_busy && !wb_done)) else $error("write-back register still full");
   end
 

@@ -14,6 +14,7 @@ module trk_correlator #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,
 
   input  logic [63:0] channel_enable,
   input  logic [63:0] channel_generation,
@@ -100,6 +101,7 @@ module trk_correlator #(
   trk_record_queue u_record_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .settled    (settled),
     .push       (record_push),
     .push_first (record_first),
     .push_data  (record_data),
@@ -122,6 +124,7 @@ module trk_correlator #(
   trk_epoch_queue u_epoch_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .settled       (settled),
     .push          (epoch_valid),
     .push_sample   (epoch_sample),
     .first_row     (first_row),
@@ -166,6 +169,7 @@ module trk_correlator #(
   ) u_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
+    .settled        (settled),
     .tap_spacing    (tap_spacing),
     .job_ready      (job_ready),
     .job_forward    (prefetch_forward),
@@ -476,9 +480,11 @@ module trk_correlator #(
   assign host_row = host_accumulator ? acc_rdata : nco_rdata;
   assign row_rdata = host_state == HOST_READ ? host_row[32*host_word +: 32] : 32'd0;
 
+  // Merged word by word: a part-select at a variable offset on the left was
+  // mistranslated on its way from synthesis to the simulator.
   always_comb begin
-    host_merged = host_row;
-    host_merged[32*host_word +: 32] = row_wdata;
+    for (int word = 0; word < 8; word++)
+      host_merged[32*word +: 32] = host_word == 3'(word) ? row_wdata : host_row[32*word +: 32];
   end
 
   assign nco_ce = wb_go || prefetch_go || update_read || update_writing || (host_go && !row_accumulator) ||

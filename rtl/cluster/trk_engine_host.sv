@@ -65,10 +65,12 @@ module trk_engine_host (
                             (state == StateWait || (state == StateData && write));
   end
 
-  // merge
+  // Merge word by word: a part-select at a variable offset on the left of an
+  // assignment was written out by one synthesis front end in a form that the
+  // simulator read with the mask and the data in different words.
   always_comb begin
-    fw_wdata = fw_rdata;
-    fw_wdata[32 * fw_select +: 32] = wdata;
+    for (int word = 0; word < 4; word++)
+      fw_wdata[32*word +: 32] = fw_select == 2'(word) ? wdata : fw_rdata[32*word +: 32];
   end
 
   assign lf_word_read = lf_rdata[lf_bank];

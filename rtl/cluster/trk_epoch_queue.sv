@@ -2,6 +2,7 @@
 module trk_epoch_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,
   input  logic        push,
   input  logic [35:0] push_sample,
   input  logic [31:0] first_row [2],
@@ -85,7 +86,7 @@ module trk_epoch_queue (
 
   // epochs are 16,384 samples apart, so two entries are enough
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (settled)
       assert (!(push && kept == 2'b11)) else $error("epoch queue overflow");
   end
 

@@ -2,6 +2,7 @@
 module trk_record_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        settled,
   input  logic        push,
   input  logic        push_first,
   input  logic [31:0] push_data,
@@ -60,7 +61,7 @@ module trk_record_queue (
 
   // the builder checks for room before it pushes
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (settled)
       assert (!(do_push && count == 5'd16 && !do_pop)) else $error("record queue overflow");
   end
 

@@ -5,7 +5,8 @@ module trk_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic settled
 );
 
   logic rst_n_synced;
@@ -17,5 +18,9 @@ module trk_reset_sync (
   );
 
   assign rst_n = test_mode ? rst_n_pin : rst_n_synced;
+
+  // For assertions only: from an unknown or all-ones start the synchronizer
+  // reads released for two edges while the pin is still low.
+  assign settled = rst_n_pin && rst_n;
 
 endmodule

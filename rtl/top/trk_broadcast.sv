@@ -7,6 +7,7 @@
 module trk_broadcast (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            settled,
   input  logic            scan_en,
 
   // live rows
@@ -244,7 +245,7 @@ module trk_broadcast (
 
   // checks
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (settled) begin
       for (int k = 0; k < 4; k++) begin
         assert (!send[k] || (credits[k] != 8'd0 && !lost[k]))
           else $error("broadcast: row sent to cluster %0d without a credit or while lost", k);

@@ -6,6 +6,7 @@
 module trk_meas_gather (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            settled,
   input  logic            scan_en,
 
   // cluster input registers
@@ -54,6 +55,7 @@ module trk_meas_gather (
     trk_meas_skid u_skid (
       .clk        (clk),
       .reset_n    (reset_n),
+      .settled    (settled),
       .scan_en    (scan_en),
       .in_valid   (in_valid[k]),
       .in_last    (in_last[k]),

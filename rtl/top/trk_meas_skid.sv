@@ -4,6 +4,7 @@
 module trk_meas_skid (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        settled,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -78,7 +79,7 @@ module trk_meas_skid (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && in_valid)
+    if (settled && in_valid)
       assert (count != 3'd4 || pop)
         else $error("skid: word arrived with the buffer full");
   end

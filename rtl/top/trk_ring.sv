@@ -4,6 +4,7 @@
 module trk_ring (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         settled,
 
   input  logic         live_valid,
   input  logic [9:0]   live_index,
@@ -71,14 +72,14 @@ module trk_ring (
 
   // A new live row while the last one is still unwritten would drop it.
   always_ff @(posedge clk) begin
-    if (reset_n && live_valid)
+    if (settled && live_valid)
       assert (!write_pending || |write_now)
         else $error("ring: live row arrived before the previous one was written");
   end
 
   // A replay read of the row still waiting to be written would return stale data.
   always_ff @(posedge clk) begin
-    if (reset_n && write_pending && read_enable[write_macro])
+    if (settled && write_pending && read_enable[write_macro])
       assert (read_address != write_address)
         else $error("ring: replay read of an unwritten row");
   end

@@ -44,6 +44,7 @@ module trk_top (
 );
 
   logic         core_reset_n;
+  logic         core_settled;
   logic         axi_reset_n;
   logic         sample_reset_n;
 
@@ -133,21 +134,24 @@ module trk_top (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_reset_n)
+    .rst_n     (core_reset_n),
+    .settled   (core_settled)
   );
 
   trk_reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_n_pin (axi_rst_n),
     .test_mode (test_mode),
-    .rst_n     (axi_reset_n)
+    .rst_n     (axi_reset_n),
+    .settled   ()
   );
 
   trk_reset_sync u_sample_reset (
     .clk       (sample_clk),
     .rst_n_pin (sample_rst_n),
     .test_mode (test_mode),
-    .rst_n     (sample_reset_n)
+    .rst_n     (sample_reset_n),
+    .settled   ()
   );
 
   // samples, ring and broadcast
@@ -165,6 +169,7 @@ module trk_top (
   trk_ring u_ring (
     .clk          (core_clk),
     .reset_n      (core_reset_n),
+    .settled      (core_settled),
     .live_valid   (live_valid),
     .live_index   (next_live[9:0]),
     .live_row     (live_row),
@@ -176,6 +181,7 @@ module trk_top (
   trk_broadcast u_broadcast (
     .clk               (core_clk),
     .reset_n           (core_reset_n),
+    .settled           (core_settled),
     .scan_en           (scan_en),
     .live_valid        (live_valid),
     .live_row          (live_row),
@@ -218,6 +224,7 @@ module trk_top (
   trk_meas_gather u_gather (
     .clk         (core_clk),
     .reset_n     (core_reset_n),
+    .settled     (core_settled),
     .scan_en     (scan_en),
     .in_valid    (hub_meas_valid),
     .in_last     (hub_meas_last),

@@ -229,7 +229,9 @@ module trk_bridge_axi (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= OKAY;
     end else begin
       if (core_done && req_is_write) begin
         s_axi_bvalid <= 1'b1;

@@ -37,10 +37,25 @@ foreach inst [$block getInsts] {
   dict lappend flops $root $inst
 }
 
-# chains per clock, in proportion to its flops, at least one each
+# A chain is stitched only where the netlist ties scan_out low. At the top, scan_out[7:0] already
+# carry the partitions' chains in series, so only the top's own ports take its flops.
+proc tied_low {block name} {
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
 set ports [lsort -dictionary [lmap term [$block getBTerms] {
-  if {[string match scan_in* [$term getName]]} { $term getName } else { continue }
+  set name [$term getName]
+  if {![string match scan_in* $name]} continue
+  if {![tied_low $block [string map {scan_in scan_out} $name]]} continue
+  set name
 }]]
+if {[llength $ports] == 0} { error "scan stitching: no scan_out port is free for a chain" }
+
+# chains per clock, in proportion to its flops, at least one each
 set chain_count [llength $ports]
 set total 0
 dict for {clock insts} $flops { incr total [llength $insts] }

@@ -196,15 +196,24 @@ if {$level eq "trk_cluster"} {
   }
 }
 
-# scan chains: each scan_in reaches a scan flop
+# scan chains: each scan_in reaches a scan flop or a partition's chain, through port buffers
+proc reaches_chain {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" || [[$inst getMaster] isBlock]} { return 1 }
+    set out [$inst findITerm Y]
+    if {$depth > 0 && [string match BUF* [[$inst getMaster] getName]] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      if {[reaches_chain [$out getNet] [expr {$depth - 1}]]} { return 1 }
+    }
+  }
+  return 0
+}
 set chains 0
 foreach term [$block getBTerms] {
   if {![string match scan_in* [$term getName]]} continue
   set net [$term getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { incr chains; break }
-  }
+  if {$net ne "NULL" && [reaches_chain $net 3]} { incr chains }
 }
 if {$chains != [dict get $target chains]} {
   miss "$chains scan chains, target [dict get $target chains]"

@@ -1,0 +1,36 @@
+# The project's own checks beside sign-off, for inclusion from the Makefile.
+# Each target exits non-zero on a miss or when its check cannot run.
+
+BUILD ?= build
+ifndef FOUR_STATE_SIM
+include tools/tools.mk
+endif
+
+.PHONY: own-checks flat-timing epoch-netlist-sim scan-shift-sim four-state-sim check-targets
+
+own-checks: flat-timing epoch-netlist-sim scan-shift-sim four-state-sim check-targets
+
+# One timing session a corner, and a session that ends without its closing line failed. The timer
+# reads its script as it goes, so each session runs a copy to keep edits out of a run.
+flat-timing:
+	@mkdir -p $(BUILD)/checks/flat
+	@status=0; for corner in slow fast; do \
+		cp scripts/flat_timing.tcl $(BUILD)/checks/flat/$$corner.tcl; \
+		CORNER=$$corner OUT=$(BUILD)/checks/flat BUILD=$(BUILD) sta -no_init -exit $(BUILD)/checks/flat/$$corner.tcl \
+			> $(BUILD)/checks/flat/$$corner.log 2>&1 || status=1; \
+		grep '^flat_timing' $(BUILD)/checks/flat/$$corner.log; \
+		grep -q "^flat_timing: $$corner [0-9]* misses$$" $(BUILD)/checks/flat/$$corner.log \
+			|| { echo "flat_timing: $$corner FAIL no closing line, see $(BUILD)/checks/flat/$$corner.log"; status=1; }; \
+	done; exit $$status
+
+epoch-netlist-sim:
+	scripts/epoch_netlist_sim.sh $(BUILD)
+
+scan-shift-sim:
+	@status=0; for level in trk_cluster trk_top; do scripts/scan_shift_sim.sh $$level $(BUILD) || status=1; done; exit $$status
+
+four-state-sim:
+	SIM="$(FOUR_STATE_SIM)" scripts/four_state_sim.sh $(BUILD)
+
+check-targets:
+	python3 scripts/targets.py $(BUILD)

@@ -61,6 +61,8 @@ edge nearest the die centre, and the spine is about 87 um wide, so a port lies a
 45 um across and 60 um along from the hub, some 105 um of Manhattan wire plus the spread of the
 hub itself. At about 2 ps/um for a repeated M7 wire at the slow corner, 150 um takes some
 300 ps, well inside 436 ps. Inside the partition the port registers are placed next to the pins.
+Every port also has a buffer (``BUFx2``) at its pin, because sign-off wants one at each port
+that switches. Its 20 to 25 ps at the slow corner comes out of the partition's wire share.
 
 The minimum delays are 0 on both sides, so each level keeps its own hold margin at the boundary
 and no hold budget has to be shared.
@@ -74,3 +76,12 @@ functional port, including ``core_rst_n`` (driven by the top's reset synchronize
 that mode, and ``scan_out`` is then constant. ``sdc/trk_cluster.shift.sdc`` times every port at
 4.0 ns in the 10 ns shift clock. The top's SDC needs nothing for the partition ports, since flat
 timing sees the registers on both sides.
+
+Flat timing
+-----------
+
+The split was checked in flat timing of the routed top with the four routed partitions (run
+``route_trk_top``). The worst path through any partition's pins has +508 ps of setup at SS and
++37 ps of hold at FF, so the boundary is far from binding in every placement. The partitions'
+port registers are clocked about 45 ps after the hub's at SS, which the 30 ps skew margin above
+does not fully cover. The setup slack absorbs it, and sign-off's port skew bound is 55.5 ps.

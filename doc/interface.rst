@@ -211,10 +211,13 @@ A write of ``EPOCH_NEXT_HI`` is held until the next write of
 ``EPOCH_NEXT_HI`` reads the high bits in use, and a write of
 ``EPOCH_NEXT_LO`` alone keeps them. The host writes ``EPOCH_NEXT`` only while
 ``TB_CTRL`` bit 0 is clear, because a new value written just after an epoch
-could bring the next one closer than 16,384 samples. The epoch leaves the
-timebase register in cycle c, drives ``timemark`` high in cycle c+1, passes the
-hub register in cycle c+1 and is captured by every cluster's port register in
-cycle c+2, so all four clusters see ``epoch_valid`` in the same cycle.
+could bring the next one closer than 16,384 samples.
+
+The epoch leaves the timebase register in cycle c and drives ``timemark`` high
+in cycle c+1. It passes the hub register in cycle c+1 and the top's output
+register for each cluster in cycle c+2, and is captured by every cluster's
+input register in cycle c+3, so all four clusters see ``epoch_valid`` in the
+same cycle.
 
 Partition ports
 ---------------

@@ -411,9 +411,9 @@ cycles and four cycles per row, live traffic uses under 3% of the broadcast
 cycles, so a cluster that lags catches up at up to 36 rows per live row.
 
 The timebase counts rows, issues epochs and drives ``timemark``. The epoch
-strobe passes one hub register on its way to the four clusters' port
-registers, so all four see it two cycles after the timebase, within the three
-that the requirements allow.
+strobe passes one hub register and the top's output register for each cluster
+on its way to the four clusters' input registers, so all four take it three
+cycles after the timebase, the most that the requirements allow.
 
 The measurement gather takes records from the four clusters over their
 skid buffers into the 512-word FIFO that the host reads. The AXI bridge turns

@@ -785,6 +785,12 @@ package trk_bench_pkg;
       expect_read(BRIDGE_STATUS, 0, "BRIDGE_STATUS out of reset", 32'h1);
       cwr(0, STATUS, 32'h0);
       expect_read(cl(0, STATUS), 32'h1, "write to STATUS ignored", 32'h1);
+      // offsets 0x12 to 0x1F hold no register; none may act as RESYNC
+      /*verilator unroll_disable*/
+      for (int w = 'hC12; w <= 'hC1F; w++) cwr(BROADCAST, w, 32'hFFFF_FFFF);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, STATUS), 32'h1, "writes to offsets 0x12 to 0x1F ignored", 32'h7);
       wr(BW_CTRL, 32'h0);
       expect_read(BW_CTRL, 0, "BW_CTRL reads 0");
 
@@ -1043,7 +1049,7 @@ package trk_bench_pkg;
       bit [63:0] en = '0;
       logic [31:0] data;
       logic [31:0] epoch_cycle[4];
-      longint first_epoch = 16 * 70 + 5;
+      longint first_epoch = 16 * 64 + 5;
       longint second_epoch = 16 * 150 + 11;
       int shift;
       scene_clear();

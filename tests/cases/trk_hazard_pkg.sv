@@ -310,6 +310,15 @@ package trk_hazard_pkg;
     result(img, 7);
     result(img, 8);
     result(img, 9);
+    // every register with an odd value, then an even one
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 2; pass++) begin
+      /*verilator unroll_disable*/
+      for (int r = 1; r < 15; r++)
+        li(img, r, pass == 0 ? 32'h1357_9BDF + 32'(2 * r) : 32'hECA8_6420 - 32'(2 * r));
+      /*verilator unroll_disable*/
+      for (int r = 1; r < 15; r++) result(img, r);
+    end
     finish(img);
     return img;
   endfunction

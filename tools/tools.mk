@@ -1,6 +1,6 @@
 # Tool commands of the flow; the Makefile names only these variables.
 
-THREADS ?= 6
+THREADS ?= 8
 
 # synthesis: SYNTH_RUN TOP SDC OUT_DIR FILE_LIST [BLACKBOX ..]
 SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_HELPER_DIR=/opt/signoff \
@@ -25,3 +25,6 @@ comma = ,
 
 # job file for one level: $(call EQ_JOB,TOP,CLOCKS,MACROS)
 EQ_JOB = sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$1|" -e "s|@CLOCKS@|$2|" tools/equivalence.yaml
+
+# four-state simulation of a file list: $(FOUR_STATE_SIM) -f FILES.f --top TOP --seed N
+FOUR_STATE_SIM = poppy sim

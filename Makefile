@@ -34,10 +34,14 @@ CLUSTER_RESULTS = $(C)/orfs/results/asap7/trk_cluster/base
 TOP_RESULTS = $(T)/orfs/results/asap7/trk_top/base
 CLUSTER_FLOW = $(call ORFS_RUN,trk_cluster,$(C))
 TOP_FLOW = $(call ORFS_RUN,trk_top,$(T)) CLUSTER_DIR=$(abspath $(C))
-CLUSTER_SETTINGS = flow/trk_cluster/config.mk sdc/trk_cluster.func.sdc tools/tools.mk
-TOP_SETTINGS = flow/trk_top/config.mk sdc/trk_top.func.sdc tools/tools.mk
+CLUSTER_SETTINGS = flow/trk_cluster/config.mk sdc/trk_cluster.func.sdc sdc/trk_cluster.shift.sdc tools/tools.mk
+TOP_SETTINGS = flow/trk_top/config.mk sdc/trk_top.func.sdc sdc/trk_top.shift.sdc tools/tools.mk
 
-.PHONY: synth-cluster floorplan-cluster place-cluster abstract-cluster synth-top floorplan-top place-top ci-flow
+.PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster final-cluster abstract-cluster
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top ci-flow
+
+# Detailed routing starts only when global route leaves setup within this many ps of zero.
+ROUTE_WNS_FLOOR ?= -20
 
 # partition synthesis
 $(C)/synth.hash: FORCE
@@ -74,15 +78,55 @@ $(CLUSTER_RESULTS)/3_place.odb: $(C)/place.hash
 	@grep -E '^figure' $(C)/place.log | tee $(C)/place.rpt
 place-cluster: $(CLUSTER_RESULTS)/3_place.odb
 
-# partition abstract for the top: LEF, and Liberty at SS, TT and FF from the placed database
-$(C)/abstract.hash: $(CLUSTER_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/abstract.tcl)
+# partition clock tree, with setup and hold repair on the built tree
+$(C)/cts.hash: $(CLUSTER_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/cts_sram_clocks.tcl flow/post_cts.tcl flow/report.tcl)
+$(CLUSTER_RESULTS)/4_cts.odb: $(C)/cts.hash
+	$(CLUSTER_FLOW) do-4_1_cts do-4_cts > $(C)/cts.log 2>&1 || { tail -30 $(C)/cts.log; exit 1; }
+	@grep -E '^(figure|sram clocks: [0-9])' $(C)/cts.log | tee $(C)/cts.rpt
+cts-cluster: $(CLUSTER_RESULTS)/4_cts.odb
+
+# partition global route, with repair on its parasitics
+$(C)/grt.hash: $(CLUSTER_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/global_route_done.tcl flow/report.tcl)
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(C)/grt.hash
+	$(CLUSTER_FLOW) do-5_1_grt > $(C)/grt.log 2>&1 || { tail -30 $(C)/grt.log; exit 1; }
+	@grep -E '^(figure|\[INFO GRT-0096\]|Total +[0-9])' $(C)/grt.log | tee $(C)/grt.rpt
+grt-cluster: $(CLUSTER_RESULTS)/5_1_grt.odb
+
+# partition detailed route and fillers, started only on a global route that nearly meets setup
+$(C)/route.hash: $(CLUSTER_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(CLUSTER_SETTINGS))
+$(CLUSTER_RESULTS)/5_route.odb: $(C)/route.hash
+	@awk '$$2 == "wns_ps" {wns = $$3} END {if (wns < $(ROUTE_WNS_FLOOR)) {print "global route misses setup by " wns " ps"; exit 1}}' $(C)/grt.rpt
+	$(CLUSTER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(C)/route.log 2>&1 || { tail -30 $(C)/route.log; exit 1; }
+	@{ grep -E 'DRT-0199' $(C)/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $(C)/route.log; } | tee $(C)/route.rpt
+route-cluster: $(CLUSTER_RESULTS)/5_route.odb
+
+# partition final report, GDS and the sign-off files
+$(C)/final.hash: $(CLUSTER_RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
+$(C)/final.gds: $(C)/final.hash
+	$(CLUSTER_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(C)/final.log 2>&1 || { tail -30 $(C)/final.log; exit 1; }
+	@grep -E '^figure' $(C)/final.log | tee $(C)/final.rpt
+	cp $(CLUSTER_RESULTS)/6_final.def $(C)/final.def
+	cp $(CLUSTER_RESULTS)/6_final.v $(C)/final.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(C)/final.spef
+	cp $(CLUSTER_RESULTS)/6_final.sdc $(C)/final.sdc
+	cp $(CLUSTER_RESULTS)/6_final.gds $@
+final-cluster: $(C)/final.gds
+
+# partition abstract for the top: LEF, and Liberty at SS, TT and FF from the routed database,
+# each corner in a session of its own
+$(C)/abstract.hash: $(C)/final.gds FORCE
+	$(call stamp,$@,$(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.spef $(CLUSTER_SETTINGS) flow/abstract.tcl)
 $(C)/abstract/trk_cluster.lef: $(C)/abstract.hash
 	@mkdir -p $(C)/abstract
 	for corner in slow typ fast; do \
 		$(CLUSTER_FLOW) CORNERS=$$corner ABSTRACT_DIR=$(abspath $(C))/abstract RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner run > $(C)/abstract_$$corner.log 2>&1 || { tail -30 $(C)/abstract_$$corner.log; exit 1; }; \
 	done
+	@grep -h '^abstract' $(C)/abstract_*.log
 abstract-cluster: $(C)/abstract/trk_cluster.lef
 
 # CI: partition through global placement, its checks, equivalence with the RTL, and the DEF for
@@ -138,12 +182,47 @@ $(TOP_RESULTS)/3_place.odb: $(T)/place.hash
 	@grep -E '^figure' $(T)/place.log | tee $(T)/place.rpt
 place-top: $(TOP_RESULTS)/3_place.odb
 
+$(T)/cts.hash: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TOP_SETTINGS) flow/cts_sram_clocks.tcl flow/post_cts.tcl flow/report.tcl)
+$(TOP_RESULTS)/4_cts.odb: $(T)/cts.hash
+	$(TOP_FLOW) do-4_1_cts do-4_cts > $(T)/cts.log 2>&1 || { tail -30 $(T)/cts.log; exit 1; }
+	@grep -E '^(figure|sram clocks: [0-9])' $(T)/cts.log | tee $(T)/cts.rpt
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+$(T)/grt.hash: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_SETTINGS) flow/trk_top.global_route.tcl flow/global_route_done.tcl flow/report.tcl)
+$(TOP_RESULTS)/5_1_grt.odb: $(T)/grt.hash
+	$(TOP_FLOW) do-5_1_grt > $(T)/grt.log 2>&1 || { tail -30 $(T)/grt.log; exit 1; }
+	@grep -E '^(figure|\[INFO GRT-0096\]|Total +[0-9])' $(T)/grt.log | tee $(T)/grt.rpt
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+$(T)/route.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(TOP_SETTINGS))
+$(TOP_RESULTS)/5_route.odb: $(T)/route.hash
+	@awk '$$2 == "wns_ps" {wns = $$3} END {if (wns < $(ROUTE_WNS_FLOOR)) {print "global route misses setup by " wns " ps"; exit 1}}' $(T)/grt.rpt
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(T)/route.log 2>&1 || { tail -30 $(T)/route.log; exit 1; }
+	@{ grep -E 'DRT-0199' $(T)/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $(T)/route.log; } | tee $(T)/route.rpt
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# top final report and GDS, with the routed partition's GDS merged in
+$(T)/final.hash: $(TOP_RESULTS)/5_route.odb $(C)/final.gds FORCE
+	$(call stamp,$@,$< $(C)/final.gds $(TOP_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
+$(T)/final.gds: $(T)/final.hash
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(T)/final.log 2>&1 || { tail -30 $(T)/final.log; exit 1; }
+	@grep -E '^figure' $(T)/final.log | tee $(T)/final.rpt
+	cp $(TOP_RESULTS)/6_final.def $(T)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(T)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(T)/final.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(T)/final.sdc
+	cp $(TOP_RESULTS)/6_final.gds $@
+final-top: $(T)/final.gds
+
 # floorplan and scan targets of a placed level, and its picture
 LEF_DIR = $(PLATFORM_DIR)/lef
 BASE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 CLUSTER_LEFS = $(BASE_LEFS) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef)
 TOP_LEFS = $(BASE_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(abspath $(C)/abstract/trk_cluster.lef)
-.PHONY: check-floorplan-cluster check-floorplan-top pictures
+.PHONY: check-floorplan-cluster check-floorplan-top pictures routed-pictures
 check-floorplan-cluster: $(CLUSTER_RESULTS)/3_place.odb
 	LEVEL=trk_cluster DEF=$(CLUSTER_RESULTS)/3_place.def LEFS="$(CLUSTER_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl > $(C)/check_floorplan.log 2>&1; \
 		status=$$?; grep check_floorplan $(C)/check_floorplan.log; exit $$status
@@ -153,6 +232,9 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 pictures: $(CLUSTER_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	$(PYTHON_EXE) flow/picture.py $(C)/place.png 600 $(CLUSTER_RESULTS)/3_place.def $(CLUSTER_LEFS)
 	$(PYTHON_EXE) flow/picture.py $(T)/place.png 600 $(TOP_RESULTS)/3_place.def $(TOP_LEFS)
+routed-pictures: $(C)/final.gds $(T)/final.gds
+	$(PYTHON_EXE) flow/picture.py $(C)/routed.png 600 $(C)/final.def $(CLUSTER_LEFS)
+	$(PYTHON_EXE) flow/picture.py $(T)/routed.png 600 $(T)/final.def $(TOP_LEFS)
 
 # checks on every landing: lock, design and testbench of both levels, the partition through
 # placement with its checks and equivalence, early sign-off of both levels, and the floorplan check

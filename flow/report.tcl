@@ -10,6 +10,7 @@ set used_area 0.0
 set scan 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set used_area [expr {$used_area + $area}]
   if {[$master isBlock]} continue

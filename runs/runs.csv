@@ -8,3 +8,13 @@ trial_placement,trk_cluster,global placement,-9.5,-22.4,-6.3,,,4849.7,32406,4ae6
 trial_placement,trk_cluster,detailed placement,45.9,0.0,-8.4,,,4926.3,32337,4ae637e
 trial_placement,trk_top,global placement,-17.6,-55.8,5.4,,,2843.0,17839,4ae637e
 trial_placement,trk_top,detailed placement,86.7,0.0,5.4,,,2737.4,16515,4ae637e
+route_trk_cluster,trk_cluster,detailed placement,82.6,0.0,-2.3,,,5012.2,33602,f196ca2
+route_trk_cluster,trk_cluster,clock tree,58.4,0.0,10.1,,,5144.9,34903,f196ca2
+route_trk_cluster,trk_cluster,global route,55.3,0.0,11.4,77,,5188.4,35392,f196ca2
+route_trk_cluster,trk_cluster,final,66.6,0.0,8.2,,0,5188.4,35392,f196ca2
+route_trk_top,trk_top,detailed placement,212.6,0.0,7.2,,,2701.0,16041,f196ca2
+route_trk_top,trk_top,clock tree,123.0,0.0,10.0,,,2845.9,17366,f196ca2
+route_trk_top,trk_top,global route,146.3,0.0,11.7,370,,2931.6,18464,f196ca2
+route_trk_top,trk_top,final,146.8,0.0,8.5,,0,2931.6,18464,f196ca2
+route_trk_top,trk_top,global route with ring SRAMs on far leaves,-474.8,-22945.2,4.6,1103,,4595.5,34886,2172a59
+route_trk_top,trk_top,global route with the stock repair,-129.3,-236.2,11.5,721,,4084.4,29779,2172a59

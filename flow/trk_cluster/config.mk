@@ -38,6 +38,7 @@ export SDC_FILE = $(PROJECT_DIR)/sdc/trk_cluster.func.sdc
 # The flow drops SDC_FILE after synthesis, so the hooks that read the constraints again get it
 # under this name.
 export FUNCTIONAL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/sdc/trk_cluster.shift.sdc
 
 # floorplan: the hook sizes a portrait core from the netlist
 export CORE_UTILIZATION = 56
@@ -64,8 +65,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/trk_cluster.pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -corner_avoidance 1.0
-# Ports are registered next to their pins, so the budgets assume no port buffers.
-export DONT_BUFFER_PORTS = 1
+# Every switching port gets a buffer, which the sign-off electrical check asks for. The
+# budgets carry it inside the partition's share.
+export DONT_BUFFER_PORTS = 0
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_done.tcl
 # Legalization alone, as in the standalone flow
 export ENABLE_DPO = 0
@@ -82,7 +84,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_done.tcl
+# Plain fillers only, since decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # final report and views
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_done.tcl
 export GDS_ALLOW_EMPTY = fakeram.*

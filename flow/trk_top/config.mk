@@ -41,6 +41,7 @@ export SDC_FILE = $(PROJECT_DIR)/sdc/trk_top.func.sdc
 # The flow drops SDC_FILE after synthesis, so the hooks that read the constraints again get it
 # under this name.
 export FUNCTIONAL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/sdc/trk_top.shift.sdc
 
 # floorplan: the hook sizes the die from the partition
 export CORE_MARGIN = 0.54
@@ -80,7 +81,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/trk_top.global_route.tcl
+# Plain fillers only, since decaps placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # final report and views
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_done.tcl
 export GDS_ALLOW_EMPTY = fakeram.*

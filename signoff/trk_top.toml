@@ -62,3 +62,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# clock-domain crossings of the sample capture
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.row_toggle"]
+reason = "the row-complete toggle, taken into the core domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.sample_busy"]
+reason = "the sample side's reset state, synchronized so that the core side re-arms its edge detector without taking a row"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.row_hold"]
+to = ["u_capture.row_data"]
+reason = "the row is held for 16 sample clocks after its toggle, and the core side copies it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test_mode is set before a test and held for its whole length"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "the bridge ignores the protection bits and the byte offset within a word, as the interface specifies"

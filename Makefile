@@ -239,9 +239,9 @@ routed-pictures: $(C)/final.gds $(T)/final.gds
 # checks on every landing: lock, design and testbench of both levels, the partition through
 # placement with its checks and equivalence, early sign-off of both levels, and the floorplan check
 # (on the legalized placement, since cells of a global placement may still sit in keep-outs)
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: ci ci-function ci-early
 ci-function:
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_cluster
@@ -250,3 +250,14 @@ ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def --out $(BUILD)/signoff/early_trk_cluster
 	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
 ci: ci-function ci-flow check-floorplan-cluster ci-early
+
+# every level from its sources to GDS, then the whole sign-off runs, one at a time, and the
+# project's own checks; the partition's run comes first, since the top's judges it
+.PHONY: signoff
+signoff: final-cluster abstract-cluster final-top
+	$(SIGNOFF_RUN) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
+	$(SIGNOFF_RUN) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top
+	$(MAKE) own-checks
+
+include scripts/checks.mk
+include formal/model.mk

@@ -58,7 +58,8 @@ S2     A rate update for a channel that was just       high      An update at th
 S3     Halting an engine inside a record holds the     medium    The measurement port ends an open record with an    ``meas``
        gather's grant and stalls the other clusters              abort word; first words carry a start flag
 S4     The correlator's write-back overwrites a host   high      A write to a disabled channel whose rows are in     ``host_conflicts``
-       write to a channel that was just disabled                 flight waits for the write-back
+       write to a channel that was just disabled                 flight is refused and retried (first held, which
+                                                                 review V1 showed could hang)
 S5     A load or store through a register written by   high      The bundle waits until the register file holds the  ``engine``
        a load or multiply-accumulate uses the old                value (hazard table in the plan)
        address

@@ -1,0 +1,83 @@
+# Kirkwall-TRK
+
+Kirkwall-TRK is the tracking baseband of a multi-band GNSS receiver SoC, built
+in ASAP7 for 900 MHz at SS (0.63 V, 100 C). It captures four bands of 2-bit I/Q
+samples at 100 MS/s into a 164 us ring and feeds them to four tracking
+clusters. Each cluster tracks 64 channels with a 16-sample correlator and a
+three-slot VLIW engine that runs the loop filters. The cluster is hardened
+once and placed four times around a top-level spine that holds the ring, the
+band-word broadcast, the timebase, the measurement gather and the AXI4-Lite
+bridge.
+
+![routed top level](runs/routed_trk_top.png)
+
+The design is **not signed off**. Both levels reach GDS and have had a whole
+sign-off run; the items that still fail stand in `signoff/pending` with their
+figures. The RTL is not frozen yet.
+
+## Targets and results
+
+Figures come from the runs named in the last column (records in `runs/`). The
+layout figures are from the routed layouts of the runs `route_trk_cluster` and
+`route_trk_top` and the sign-off runs on them; the RTL has changed in small
+ways since (see the run records). Figures that touch the SRAMs rest on their
+typical-only views and are estimates.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Core clock at SS | 1.111 ns | partition +71.4 ps, top +156.0 ps setup slack in sign-off timing, every mode and corner | quick sign-off runs in `signoff_trk_cluster`, `signoff_trk_top` |
+| Flat setup and hold at SS and FF | slack at least 0 | SS setup +66.7 ps, hold +23.8 ps; FF setup +425.1 ps, hold +8.6 ps | `route_trk_top` (flat timing) |
+| Partition port budgets in flat timing, all four placements | every port within its budget | 104 port rows, 0 misses at FF; 0 misses at SS and FF on the previous layouts | `route_trk_top`, `own_checks` |
+| Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | `own_checks` |
+| Correlator load, live tracking of 64 channels | under 50% | 44.71% | testbench `workload` |
+| Updates per cycle in a replay burst | at least 0.95 | 0.956 | testbench `workload` |
+| Partition utilization | 56% | 56.4% placed, 57.1% routed | `trial_placement`, `own_checks` |
+| Channels between partitions | at most 10 um | 9.79 um | `own_checks` |
+| SLVT share | at most 32% per level | 11.6% partition, 2.3% top | `own_checks` |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.35% VDD, 0.37% VSS; top 1.25% VDD, 1.28% VSS; 1.65% in total at worst | `signoff_trk_cluster`, `signoff_trk_top` |
+| Partition cells | about 26,000 (at most 52,000 by the limits) | 30,928 synthesized with TAPS = 3 | `taps_sizing`, `signoff_trk_cluster` |
+| Top cells | about 10,000 (at most 20,000 by the limits) | 13,010 synthesized | `signoff_trk_top` |
+| Partition outline | about 1.5:1 | 121.88 x 182.25 um die, 1.50:1 | `route_trk_cluster` |
+| Die | | 332.86 x 377.19 um | `route_trk_top` |
+| Routing | no DRC marker | 0 router markers at both levels | `route_trk_cluster`, `route_trk_top` |
+| Testbench | every run passes | 12 of 12 runs pass; mutants 2 of 2 bars at both levels | CI |
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the checks that run on every landing (this is the test command) |
+| `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
+| `make final-cluster`, `make final-top` | clock tree, routing, GDS, extraction and the partition's views |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off runs and the own checks |
+| `make own-checks` | flat timing, epoch and scan netlist simulations, four-state run, floorplan and IR targets |
+| `make model` | the replay-protocol models (outside CI) |
+
+`build/` holds every result and is never committed. The tools and the step
+that each one runs are listed in [tools/README.rst](tools/README.rst). The
+layout runs on OpenROAD-flow-scripts with the project's own floorplan, macro
+and pin placement, power grid, scan, clock-tree and repair scripts as hooks
+(`flow/`).
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only a run that ends in `SIGNOFF PASS` signs a level off. Items that are not
+met yet stand in `signoff/pending`, one row each with its figure and cause.
+One of them is the command's own: at the top, its reset-crossing check reads
+each partition by its Liberty view and takes the partition's `core_rst_n` pin
+for a load that is not a synchronizer. The partition's own crossings check,
+which sees the two-flop synchronizer behind that pin, stands in for it, and
+the row stays open.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with the engine and
+  correlator, sizes, floorplan, clocking and budgets
+- [doc/interface.rst](doc/interface.rst): ports, protocols, address maps and
+  registers
+- [doc/budgets.rst](doc/budgets.rst): the partition port budgets
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests
+  that cover them
+- [formal/README.rst](formal/README.rst): the replay-protocol models
+- [tb/README.rst](tb/README.rst): the testbench and its runs
+- [runs/](runs/): the run table (`runs.csv`) and the records of runs that
+  decided something

@@ -34,8 +34,8 @@ CLUSTER_RESULTS = $(C)/orfs/results/asap7/trk_cluster/base
 TOP_RESULTS = $(T)/orfs/results/asap7/trk_top/base
 CLUSTER_FLOW = $(call ORFS_RUN,trk_cluster,$(C))
 TOP_FLOW = $(call ORFS_RUN,trk_top,$(T)) CLUSTER_DIR=$(abspath $(C))
-CLUSTER_SETTINGS = flow/trk_cluster/config.mk sdc/trk_cluster.func.sdc sdc/trk_cluster.shift.sdc tools/tools.mk
-TOP_SETTINGS = flow/trk_top/config.mk sdc/trk_top.func.sdc sdc/trk_top.shift.sdc tools/tools.mk
+CLUSTER_SETTINGS = flow/trk_cluster/config.mk flow/common.mk sdc/trk_cluster.func.sdc sdc/trk_cluster.shift.sdc tools/tools.mk
+TOP_SETTINGS = flow/trk_top/config.mk flow/common.mk sdc/trk_top.func.sdc sdc/trk_top.shift.sdc tools/tools.mk
 
 .PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster final-cluster abstract-cluster
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top ci-flow

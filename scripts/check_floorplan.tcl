@@ -24,8 +24,8 @@ set targets {
 }
 set target [dict get $targets $level]
 
-# the flow's settings, from the level's flow configuration
-set config [read [open flow/$level/config.mk]]
+# the flow's settings, from the level's flow configuration and the settings both levels share
+set config "[read [open flow/$level/config.mk]]\n[read [open flow/common.mk]]"
 proc setting {name} {
   if {[regexp -line "^export $name = (.*)\$" $::config -> value]} { return [string trim $value] }
   return ""

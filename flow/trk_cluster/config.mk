@@ -2,93 +2,39 @@
 
 export DESIGN_NAME = trk_cluster
 export DESIGN_NICKNAME = trk_cluster
-export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_DIR = $(PROJECT_DIR)/flow
 export BUILD_DIR ?= $(PROJECT_DIR)/build/trk_cluster
-export WORK_HOME = $(BUILD_DIR)/orfs
 
-# libraries and macros
-export CORNER = WC
-export ASAP7_USE_VT = RVT SLVT
+# macros
 MACROS = fakeram_256x64 fakeram_256x128 fakeram7_64x256
-MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
-# Only RVT flops, and only those with a scan twin. The platform assigns this list, so it is
-# overridden here to keep it.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL* \
-	DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
-
-# Synthesis sets the SLVT share, which must stay under 32%, so repair only resizes.
-export SKIP_VT_SWAP = 1
-export SKIP_CRIT_VT_SWAP = 1
-
-# corners: setup at the slow one, hold at both, typical for the partition's views
-export CORNERS = slow fast
+# corners, typical for the partition's views
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# synthesis, done by the project's own script
-export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth.v
+# constraints
 export SDC_FILE = $(PROJECT_DIR)/sdc/trk_cluster.func.sdc
-# The flow drops SDC_FILE after synthesis, so the hooks that read the constraints again get it
-# under this name.
-export FUNCTIONAL_SDC = $(SDC_FILE)
 export SHIFT_SDC = $(PROJECT_DIR)/sdc/trk_cluster.shift.sdc
 
 # floorplan: the hook sizes a portrait core from the netlist
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/trk_cluster.floorplan.tcl
-# The platform sets its own tracks, so the override keeps ours.
-override export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/trk_cluster.macros.tcl
-export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 2.0
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/trk_cluster.pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/floorplan_done.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/trk_cluster.pins.tcl
-export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PLACE_PINS_ARGS = -corner_avoidance 1.0
-# Every switching port gets a buffer, which the sign-off electrical check asks for. The
-# budgets carry it inside the partition's share.
-export DONT_BUFFER_PORTS = 0
-export POST_RESIZE_TCL = $(FLOW_DIR)/global_done.tcl
-# Legalization alone, as in the standalone flow
-export ENABLE_DPO = 0
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_done.tcl
-
-# clock tree
-# Hold inside a partition reads a few ps worse in flat timing than alone, so it keeps 10 ps.
-export HOLD_SLACK_MARGIN = 10
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing
-export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_done.tcl
-# Plain fillers only, since decaps placed after routing can break spacing to the wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
-# final report and views
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_done.tcl
-export GDS_ALLOW_EMPTY = fakeram.*
+include $(FLOW_DIR)/common.mk

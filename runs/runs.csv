@@ -18,3 +18,4 @@ route_trk_top,trk_top,global route,146.3,0.0,11.7,370,,2931.6,18464,f196ca2
 route_trk_top,trk_top,final,146.8,0.0,8.5,,0,2931.6,18464,f196ca2
 route_trk_top,trk_top,global route with ring SRAMs on far leaves,-474.8,-22945.2,4.6,1103,,4595.5,34886,2172a59
 route_trk_top,trk_top,global route with the stock repair,-129.3,-236.2,11.5,721,,4084.4,29779,2172a59
+ci_1092348,trk_cluster,detailed placement,82.6,0.0,-2.3,,,5012.2,33602,1092348

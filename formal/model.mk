@@ -7,4 +7,5 @@ MODEL_TIMEOUT ?= 300
 .PHONY: model
 
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	sh formal/run_models.sh $(MODEL_DIR) $(MODEL_THREADS) $(MODEL_TIMEOUT)

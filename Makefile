@@ -241,7 +241,7 @@ routed-pictures: $(C)/final.gds $(T)/final.gds
 # (on the legalized placement, since cells of a global placement may still sit in keep-outs)
 SIGNOFF_JOBS ?= 12
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early
 ci-function:
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_cluster

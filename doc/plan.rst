@@ -13,6 +13,10 @@ Ports, registers and protocols are in the interface document. This document
 covers the engine, the correlator, the top's data flow, and the sizes, floorplan,
 clocking and budgets that follow from them.
 
+The RTL is frozen at commit ``a59798f``. A later change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, and its
+commit names that reason.
+
 Engine
 ------
 

@@ -13,21 +13,21 @@ bridge.
 
 The design is **not signed off**. Both levels reach GDS and have had a whole
 sign-off run; the items that still fail stand in `signoff/pending` with their
-figures. The RTL is not frozen yet.
+figures. The RTL is frozen at commit `a59798f`: a later change needs a reason
+from a sign-off report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The
-layout figures are from the routed layouts of the runs `route_trk_cluster` and
-`route_trk_top` and the sign-off runs on them; the RTL has changed in small
-ways since (see the run records). Figures that touch the SRAMs rest on their
+Figures come from the runs named in the last column (records in `runs/`).
+Layout figures are from both levels rebuilt at the frozen RTL (`signoff_head`)
+unless the run says otherwise. Figures that touch the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS | 1.111 ns | partition +71.4 ps, top +156.0 ps setup slack in sign-off timing, every mode and corner | quick sign-off runs in `signoff_trk_cluster`, `signoff_trk_top` |
-| Flat setup and hold at SS and FF | slack at least 0 | SS setup +66.7 ps, hold +23.8 ps; FF setup +425.1 ps, hold +8.6 ps | `route_trk_top` (flat timing) |
-| Partition port budgets in flat timing, all four placements | every port within its budget | 104 port rows, 0 misses at FF; 0 misses at SS and FF on the previous layouts | `route_trk_top`, `own_checks` |
+| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +71.4 ps setup, +6.3 ps hold | `signoff_head` |
+| Flat setup and hold at SS and FF | slack at least 0 | SS setup +66.7 ps, hold +27.4 ps; FF setup +425.1 ps, hold +9.1 ps | `signoff_head` (flat timing) |
+| Partition port budgets in flat timing, all four placements | every port within its budget | 104 port rows at each corner, 0 misses at SS and FF | `signoff_head` |
 | Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | `own_checks` |
 | Correlator load, live tracking of 64 channels | under 50% | 44.71% | testbench `workload` |
 | Updates per cycle in a replay burst | at least 0.95 | 0.956 | testbench `workload` |
@@ -40,7 +40,8 @@ typical-only views and are estimates.
 | Partition outline | about 1.5:1 | 121.88 x 182.25 um die, 1.50:1 | `route_trk_cluster` |
 | Die | | 332.86 x 377.19 um | `route_trk_top` |
 | Routing | no DRC marker | 0 router markers at both levels | `route_trk_cluster`, `route_trk_top` |
-| Testbench | every run passes | 12 of 12 runs pass; mutants 2 of 2 bars at both levels | CI |
+| Sign-off | SIGNOFF PASS at every level | partition: every check passed (verdict FAIL on a stale pending row only); top: not reached, see `signoff/pending` | `signoff_head` |
+| Testbench | every run passes | 12 of 12 runs pass; coverage and mutant bars met at both levels | CI, `signoff_head` |
 
 ## Using the repository
 

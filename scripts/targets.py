@@ -83,11 +83,12 @@ def layout(level):
 
 
 def flow_setting(level, name):
-    for line in open(f"flow/{level}/config.mk"):
-        match = re.match(rf"export {name} = (\S+)", line)
-        if match:
-            return match.group(1)
-    fail(f"no {name} in flow/{level}/config.mk")
+    for path in (f"flow/{level}/config.mk", "flow/common.mk"):
+        for line in open(path):
+            match = re.match(rf"export {name} = (\S+)", line)
+            if match:
+                return match.group(1)
+    fail(f"no {name} in flow/{level}/config.mk or flow/common.mk")
 
 
 lefs = [os.path.join(LEF_DIR, name) for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",

@@ -31,14 +31,14 @@ typical-only views and are estimates.
 | Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | `own_checks` |
 | Correlator load, live tracking of 64 channels | under 50% | 44.71% | testbench `workload` |
 | Updates per cycle in a replay burst | at least 0.95 | 0.956 | testbench `workload` |
-| Partition utilization | 56% | 56.3% placed; 57.1% routed (57.8% by sign-off's count, which includes fill) | CI at `1092348`, `own_checks`, `signoff_trk_cluster` |
+| Partition utilization | 56% | 56.3% placed, 57.1% routed (cells, taps and SRAMs over the core) | CI at `1092348`, `signoff_head` (targets script) |
 | Channels between partitions | at most 10 um | 9.79 um | `own_checks` |
-| SLVT share | at most 32% per level | 11.6% partition, 2.3% top | `own_checks` |
+| SLVT share | at most 32% per level | 11.6% partition, 1.9% top | `signoff_head` (targets script) |
 | Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.35% VDD, 0.37% VSS; top 1.25% VDD, 1.28% VSS; 1.65% in total at worst | `signoff_trk_cluster`, `signoff_trk_top` |
 | Partition cells | about 26,000 (at most 52,000 by the limits) | 31,423 synthesized with TAPS = 3 | `taps_sizing`, CI at `1092348` |
 | Top cells | about 10,000 (at most 20,000 by the limits) | 12,673 synthesized | CI at `1092348` |
-| Partition outline | about 1.5:1 | 121.88 x 182.25 um die, 1.50:1 | `route_trk_cluster` |
-| Die | | 332.86 x 377.19 um | `route_trk_top` |
+| Partition outline | about 1.5:1 | 122.36 x 183.06 um die, 1.50:1 | `signoff_head` |
+| Die | | 332.86 x 377.19 um | `signoff_head` |
 | Routing | no DRC marker | 0 router markers at both levels | `route_trk_cluster`, `route_trk_top` |
 | Sign-off | SIGNOFF PASS at every level | partition: every check passed (verdict FAIL on a stale pending row only); top: not reached, see `signoff/pending` | `signoff_head` |
 | Testbench | every run passes | 12 of 12 runs pass; coverage and mutant bars met at both levels | CI, `signoff_head` |

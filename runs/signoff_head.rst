@@ -72,6 +72,19 @@ SS      +66.7           +27.4          104, 0 misses
 FF      +425.1          +9.1           104, 0 misses
 ======  ==============  =============  ======================
 
+Targets
+-------
+
+``scripts/targets.py`` on the same layouts::
+
+  targets: trk_cluster utilization 57.1% of 22071 um2, target 56 +-3 pass
+  targets: channel between u_cluster0 and u_cluster1 9.79 um, at most 10 pass
+  targets: trk_cluster SLVT 4117 of 35392 cells (11.6%), at most 32% pass
+  targets: trk_top SLVT 351 of 18278 cells (1.9%), at most 32% pass
+
+The IR drop total needs both levels' sign-off reports and was not judged on these layouts.
+The partition's die is 122.36 x 183.06 um and the top's 332.86 x 377.19 um.
+
 Not run
 -------
 

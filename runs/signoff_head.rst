@@ -3,7 +3,7 @@ Sign-off at the frozen RTL
 
 Both levels were rebuilt from commit ``a59798f`` (the RTL as frozen) with the flow of the
 same session (``make final-cluster abstract-cluster final-top``, 5.5 minutes on 10 threads),
-and ``signoff run --record`` was run on the partition. The top's whole run was started beside
+and ``signoff run --record`` was run on the partition, twice. The top's whole run was started beside
 it and stopped before its DRC, which takes over an hour at the top, so the top has no verdict
 from this layout.
 
@@ -23,8 +23,14 @@ list held a row for gate-level simulation, which the run no longer needed::
         fail pending/*: nothing fails under the pending row trk_cluster:gatesim: remove the row
   SIGNOFF FAIL trk_cluster (not signed off): 26 passed; failed: gatesim
 
-The row was removed and a second whole run started, which had not ended when this record was
-written. Figures of the first run (``runs/signoff.csv``):
+The row was removed and the whole run repeated on the same layout, with ``--record``::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF PASS trk_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off. Figures of the run (``runs/signoff.csv``):
 
 =======================  ===========
 Figure                   Value

@@ -11,9 +11,9 @@ bridge.
 
 ![routed top level](runs/routed_trk_top.png)
 
-The design is **not signed off**. Both levels reach GDS and have had a whole
-sign-off run; the items that still fail stand in `signoff/pending` with their
-figures. The RTL is frozen at commit `a59798f`: a later change needs a reason
+The design is **not signed off**. Both levels reach GDS. The partition gives
+`SIGNOFF PASS` at the frozen RTL; the top's whole sign-off run has not run to
+its end yet, and its open items stand in `signoff/pending` with their figures. The RTL is frozen at commit `a59798f`: a later change needs a reason
 from a sign-off report, a review finding or a failing test.
 
 ## Targets and results
@@ -40,7 +40,7 @@ typical-only views and are estimates.
 | Partition outline | about 1.5:1 | 122.36 x 183.06 um die, 1.50:1 | `signoff_head` |
 | Die | | 332.86 x 377.19 um | `signoff_head` |
 | Routing | no DRC marker | 0 router markers at both levels | `route_trk_cluster`, `route_trk_top` |
-| Sign-off | SIGNOFF PASS at every level | partition: every check passed (verdict FAIL on a stale pending row only); top: not reached, see `signoff/pending` | `signoff_head` |
+| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS** (27 checks); top: whole run not completed, see `signoff/pending` | `signoff_head` |
 | Testbench | every run passes | 12 of 12 runs pass; coverage and mutant bars met at both levels | CI, `signoff_head` |
 
 ## Using the repository

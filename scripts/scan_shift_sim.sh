@@ -24,11 +24,13 @@ netlist() {
   fi
 }
 
-# Chain lengths as the flow stitched them, from its report of global placement.
+# Chain lengths as the flow stitched them, from its report of global placement, one line for
+# each scan_in pin from 0 to the last, 0 where the level stitched no chain on that pin.
 chain_lengths() {
   local report=$build/$1/global.rpt
   [ -f "$report" ] || fail "no stitching report $report"
-  sed -n 's/^scan chain \([0-9]*\) .*, \([0-9]*\) flops$/\1 \2/p' "$report" | sort -n | awk '{print $2}'
+  sed -n 's/^scan chain [0-9]* on [a-z_]*: scan_in\[\([0-9]*\)\] to scan_out\[[0-9]*\], \([0-9]*\) flops$/\1 \2/p' "$report" \
+    | awk '{length_of[$1] = $2; if ($1 > last) last = $1} END {for (pin = 0; pin <= last; pin++) print length_of[pin] + 0}'
 }
 
 scan_flops() { grep -c '^ *SDFH' "$1"; }
@@ -38,18 +40,22 @@ cluster_lengths=($(chain_lengths trk_cluster)) || exit 1
 [ ${#cluster_lengths[@]} -eq 8 ] || fail "partition report lists ${#cluster_lengths[@]} chains, not 8"
 files=("$cluster_netlist")
 
-# The partition's chains run in series through the four placements on scan_in[7:0] to
-# scan_out[7:0] of the top, ahead of the top's own chains on those pins.
+# The partition's chains run in series through the four placements from scan_in[7:0] to
+# scan_out[7:0] of the top. The top's own flops sit on chains of their own, on scan_in[11:8].
 if [ "$level" = trk_top ]; then
   top_netlist=${TOP_NETLIST:-$(netlist trk_top)} || exit 1
   files+=("$top_netlist")
   top_lengths=($(chain_lengths trk_top)) || exit 1
-  [ ${#top_lengths[@]} -eq 12 ] || fail "top report lists ${#top_lengths[@]} chains, not 12"
+  [ ${#top_lengths[@]} -eq 12 ] || fail "top report reaches scan_in[$((${#top_lengths[@]} - 1))], not scan_in[11]"
   expected=()
   for chain in $(seq 0 11); do
-    extra=0
-    [ "$chain" -lt 8 ] && extra=$((4 * cluster_lengths[chain]))
-    expected+=($((top_lengths[chain] + extra)))
+    if [ "$chain" -lt 8 ]; then
+      [ "${top_lengths[chain]}" -eq 0 ] || fail "top report puts top flops on scan_in[$chain], which the partitions use"
+      expected+=($((4 * cluster_lengths[chain])))
+    else
+      [ "${top_lengths[chain]}" -gt 0 ] || fail "top report has no chain on scan_in[$chain]"
+      expected+=("${top_lengths[chain]}")
+    fi
   done
   flops=$(($(scan_flops "$top_netlist") + 4 * $(scan_flops "$cluster_netlist")))
   defines=(-DTRK_SCAN_TOP)

@@ -6,9 +6,9 @@ ifndef FOUR_STATE_SIM
 include tools/tools.mk
 endif
 
-.PHONY: own-checks flat-timing epoch-netlist-sim scan-shift-sim four-state-sim check-targets
+.PHONY: own-checks flat-timing epoch-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
 
-own-checks: flat-timing epoch-netlist-sim scan-shift-sim four-state-sim check-targets
+own-checks: flat-timing epoch-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
 
 # One timing session a corner, and a session that ends without its closing line failed. The timer
 # reads its script as it goes, so each session runs a copy to keep edits out of a run.
@@ -28,6 +28,11 @@ epoch-netlist-sim:
 
 scan-shift-sim:
 	@status=0; for level in trk_cluster trk_top; do scripts/scan_shift_sim.sh $$level $(BUILD) || status=1; done; exit $$status
+
+# Stands in for the sign-off's reset crossing item at the top, which reads the partitions by their
+# timing views and follows inputs that the functional constants leave without effect.
+reset-cone:
+	@status=0; for level in trk_cluster trk_top; do scripts/reset_cone.sh $$level $(BUILD) || status=1; done; exit $$status
 
 four-state-sim:
 	SIM="$(FOUR_STATE_SIM)" scripts/four_state_sim.sh $(BUILD)

@@ -103,7 +103,8 @@
    "+test=host_conflicts",
    "+test=meas",
    "+test=updates",
-   "+test=channels"
+   "+test=channels",
+   "+test=resync"
   ]
  },
  "spec": "doc/plan.rst",

@@ -36,6 +36,8 @@ interface trk_bench_if;
   bit     checks_on = 1'b0;
   bit     axi_abort = 1'b0;
   int     timemark_count = 0;
+  longint timemark_cycle = -1;
+  realtime core_edge_time = 0.0;
   int     wr_outstanding = 0;
   int     rd_outstanding = 0;
   int     errors = 0;

@@ -124,6 +124,7 @@ package trk_bench_pkg;
         "meas":           run_meas();
         "updates":        run_updates();
         "channels":       run_channels();
+        "resync":         run_resync();
         default:          fail($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1008,6 +1009,37 @@ package trk_bench_pkg;
           compare_loop_filter(k, m[k], name);
         end
       end
+
+      // programs run in all four clusters at once
+      /*verilator unroll_disable*/
+      for (int i = 0; i < every_cluster_count(); i++) begin
+        trk_image img = every_cluster_program(i);
+        trk_engine m[4];
+        load_image(BROADCAST, clear);
+        start_engine(BROADCAST);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) wait_ebreak(k, 40000);
+        load_image(BROADCAST, img);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          m[k] = new(k);
+          m[k].load(img);
+          m[k].start(0);
+          if (m[k].run(100000) != ENGINE_EBREAK) fail($sformatf("model of %s does not reach EBREAK", img.name));
+        end
+        start_engine(BROADCAST);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          string name = $sformatf("%s in cluster %0d", img.name, k);
+          wait_ebreak(k);
+          crd(k, RUN_CYCLES, data);
+          if (longint'(data) - base_dut != m[k].cycles - base_model)
+            fail($sformatf("%s: RUN_CYCLES %0d is %0d over the baseline, the model gives %0d", name, data,
+                           longint'(data) - base_dut, m[k].cycles - base_model));
+          compare_loop_filter(k, m[k], name);
+        end
+        note($sformatf("%s: every cluster matches the model", img.name));
+      end
     endtask
 
     // Reads the words around everything the model wrote, in both banks
@@ -1041,9 +1073,16 @@ package trk_bench_pkg;
     endtask
 
     // records
-    // Three channels per cluster on varied bands, each cluster on its own tap
-    // spacing, two epochs, the forwarder firmware, and four banks compared
-    // word for word with the model.
+    // Five channels per cluster, each cluster on its own tap spacing, three
+    // epochs, the gated forwarder, and four banks compared word for word
+    // with the model. Channels 3, 17 and 40 follow varied bands.
+    // FAR_CHANNEL never comes near the end of its 1,023-chip code, and
+    // EDGE_CHANNEL, next in the walk, has a 64-chip code at one chip per
+    // word, so one of its periods ends in sample 8 of the first word of
+    // every run it starts.
+    localparam int FAR_CHANNEL = 50;
+    localparam int EDGE_CHANNEL = 51;
+
     task automatic run_records();
       int channels[3] = '{3, 17, 40};
       bit [63:0] en = '0;
@@ -1051,10 +1090,14 @@ package trk_bench_pkg;
       logic [31:0] epoch_cycle[4];
       longint first_epoch = 16 * 64 + 5;
       longint second_epoch = 16 * 150 + 11;
+      longint third_epoch = 16 * 200 + 7;
+      trk_code far_code = new(14'h2C07, 14'h3803, 14'h0155, 1023);
+      trk_code edge_code = new(14'h1E25, 14'h2B41, 14'h0233, 64);
       int shift;
       scene_clear();
       bring_up(1'b0);
-      load_image(BROADCAST, fw_forward());
+      load_image(BROADCAST, gated(fw_forward()));
+      cwr(BROADCAST, GATE_WORD, 0);
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
         scene_spacing[k] = k;
@@ -1068,13 +1111,24 @@ package trk_bench_pkg;
           write_row(k, ACC_BASE, c, '0);
           en[c] = 1'b1;
         end
+        scene_nco[k][FAR_CHANNEL] = nco_pack(channel_init(far_code, 100 + 211 * k, 32'h3C00_0000 * k, 32'h1000_0000,
+                                                          32'h2000_0000 * k, 32'h0123_4567, k));
+        scene_nco[k][EDGE_CHANNEL] = nco_pack(channel_init(edge_code, 63, 32'h8000_0000, 32'h1000_0000,
+                                                           32'h0800_0000 * k, 32'h0076_5432, (k + 1) % 4));
+        write_row(k, NCO_BASE, FAR_CHANNEL, scene_nco[k][FAR_CHANNEL]);
+        write_row(k, ACC_BASE, FAR_CHANNEL, '0);
+        write_row(k, NCO_BASE, EDGE_CHANNEL, scene_nco[k][EDGE_CHANNEL]);
+        write_row(k, ACC_BASE, EDGE_CHANNEL, '0);
       end
+      en[FAR_CHANNEL] = 1'b1;
+      en[EDGE_CHANNEL] = 1'b1;
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
       set_enables(BROADCAST, en);
       expect_read(cl(2, CHAN_GEN0), en[31:0], "generation bits after the first enable");
       scene_epochs.push_back(36'(first_epoch));
       scene_epochs.push_back(36'(second_epoch));
+      scene_epochs.push_back(36'(third_epoch));
       wr(EPOCH_NEXT_HI, 0);
       wr(EPOCH_NEXT_LO, 32'(first_epoch));
       wr(TB_CTRL, 1);
@@ -1115,6 +1169,32 @@ package trk_bench_pkg;
       for (int k = 1; k < 4; k++)
         if (epoch_cycle[k] != epoch_cycle[0])
           fail($sformatf("second epoch: EPOCH_CYCLE %0d in cluster %0d, %0d in cluster 0", epoch_cycle[k], k, epoch_cycle[0]));
+
+      // third epoch, in bank 3 while bank 2 is held
+      // The firmware is parked between records before bank 2 is full, so the
+      // record queue fills early in bank 2 and the bank is still being
+      // processed when the third epoch arrives. That epoch then waits in the
+      // second queue entry beside the second one, and must outlive the end
+      // of bank 2.
+      wait_quiet();
+      stall_firmware(BROADCAST, 32'h8000_0000);
+      wr(TB_CTRL, 0);
+      wr(EPOCH_NEXT_LO, 32'(third_epoch));
+      wr(TB_CTRL, 1);
+      cwr(BROADCAST, CYCLES, 0);
+      wait_row(third_epoch / 16 + 2);
+      expect_read(EPOCH_COUNT, 3, "EPOCH_COUNT after the third epoch");
+      if (vif.timemark_count != 3) fail($sformatf("%0d timemark pulses after the third epoch", vif.timemark_count));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, EPOCH_CYCLE, epoch_cycle[k]);
+        expect_read(cl(k, STATUS), 32'h8, $sformatf("cluster %0d still in bank 2 at the third epoch", k), 32'h8);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 4; k++)
+        if (epoch_cycle[k] != epoch_cycle[0])
+          fail($sformatf("third epoch: EPOCH_CYCLE %0d in cluster %0d, %0d in cluster 0", epoch_cycle[k], k, epoch_cycle[0]));
+      release_firmware(BROADCAST);
 
       // four banks, then no more records
       wait_row(4 * 64 + 8);
@@ -1881,12 +1961,15 @@ package trk_bench_pkg;
       bring_up(1'b0);
 
       // R5: writes to an enabled channel's rows are refused
+      // Every cluster gets the quiet rows. Cluster 0 runs all of them but
+      // SPARE_CHANNEL, which the host writes at the end of the run.
       /*verilator unroll_disable*/
       for (int c = 0; c < 64; c++) begin
-        write_row(1, NCO_BASE, c, quiet_row(c, c % 4));
-        write_row(1, ACC_BASE, c, '0);
+        write_row(BROADCAST, NCO_BASE, c, quiet_row(c, c % 4));
+        write_row(BROADCAST, ACC_BASE, c, '0);
       end
       set_enables(1, '1);
+      set_enables(0, ~(64'd1 << SPARE_CHANNEL));
       held_setup(2);
       release_sample_reset();
       read_row(1, NCO_BASE, 12, row_before);
@@ -2006,8 +2089,159 @@ package trk_bench_pkg;
       /*verilator unroll_disable*/
       for (int k = 0; k < 3; k++) cluster_words[k].delete();
       scene_check(first_scene_bank + 3, 1'b1, shift);
+
+      spare_channel_writes();
     endtask
 
+    // A disabled channel beside 63 running ones
+    // Cluster 0 walks the other channels of a bank, so each run of 64 updates
+    // ends with a few cycles in which its rows wait in the write-back
+    // register. Writes to the spare channel's row arrive at every phase of
+    // that, and each must be taken at once, because only the channel's own
+    // rows in the correlator may refuse a write.
+    localparam int SPARE_CHANNEL = 40;
+    localparam int SPARE_WRITES = 120;
+
+    task automatic spare_channel_writes();
+      logic [31:0] status;
+      logic [31:0] updates_before;
+      logic [31:0] updates_after;
+      bit [255:0] want;
+      bit [255:0] row;
+      int writes = 0;
+      int refused = 0;
+      longint slowest = 0;
+      bit ok;
+      want = quiet_row(SPARE_CHANNEL, SPARE_CHANNEL % 4);
+      poll(cl(0, STATUS), 32'h8, 32'h0, 20000, "cluster 0 between banks", ok);
+      poll(cl(0, STATUS), 32'h8, 32'h8, 20000, "cluster 0 starts a bank", ok);
+      crd(0, UPDATES, updates_before);
+      do begin
+        int resp;
+        int word = writes % 8;
+        longint issued = vif.core_cycles;
+        bit [31:0] value = 32'h5A00_0000 + 32'(writes);
+        axi_write(cl(0, NCO_BASE + 8 * SPARE_CHANNEL + word), value, resp);
+        if (vif.core_cycles - issued > slowest) slowest = vif.core_cycles - issued;
+        if (resp == OKAY) begin
+          want[32 * word +: 32] = value;
+        end else begin
+          if (refused == 0)
+            fail($sformatf("write %0d to disabled channel %0d answered %0d while cluster 0 ran the others", writes,
+                           SPARE_CHANNEL, resp));
+          refused++;
+        end
+        writes++;
+      end while (writes < SPARE_WRITES);
+      crd(0, UPDATES, updates_after);
+      crd(0, STATUS, status);
+      note($sformatf("%0d writes to disabled channel %0d over %0d updates of cluster 0, the slowest answered in %0d cycles",
+                     writes, SPARE_CHANNEL, updates_after - updates_before, slowest));
+      if (refused > 0) fail($sformatf("%0d of %0d writes to disabled channel %0d refused", refused, writes, SPARE_CHANNEL));
+      if (!status[3] || updates_after - updates_before < 1024)
+        fail($sformatf("the writes to channel %0d ran beside only %0d updates (STATUS %h)", SPARE_CHANNEL,
+                       updates_after - updates_before, status));
+      if (slowest > REFUSAL_CYCLES)
+        fail($sformatf("a write to disabled channel %0d took %0d cycles", SPARE_CHANNEL, slowest));
+      read_row(0, NCO_BASE, SPARE_CHANNEL, row);
+      if (row != want) fail($sformatf("disabled channel %0d NCO row %h, the host wrote %h", SPARE_CHANNEL, row, want));
+    endtask
+
+
+    // resync
+    // Every trial captures one row and then holds the samples in reset, so
+    // no band-0 word follows for a while. RESYNC is written to all four
+    // clusters at once, one AXI cycle later in each trial of the sweep, so
+    // that over the trials it lands before, during and after the row's four
+    // band words. The clusters take the row in the same cycles, so their
+    // resync-pending bits must agree in every trial. In the sweep the bit is
+    // 0 where the row's band-0 word took the resync and 1 where the write
+    // came after it, and once 1 it stays 1 for every later landing. The
+    // sample clock is asynchronous, so a landing moves by a cycle or two
+    // from trial to trial, and the steps around the change are repeated.
+    localparam int RESYNC_STEPS = 76;
+    localparam int RESYNC_REPEATS = 4;
+
+    int resync_disagreements = 0;
+
+    task automatic resync_trial(int step, output bit pending);
+      logic [31:0] status[4];
+      release_sample_reset();
+      while (vif.sample_edges - vif.sample_origin < 8) @(posedge vif.sample_clk);
+      repeat (step) @(posedge vif.axi_clk);
+      cwr(BROADCAST, RESYNC, 1);
+
+      // after the first row of the trial and before the second
+      while (vif.sample_edges - vif.sample_origin < 24) @(posedge vif.sample_clk);
+      @(negedge vif.sample_clk);
+      if (vif.sample_edges - vif.sample_origin > 29)
+        fail($sformatf("resync step %0d: RESYNC answered %0d samples after the release", step,
+                       vif.sample_edges - vif.sample_origin));
+      vif.sample_rst_n = 1'b0;
+      repeat (8) @(posedge vif.sample_clk);
+
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) crd(k, STATUS, status[k]);
+      pending = status[0][2];
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 4; k++)
+        if (status[k][2] != pending) begin
+          if (resync_disagreements == 0)
+            fail($sformatf("resync step %0d: resync pending %0d in cluster %0d, %0d in cluster 0", step,
+                           status[k][2], k, pending));
+          resync_disagreements++;
+        end
+    endtask
+
+    task automatic run_resync();
+      logic [31:0] rows_before;
+      logic [31:0] rows_after;
+      int first_pending = -1;
+      int trials = 0;
+      bring_up(1'b0);
+      rd(TB_ROW, rows_before);
+
+      // sweep
+      /*verilator unroll_disable*/
+      for (int step = 0; step < RESYNC_STEPS; step++) begin
+        bit pending;
+        resync_trial(step, pending);
+        trials++;
+        if (pending && first_pending < 0) first_pending = step;
+        if (!pending && first_pending >= 0)
+          fail($sformatf("resync step %0d: no resync pending, though it was pending from step %0d", step,
+                         first_pending));
+      end
+      note($sformatf("resync: the write came after the row's band-0 word from step %0d of %0d on", first_pending,
+                     RESYNC_STEPS));
+      if (first_pending <= 0)
+        fail($sformatf("resync: the writes never straddled the row's arrival (first pending at step %0d)",
+                       first_pending));
+
+      // steps next to the change once more
+      /*verilator unroll_disable*/
+      for (int repeat_index = 0; repeat_index < RESYNC_REPEATS && first_pending > 0; repeat_index++)
+        /*verilator unroll_disable*/
+        for (int step = first_pending - 2; step <= first_pending + 1; step++) begin
+          bit pending;
+          resync_trial(step, pending);
+          trials++;
+        end
+
+      rd(TB_ROW, rows_after);
+      if (resync_disagreements > 1) fail($sformatf("resync: the clusters disagreed %0d times", resync_disagreements));
+      if (rows_after - rows_before != trials)
+        fail($sformatf("resync: %0d rows in %0d trials of one row", rows_after - rows_before, trials));
+
+      // the next row takes the pending resync, and nothing is dropped
+      release_sample_reset();
+      wait_row(rows_after + 2);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        expect_read(cl(k, STATUS), 32'h0, $sformatf("cluster %0d took the last resync", k), 32'h4);
+        check_rows(k, "after the resync trials");
+      end
+    endtask
 
     // reset under a write
     // Starts a cluster write and drops a reset pin one AXI cycle after the
@@ -2057,6 +2291,10 @@ package trk_bench_pkg;
       bit blocked = 1'b1;
       logic [31:0] phase;
       longint release_edge;
+      longint release_cycle;
+      realtime release_time;
+      realtime last_edge_time;
+      realtime next_edge_time;
       bring_up(1'b0);
       held_setup(1);
       wr(TB_CTRL, 0);
@@ -2092,7 +2330,12 @@ package trk_bench_pkg;
             @(posedge vif.sample_clk);
           #(1.7);
           release_edge = vif.sample_edges;
+          release_cycle = vif.core_cycles;
+          release_time = $realtime;
+          last_edge_time = vif.core_edge_time;
           vif.core_rst_n = 1'b1;
+          @(posedge vif.core_clk);
+          next_edge_time = $realtime;
         end
       join
       if (id_resp != OKAY || id_data != ID_VALUE)
@@ -2128,6 +2371,45 @@ package trk_bench_pkg;
         check_rows(1, "after the core reset");
         repeat (16 * (i + 1)) @(posedge vif.sample_clk);
       end
+
+      epoch_cycle_since_reset(release_cycle, release_time - last_edge_time < 0.002 ||
+                                             next_edge_time - release_time < 0.002);
+    endtask
+
+    // CYCLES counts from the end of each partition's reset, and nothing has
+    // written it since the core reset. The pin is released in cycle p, the
+    // two-flop synchronizer ends the reset in cycle p + 2 (CYCLES reads 0),
+    // and the epoch sits in the port register two cycles after the cycle T
+    // in which timemark is high, so every cluster's EPOCH_CYCLE is T - p.
+    // A release within 2 ps of a core edge may be sampled by that edge or
+    // the next, so there one cycle more or less is accepted.
+    task automatic epoch_cycle_since_reset(longint release_cycle, bit near_edge);
+      logic [31:0] row;
+      logic [31:0] value[4];
+      int pulses = vif.timemark_count;
+      longint start;
+      longint want;
+      rd(TB_ROW, row);
+      wr(EPOCH_NEXT_LO, 16 * (row + 3) + 5);
+      wr(TB_CTRL, 1);
+      start = vif.core_cycles;
+      while (vif.timemark_count == pulses && vif.core_cycles - start < 4000) @(posedge vif.core_clk);
+      if (vif.timemark_count != pulses + 1) begin
+        fail($sformatf("%0d timemark pulses for the epoch after the core reset", vif.timemark_count - pulses));
+        return;
+      end
+      core_wait(8);
+      wr(TB_CTRL, 0);
+      want = vif.timemark_cycle - release_cycle;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, EPOCH_CYCLE, value[k]);
+        if (value[k] != want && !(near_edge && (value[k] == want - 1 || value[k] == want + 1)))
+          fail($sformatf("cluster %0d EPOCH_CYCLE %0d after the core reset, timemark %0d cycles after the release",
+                         k, value[k], want));
+      end
+      note($sformatf("EPOCH_CYCLE %0d %0d %0d %0d, timemark %0d cycles after the core reset%s", value[0], value[1],
+                     value[2], value[3], want, near_edge ? " (release next to a core edge)" : ""));
     endtask
 
     // reset_axi

@@ -118,6 +118,7 @@ module trk_top_tb;
       #(period_ns - high_ns);
       core_clk = 1'b1;
       axi_clk = ~axi_clk;
+      bench_if.core_edge_time = $realtime;
       bench_if.core_clk = core_clk;
       bench_if.axi_clk = axi_clk;
       #(high_ns);
@@ -161,6 +162,7 @@ module trk_top_tb;
       if (bench_if.timemark === 1'b1) begin
         if (timemark_prev) monitor_fail("timemark high for two cycles");
         bench_if.timemark_count <= bench_if.timemark_count + 1;
+        bench_if.timemark_cycle <= bench_if.core_cycles;
       end
       if (bench_if.scan_out !== 12'h000) monitor_fail($sformatf("scan_out %h with scan_en low", bench_if.scan_out));
       if ($isunknown({bench_if.irq, bench_if.timemark})) monitor_fail("irq or timemark unknown");

@@ -457,6 +457,98 @@ package trk_hazard_pkg;
     return img;
   endfunction
 
+  // Slot-0 results taken by slot 1 of the next bundle through the bypass, in
+  // both operands and both halves. The registers hold other values from the
+  // bundles before, so a missed bypass reads a stale operand.
+  function automatic trk_image mac_after_alu();
+    trk_image img = new("mac_after_alu");
+    start_results(img);
+    li(img, 1, 32'h0000_0009);
+    li(img, 2, 32'h0003_FFFD);
+    li(img, 6, 32'h0000_0011);
+    img.put(NOP_BUNDLE);
+    img.put(NOP_BUNDLE);
+    img.put(bundle(ADDI(1, 0, 7)));
+    img.put(bundle(NOP0, MUL(3, 1, 2)));
+    img.put(bundle(LUI(1, 'hFFFF9)));
+    img.put(bundle(NOP0, MUL(4, 1, 2, 1, 1)));
+    img.put(bundle(ADDI(1, 1, -3)));
+    img.put(bundle(NOP0, MAC(5, 1, 1)));
+    img.put(bundle(ADDI(6, 6, 'h123)));
+    img.put(bundle(NOP0, MSU(7, 2, 6, 1, 0)));
+    img.put(bundle(ADDI(6, 0, -1)));
+    img.put(bundle(NOP0, MUL(8, 6, 2)));
+    img.put(NOP_BUNDLE);
+    result(img, 3);
+    result(img, 4);
+    result(img, 5);
+    result(img, 7);
+    result(img, 8);
+
+    // Booth digits 110, 111 and 011 of the multiplier half
+    li(img, 9, 32'hFFFF_7FFF);
+    li(img, 10, 32'h0000_EFFE);
+    img.put(bundle(NOP0, MUL(11, 10, 9, 0, 0)));
+    img.put(bundle(NOP0, MUL(12, 10, 9, 0, 1)));
+    img.put(bundle(NOP0, MAC(13, 9, 10, 1, 0)));
+    img.put(bundle(NOP0, MSU(14, 9, 9, 0, 1)));
+    img.put(NOP_BUNDLE);
+    result(img, 11);
+    result(img, 12);
+    result(img, 13);
+    result(img, 14);
+    finish(img);
+    return img;
+  endfunction
+
+  // Signed compares in slot 0 (SLT, SLTI, BLT, BGE) for operands of equal
+  // sign in both orders and for opposite signs whose difference overflows
+  function automatic trk_image signed_compare();
+    trk_image img = new("signed_compare");
+    bit [31:0] first[8] = '{32'h0000_0003, 32'h0000_0005, 32'hFFFF_FFFB, 32'hFFFF_FFFD,
+                            32'h7FFF_FFFF, 32'h8000_0000, 32'h8000_0000, 32'hFFFF_FFFF};
+    bit [31:0] second[8] = '{32'h0000_0005, 32'h0000_0003, 32'hFFFF_FFFD, 32'hFFFF_FFFB,
+                             32'h8000_0000, 32'h7FFF_FFFF, 32'h0000_0001, 32'h7FFF_FFFF};
+    start_results(img);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      li(img, 1, first[i]);
+      li(img, 2, second[i]);
+      img.put(bundle(SLT(4, 1, 2)));
+      result(img, 4);
+
+      // x5 collects the branches that fall through, BLT in bit 0 and BGE in bit 1
+      img.put(bundle(ADDI(5, 0, 0)));
+      img.put(bundle(BLT(1, 2, offset(0, 2))));
+      img.put(bundle(ORI(5, 5, 1)));
+      img.put(bundle(BGE(1, 2, offset(0, 2))));
+      img.put(bundle(ORI(5, 5, 2)));
+      result(img, 5);
+    end
+    li(img, 1, 32'h0000_0003);
+    img.put(bundle(SLTI(4, 1, 5)));
+    result(img, 4);
+    li(img, 1, 32'hFFFF_FFFD);
+    img.put(bundle(SLTI(4, 1, -5)));
+    result(img, 4);
+    finish(img);
+    return img;
+  endfunction
+
+  // Programs that the engine run repeats in every cluster
+  localparam int EVERY_CLUSTER_COUNT = 2;
+
+  function automatic int every_cluster_count();
+    return EVERY_CLUSTER_COUNT;
+  endfunction
+
+  function automatic trk_image every_cluster_program(int i);
+    case (i)
+      0:       return mac_after_alu();
+      default: return signed_compare();
+    endcase
+  endfunction
+
   localparam int HAZARD_COUNT = 17;
 
   function automatic int hazard_count();

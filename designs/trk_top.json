@@ -103,8 +103,7 @@
    "+test=host_conflicts",
    "+test=meas",
    "+test=updates",
-   "+test=channels",
-   "+test=resync"
+   "+test=channels"
   ]
  },
  "spec": "doc/plan.rst",

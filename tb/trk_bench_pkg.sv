@@ -124,7 +124,6 @@ package trk_bench_pkg;
         "meas":           run_meas();
         "updates":        run_updates();
         "channels":       run_channels();
-        "resync":         run_resync();
         default:          fail($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -2193,12 +2192,17 @@ package trk_bench_pkg;
         end
     endtask
 
-    task automatic run_resync();
+    // The sweep follows the sample resets of reset_sample, with cluster 0's
+    // channels off again and the samples held in reset.
+    task automatic resync_sweep();
       logic [31:0] rows_before;
       logic [31:0] rows_after;
       int first_pending = -1;
       int trials = 0;
-      bring_up(1'b0);
+      set_enables(0, '0);
+      wait_quiet();
+      vif.sample_rst_n = 1'b0;
+      repeat (8) @(posedge vif.sample_clk);
       rd(TB_ROW, rows_before);
 
       // sweep
@@ -2542,6 +2546,7 @@ package trk_bench_pkg;
       check_rows(0, "after the sample resets");
       rd(BW_LAG0, data);
       if (data != 0) fail($sformatf("cluster 0 lags %0d rows after the sample resets", data));
+      resync_sweep();
     endtask
 
     // meas

@@ -208,6 +208,130 @@ close $table
 
 puts [format "flat_timing: %s partition ports %d rows, %d misses, table in %s" $corner $rows $port_misses $out/$corner.ports.rpt]
 incr misses $port_misses
+
+# port register skew
+# The registers on both sides of each partition port must sit within 5% of the period of the mean
+# clock arrival, as sign-off asks of each level's own port registers. Arrivals are midway between
+# the early and late clock arrival at the register's clock pin.
+set skew_limit [expr {0.05 * $period}]
+proc clock_arrival {cell} {
+  if {[string match fakeram* [get_property $cell ref_name]]} { return "" }
+  set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] != 1} { return "" }
+  set early [get_property $clock_pins arrival_min_rise]
+  set late [get_property $clock_pins arrival_max_rise]
+  if {![finite $early] || ![finite $late]} { return "" }
+  expr {($early + $late) / 2}
+}
+
+# Port registers are found from the port's pin through buffers and inverters: the driver side
+# back to one register, the load side forward to every register.
+proc is_repeater {cell} { regexp {^(BUF|INV|HB)} [get_property $cell ref_name] }
+proc leaf_pins {net direction} { get_pins -quiet -of_objects $net -filter "is_hierarchical == 0 && direction == $direction" }
+proc driving_register {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver [leaf_pins $net output]
+    if {[llength $driver] != 1} { return {} }
+    set cell [get_cells -of_objects $driver]
+    if {[clock_arrival $cell] ne ""} { return [list $cell] }
+    if {![is_repeater $cell]} { return {} }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return {}
+}
+proc loading_registers {net} {
+  set registers {}
+  set nets [list $net]
+  for {set hops 0} {$hops < 64 && [llength $nets]} {incr hops} {
+    set next {}
+    foreach net $nets {
+      foreach load [leaf_pins $net input] {
+        set cell [get_cells -of_objects $load]
+        if {[clock_arrival $cell] ne ""} {
+          lappend registers $cell
+        } elseif {[is_repeater $cell]} {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+set table [open $out/$corner.port_skew.rpt w]
+puts $table "# $corner corner, clock arrival of the port registers against the mean of [format %.1f $mean] ps, limit [format %.1f $skew_limit] ps"
+puts $table [format "%-16s %-11s %-9s %9s  %s" port instance side skew register]
+set skew_rows 0
+set skew_misses 0
+set worst_skew 0.0
+set worst_register ""
+foreach instance $instances {
+  set found {}
+  set inner {}
+  foreach net [get_nets $instance/*] { dict set inner [get_full_name $net] $net }
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    set port [string range $name [string length $instance/] end]
+    set base [regsub {\[\d+\]$} $port {}]
+    if {$base eq "core_clk" || $base in $held || $base in $unclocked || ![dict exists $inner $name]} continue
+    set inside [dict get $inner $name]
+    set outside [get_nets -quiet -of_objects $pin]
+    if {$outside eq ""} continue
+    # tied and unread ports are listed in the port table, and have no registers
+    if {[get_property $pin direction] eq "input"} {
+      set driver [leaf_pins $outside output]
+      if {![llength [leaf_pins $inside input]]} continue
+      if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+      set sides [list top [driving_register $outside] partition [loading_registers $inside]]
+    } else {
+      set sides [list partition [driving_register $inside] top [loading_registers $outside]]
+    }
+    # Where logic stands between the pin and its register (a synchronous reset, say), the
+    # registers are those of the worst setup path through the pin.
+    if {![llength [lindex $sides 1]] || ![llength [lindex $sides 3]]} {
+      set path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+      if {$path ne ""} {
+        foreach index {1 3} end {startpoint endpoint} {
+          if {![llength [lindex $sides $index]]} {
+            lset sides $index [get_cells -quiet -of_objects [get_pins -quiet [get_property $path $end]]]
+          }
+        }
+      }
+    }
+    foreach {side cells} $sides {
+      if {![llength $cells]} {
+        puts $table [format "%-16s %-11s %-9s %9s  %s" $base $instance $side - "MISS no register found"]
+        incr skew_misses
+        continue
+      }
+      foreach cell $cells {
+        set skew [expr {abs([clock_arrival $cell] - $mean)}]
+        set key [list $base $side]
+        if {![dict exists $found $key] || [lindex [dict get $found $key] 0] < $skew} {
+          dict set found $key [list $skew [get_full_name $cell]]
+        }
+      }
+    }
+  }
+  foreach key [lsort [dict keys $found]] {
+    lassign $key base side
+    lassign [dict get $found $key] skew register
+    set over [expr {$skew > $skew_limit}]
+    incr skew_rows
+    incr skew_misses $over
+    if {$skew > $worst_skew} {
+      set worst_skew $skew
+      set worst_register $register
+    }
+    puts $table [format "%-16s %-11s %-9s %9.1f  %s %s" $base $instance $side $skew $register [expr {$over ? "MISS" : ""}]]
+  }
+}
+close $table
+if {!$skew_rows} { fail "no port register found" }
+puts [format "flat_timing: %s port register skew %.1f ps at worst (%s), limit %.1f ps, %d rows, %d misses, table in %s" \
+  $corner $worst_skew $worst_register $skew_limit $skew_rows $skew_misses $out/$corner.port_skew.rpt]
+incr misses $skew_misses
 if {$estimate} { puts "flat_timing: NOTE the figures above are estimates without extracted parasitics" }
 puts "flat_timing: $corner $misses misses"
 exit [expr {$misses ? 1 : 0}]

@@ -92,3 +92,19 @@ V8     Words that may dump cost 2 to 3% of the         low       The figure in t
 V9     Equal ``EPOCH_CYCLE`` values show equal skew,   low       The netlist epoch simulation checks the capture     own epoch netlist
        not capture in one cycle                                  cycle at every partition's input register           simulation
 =====  ==============================================  ========  ==================================================  ==========================
+
+Weaknesses found later
+----------------------
+
+These were found by reasoning over the RTL while tests were written for the
+surviving mutants. None has a test.
+
+=====  ==============================================  ========  ==================================================
+Id     Case                                            Severity  Status
+=====  ==============================================  ========  ==================================================
+W1     A cluster that stays lost across three epochs   low       Open. The netlist drops the third epoch, since
+       has three pending, one more than the queue                both entries are kept until a bank retires them,
+       holds                                                     and the first bank after the restart retires the
+                                                                 two it kept. The queue's overflow assertion fires
+                                                                 in simulation, although the case can occur in use.
+=====  ==============================================  ========  ==================================================

@@ -488,6 +488,16 @@ their supply pins are. The top routes signals up to M7 and crosses partitions
 on M7 only. M8 and M9 carry the top's grid, joined to the partitions' and the
 spine's M6 straps by M7 straps.
 
+The SoC feeds each rail through one via point every 40 um on M9. Each
+partition draws about 50 mW over 22,400 um2 (2.2 W/mm2), and the 3% static drop
+per rail is shared as 1.0% inside the partition and 2.0% at the top. At the
+top the current spreads from the feed points along M9 and M8 and comes down to
+the partitions' M6 pins through M7, so those three layers set the top's drop.
+M8 and M9 are 2 um straps (the widest the rules allow) every 10 um per rail,
+and M7 has 0.544 um straps every 5.4 um per rail, which leaves about four
+fifths of M7 to the signals that cross the partitions. With M7 straps every
+10.8 um and 1.6 um M8 and M9 straps every 20 um, the top dropped 2.5%.
+
 Clocking
 --------
 

@@ -203,10 +203,89 @@ seen to fail on it.
      - top DEF with ``u_cluster1`` 20 um higher, and made-up reports with 1.2% and 1.9% on VDD
      - channel 29.95 um MISS, VDD 3.10% in total MISS, exit 1
 
+Runs at the frozen RTL
+----------------------
+
+All own checks were repeated on both levels rebuilt at the frozen RTL (commit ``a59798f``), the top
+with its widened power grid (commit ``d0f2cd1``). The scan check now reads the stitching report by
+``scan_in`` pin, since the top stitches its own flops only on ``scan_in[11:8]``, and two checks were
+added: the port register skew in flat timing, and ``reset-cone``.
+
+=====================  =====================================================================
+Check                  Result
+=====================  =====================================================================
+``flat-timing``        SS setup +51.9 ps, hold +19.8 ps; FF setup +425.1 ps, hold +9.1 ps;
+                       104 port rows at each corner, 0 misses
+port register skew     20.1 ps at worst at SS, 12.6 ps at FF, against 55.6 ps; 152 rows at
+                       each corner, 0 misses
+``scan-shift-sim``     partition 8 chains, 5,378 flops; top 12 chains, 26,154 flops; every
+                       length equals the stitched one, and chains 0 to 7 of the top run
+                       through all four partitions (2,692 and 2,668 flops)
+``epoch-netlist-sim``  synthesized and routed netlists: timebase register in core cycle 1,495,
+                       top port registers +2 and partition input registers +3 in all four
+``four-state-sim``     RTL and synthesized top: 0 unknown control samples in 500 cycles
+``reset-cone``         each reset pin reaches only its own synchronizer's first stage and the
+                       four partitions' ``core_rst_n`` pins; inside the partition
+                       ``core_rst_n`` reaches only its synchronizer (0 misses at both levels)
+=====================  =====================================================================
+
+
+Port register skew
+~~~~~~~~~~~~~~~~~~
+
+For each partition port in each placement, the script finds the top's register and the
+partition's register on either side, through buffers and inverters or, where logic stands in
+between, as the ends of the worst setup path through the pin. Each register's clock arrival,
+midway between early and late, is compared with the mean arrival over every register of the flat
+design (407.7 ps at SS). The limit is the sign-off's own for port registers on ASAP7, 5% of the
+period. The worst rows were the top's port registers of ``u_cluster3`` (``host_addr``, 20.1 ps)
+at SS and of ``u_cluster0`` (``hub_irq``, 12.6 ps) at FF, so the top's tree allows for the
+partitions' insertion delay within a third of the limit.
+
+Reset cone
+~~~~~~~~~~
+
+The sign-off's reset crossing item at the top fails for two causes that the pending list gives.
+It reads each partition by its timing view, so the partition's ``core_rst_n`` pin counts as a
+load other than a synchronizer, and it follows ``sample_rst_n`` through the consensus input of
+the hazard-free reset bypass gate that synthesis builds in ``u_sample_reset``::
+
+  OA222x2_ASAP7_75t_R _15585_ (.A1(!test_mode), .A2(!sample_rst_n), .B1(test_mode),
+                               .B2(!synced), .C1(!sample_rst_n), .C2(!synced))
+
+With ``test_mode`` at 0 the output is ``!synced & (!sample_rst_n | !synced)``, which is
+``!synced``, so the pin has no effect on it. ``scripts/reset_cone.sh`` reads the routed netlist
+with the kit's cell functions, sets ``test_mode`` and ``scan_en`` to 0, removes the logic that
+these constants or plain redundancy leave without effect, and lists every register or block pin
+that each reset still reaches. ``scripts/reset_cone.LEVEL.txt`` names the loads allowed.
+
+Bad inputs, second round
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - epoch-netlist-sim
+     - synthesized top with the D input of ``u_cluster2``'s port register for ``epoch_valid``
+       tied low
+     - ``u_cluster2 captured the strobe at cycle -1, u_cluster0 at 1498``, exit 1
+   * - reset-cone
+     - routed top with the ``B2`` input of that gate taken from the inverted pin in place of the
+       synchronizer
+     - ``sample_rst_n`` reaches eight ``u_capture`` registers and the hold gate's latch, 10
+       misses, exit 1
+   * - flat-timing (port skew)
+     - routed top with six BUFx2 in the clock of the top's ``meas_ready`` register for
+       ``u_cluster1``
+     - 146.8 ps at that register, 1 skew miss, exit 1
+
 Not checked
 -----------
 
 The scan shift runs with zero-delay cell models, so it shows the chains' order and
 connections, not their hold timing, which sign-off's shift mode covers. The epoch bench and the
-four-state run drive no AXI reads and no cluster traffic. The IR drop target waits for the top's
-sign-off report, and the epoch bench's bad-input run (``build/checks/bad_epoch``) for its build.
+four-state run drive no AXI reads and no cluster traffic. The reset cone judges logic only: it says
+nothing of glitches or timing on the reset paths.

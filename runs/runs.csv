@@ -19,3 +19,6 @@ route_trk_top,trk_top,final,146.8,0.0,8.5,,0,2931.6,18464,f196ca2
 route_trk_top,trk_top,global route with ring SRAMs on far leaves,-474.8,-22945.2,4.6,1103,,4595.5,34886,2172a59
 route_trk_top,trk_top,global route with the stock repair,-129.3,-236.2,11.5,721,,4084.4,29779,2172a59
 ci_1092348,trk_cluster,detailed placement,82.6,0.0,-2.3,,,5012.2,33602,1092348
+signoff_top,trk_top,sign-off (first whole run),72.1,0.0,0.7,,0,2909.4,18278,54bf6c6
+signoff_top,trk_top,final (grid of M8 and M9 at 2 um every 10 um and M7 every 5.4 um),51.5,0.0,10.7,,0,2956.7,18678,d0f2cd1
+signoff_top,trk_top,sign-off (second whole run),62.8,0.0,7.0,,0,2956.7,18678,8a443cd

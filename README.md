@@ -11,37 +11,42 @@ bridge.
 
 ![routed top level](runs/routed_trk_top.png)
 
-The design is **not signed off**. Both levels reach GDS. The partition gives
-`SIGNOFF PASS` at the frozen RTL; the top's whole sign-off run has not run to
-its end yet, and its open items stand in `signoff/pending` with their figures. The RTL is frozen at commit `a59798f`: a later change needs a reason
-from a sign-off report, a review finding or a failing test.
+The design is **not signed off**. Both levels reach GDS and have whole
+sign-off runs at the frozen RTL. The partition gives `SIGNOFF PASS`. The top
+gives `SIGNOFF OPEN`: every check passes but the reset crossing item, which is
+the command's own fault and stands in `signoff/pending` (see below). The RTL is
+frozen at commit `a59798f`: a later change needs a reason from a sign-off
+report, a review finding or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-Layout figures are from both levels rebuilt at the frozen RTL (`signoff_head`)
-unless the run says otherwise. Figures that touch the SRAMs rest on their
+Layout figures are from both levels rebuilt at the frozen RTL, the top with
+the power grid of commit `d0f2cd1`. Figures that touch the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +71.4 ps setup, +6.3 ps hold | `signoff_head` |
-| Flat setup and hold at SS and FF | slack at least 0 | SS setup +66.7 ps, hold +27.4 ps; FF setup +425.1 ps, hold +9.1 ps | `signoff_head` (flat timing) |
-| Partition port budgets in flat timing, all four placements | every port within its budget | 104 port rows at each corner, 0 misses at SS and FF | `signoff_head` |
+| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +71.4 ps setup, +6.3 ps hold; top +62.8 ps setup, +7.0 ps hold | `signoff_head`, `signoff_top` |
+| Flat setup and hold at SS and FF | slack at least 0 | SS setup +51.9 ps, hold +19.8 ps; FF setup +425.1 ps, hold +9.1 ps | `own_checks` (flat timing) |
+| Partition port budgets in flat timing, all four placements | every port within its budget | 104 port rows at each corner, 0 misses at SS and FF | `own_checks` |
+| Port register skew across each partition boundary, flat | within 5% of the period (55.6 ps) | 20.1 ps at worst at SS, 12.6 ps at FF, 152 rows each | `own_checks` |
 | Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | `own_checks` |
+| Scan chains | every chain shifts, partitions' chains reachable from the top | 8 partition chains and 12 top chains shift at their stitched lengths; top chains 0 to 7 pass all four partitions | `own_checks` |
+| Control outputs after reset | none unknown | 0 unknown samples in 500 cycles, RTL and netlist | `own_checks` |
 | Correlator load, live tracking of 64 channels | under 50% | 44.71% | testbench `workload` |
 | Updates per cycle in a replay burst | at least 0.95 | 0.956 | testbench `workload` |
-| Partition utilization | 56% | 56.3% placed, 57.1% routed (cells, taps and SRAMs over the core) | CI at `1092348`, `signoff_head` (targets script) |
+| Partition utilization | 56% | 56.3% placed, 57.1% routed (cells, taps and SRAMs over the core) | CI at `1092348`, `own_checks` (targets) |
 | Channels between partitions | at most 10 um | 9.79 um | `own_checks` |
-| SLVT share | at most 32% per level | 11.6% partition, 1.9% top | `signoff_head` (targets script) |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.35% VDD, 0.37% VSS; top 1.25% VDD, 1.28% VSS; 1.65% in total at worst | `signoff_trk_cluster`, `signoff_trk_top` |
+| SLVT share | at most 32% per level | 11.6% partition, 2.0% top | `own_checks` (targets) |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.35% VDD, 0.37% VSS; top 1.43% VDD, 1.32% VSS; 1.78% in total at worst | `signoff_head`, `signoff_top` |
 | Partition cells | about 26,000 (at most 52,000 by the limits) | 31,423 synthesized with TAPS = 3 | `taps_sizing`, CI at `1092348` |
-| Top cells | about 10,000 (at most 20,000 by the limits) | 12,673 synthesized | CI at `1092348` |
+| Top cells | about 10,000 (at most 20,000 by the limits) | 12,663 synthesized | `signoff_top` |
 | Partition outline | about 1.5:1 | 122.36 x 183.06 um die, 1.50:1 | `signoff_head` |
-| Die | | 332.86 x 377.19 um | `signoff_head` |
-| Routing | no DRC marker | 0 router markers at both levels | `route_trk_cluster`, `route_trk_top` |
-| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS** (27 checks); top: whole run not completed, see `signoff/pending` | `signoff_head` |
-| Testbench | every run passes | 12 of 12 runs pass; coverage and mutant bars met at both levels | CI, `signoff_head` |
+| Die | | 332.86 x 377.19 um | `signoff_top` |
+| Routing | no DRC marker | 0 router markers and 0 judged DRC markers at both levels | `signoff_head`, `signoff_top` |
+| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**; top: **SIGNOFF OPEN** (28 checks pass, reset crossing item open) | `signoff_head`, `signoff_top` |
+| Testbench | every run passes | 12 of 12 runs pass; at the top 99.6% of lines, 98.9% of branches, 100% of mutants and 95% of control mutants caught | `signoff_top` |
 
 ## Using the repository
 
@@ -51,7 +56,7 @@ typical-only views and are estimates.
 | `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make final-cluster`, `make final-top` | clock tree, routing, GDS, extraction and the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off runs and the own checks |
-| `make own-checks` | flat timing, epoch and scan netlist simulations, four-state run, floorplan and IR targets |
+| `make own-checks` | flat timing with port budgets and port register skew, epoch and scan netlist simulations, four-state run, reset cone, floorplan and IR targets |
 | `make model` | the replay-protocol models (outside CI) |
 
 `build/` holds every result and is never committed. The tools and the step
@@ -63,11 +68,14 @@ and pin placement, power grid, scan, clock-tree and repair scripts as hooks
 The project needs the machine's `signoff` command, which is its sign-off:
 only a run that ends in `SIGNOFF PASS` signs a level off. Items that are not
 met yet stand in `signoff/pending`, one row each with its figure and cause.
-One of them is the command's own: at the top, its reset-crossing check reads
-each partition by its Liberty view and takes the partition's `core_rst_n` pin
-for a load that is not a synchronizer. The partition's own crossings check,
-which sees the two-flop synchronizer behind that pin, stands in for it, and
-the row stays open.
+The one row left is the command's own. At the top its reset crossing check
+reads each partition by its timing view, so it takes the partition's
+`core_rst_n` pin for a load that is not a synchronizer. It also follows
+`sample_rst_n` through the consensus input of the hazard-free reset bypass gate
+that synthesis builds, which has no effect while `test_mode` is low. The
+project's `make reset-cone` stands in: it folds the functional mode's
+constants into the routed netlists and shows that each reset pin reaches only
+its own synchronizer and the partitions' reset pins.
 
 ## Documents
 

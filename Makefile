@@ -54,67 +54,81 @@ $(C)/synth.v: $(C)/synth.hash
 	@awk '/_ASAP7_75t_/ && $$1 ~ /^[A-Z]/ {n++; if ($$1 ~ /_SL$$/) s++} END {printf "slvt %d of %d cells (%.1f%%)\n", s, n, 100*s/n}' $@ | tee -a $(C)/synth.rpt
 synth-cluster: $(C)/synth.v
 
-# partition floorplan, macros, taps, power grid and scan flops
-$(C)/floorplan.hash: $(C)/synth.v FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/trk_cluster.floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl flow/trk_cluster.macros.tcl flow/tapcell.tcl flow/trk_cluster.pdn.tcl flow/floorplan_done.tcl)
-$(CLUSTER_RESULTS)/2_floorplan.odb: $(C)/floorplan.hash
-	$(CLUSTER_FLOW) do-yosys do-1_synth do-floorplan > $(C)/floorplan.log 2>&1 || { tail -30 $(C)/floorplan.log; exit 1; }
-	@grep -E '^(floorplan|scan replacement)' $(C)/floorplan.log | tee $(C)/floorplan.rpt
-floorplan-cluster: $(CLUSTER_RESULTS)/2_floorplan.odb
+# Layout stages of one level, from the floorplan to GDS: $(call layout_stages,SHORT,PREFIX,LEVEL,DIR).
+# PREFIX_RESULTS, _FLOW and _SETTINGS name the level's flow; PREFIX_FLOORPLAN_NEEDS and _FINAL_NEEDS
+# are built first, and PREFIX_FLOORPLAN_INPUTS and _GRT_INPUTS join those stages' stamps.
+define layout_stages
+# floorplan, macros, taps, power grid and scan flops
+$$($(4))/floorplan.hash: $$($(4))/synth.v $$($(2)_FLOORPLAN_NEEDS) FORCE
+	$$(call stamp,$$@,$$< $$($(2)_FLOORPLAN_INPUTS) $$($(2)_SETTINGS) flow/$(3).floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl flow/$(3).macros.tcl flow/tapcell.tcl flow/$(3).pdn.tcl flow/floorplan_done.tcl)
+$$($(2)_RESULTS)/2_floorplan.odb: $$($(4))/floorplan.hash
+	$$($(2)_FLOW) do-yosys do-1_synth do-floorplan > $$($(4))/floorplan.log 2>&1 || { tail -30 $$($(4))/floorplan.log; exit 1; }
+	@grep -E '^(floorplan|scan replacement)' $$($(4))/floorplan.log | tee $$($(4))/floorplan.rpt
+floorplan-$(1): $$($(2)_RESULTS)/2_floorplan.odb
 
-# partition global placement, with scan chains stitched before the pins are placed
-$(C)/global.hash: $(CLUSTER_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/scan_stitch.tcl flow/trk_cluster.pins.tcl flow/global_done.tcl flow/report.tcl)
-$(CLUSTER_RESULTS)/3_4_place_resized.odb: $(C)/global.hash
-	$(CLUSTER_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized > $(C)/global.log 2>&1 \
-		|| { tail -30 $(C)/global.log; exit 1; }
-	@grep -E '^(figure|scan chain)' $(C)/global.log | tee $(C)/global.rpt
+# global placement, with scan chains stitched before the pins are placed
+$$($(4))/global.hash: $$($(2)_RESULTS)/2_floorplan.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/scan_stitch.tcl flow/$(3).pins.tcl flow/global_done.tcl flow/report.tcl)
+$$($(2)_RESULTS)/3_4_place_resized.odb: $$($(4))/global.hash
+	$$($(2)_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized > $$($(4))/global.log 2>&1 \
+		|| { tail -30 $$($(4))/global.log; exit 1; }
+	@grep -E '^(figure|scan chain)' $$($(4))/global.log | tee $$($(4))/global.rpt
 
-# partition detailed placement
-$(C)/place.hash: $(CLUSTER_RESULTS)/3_4_place_resized.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/place_repair.tcl flow/place_done.tcl flow/report.tcl)
-$(CLUSTER_RESULTS)/3_place.odb: $(C)/place.hash
-	$(CLUSTER_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc > $(C)/place.log 2>&1 || { tail -30 $(C)/place.log; exit 1; }
-	@grep -E '^figure' $(C)/place.log | tee $(C)/place.rpt
-place-cluster: $(CLUSTER_RESULTS)/3_place.odb
+# detailed placement
+$$($(4))/place.hash: $$($(2)_RESULTS)/3_4_place_resized.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/place_repair.tcl flow/place_done.tcl flow/report.tcl)
+$$($(2)_RESULTS)/3_place.odb: $$($(4))/place.hash
+	$$($(2)_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc > $$($(4))/place.log 2>&1 || { tail -30 $$($(4))/place.log; exit 1; }
+	@grep -E '^figure' $$($(4))/place.log | tee $$($(4))/place.rpt
+place-$(1): $$($(2)_RESULTS)/3_place.odb
 
-# partition clock tree, with setup and hold repair on the built tree
-$(C)/cts.hash: $(CLUSTER_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/cts_sram_clocks.tcl flow/post_cts.tcl flow/report.tcl)
-$(CLUSTER_RESULTS)/4_cts.odb: $(C)/cts.hash
-	$(CLUSTER_FLOW) do-4_1_cts do-4_cts > $(C)/cts.log 2>&1 || { tail -30 $(C)/cts.log; exit 1; }
-	@grep -E '^(figure|sram clocks: [0-9])' $(C)/cts.log | tee $(C)/cts.rpt
-cts-cluster: $(CLUSTER_RESULTS)/4_cts.odb
+# clock tree, with setup and hold repair on the built tree
+$$($(4))/cts.hash: $$($(2)_RESULTS)/3_place.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/cts_sram_clocks.tcl flow/post_cts.tcl flow/report.tcl)
+$$($(2)_RESULTS)/4_cts.odb: $$($(4))/cts.hash
+	$$($(2)_FLOW) do-4_1_cts do-4_cts > $$($(4))/cts.log 2>&1 || { tail -30 $$($(4))/cts.log; exit 1; }
+	@grep -E '^(figure|sram clocks: [0-9])' $$($(4))/cts.log | tee $$($(4))/cts.rpt
+cts-$(1): $$($(2)_RESULTS)/4_cts.odb
 
-# partition global route, with repair on its parasitics
-$(C)/grt.hash: $(CLUSTER_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/global_route_done.tcl flow/report.tcl)
-$(CLUSTER_RESULTS)/5_1_grt.odb: $(C)/grt.hash
-	$(CLUSTER_FLOW) do-5_1_grt > $(C)/grt.log 2>&1 || { tail -30 $(C)/grt.log; exit 1; }
-	@grep -E '^(figure|\[INFO GRT-0096\]|Total +[0-9])' $(C)/grt.log | tee $(C)/grt.rpt
-grt-cluster: $(CLUSTER_RESULTS)/5_1_grt.odb
+# global route, with repair on its parasitics
+$$($(4))/grt.hash: $$($(2)_RESULTS)/4_cts.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) $$($(2)_GRT_INPUTS) flow/global_route_done.tcl flow/report.tcl)
+$$($(2)_RESULTS)/5_1_grt.odb: $$($(4))/grt.hash
+	$$($(2)_FLOW) do-5_1_grt > $$($(4))/grt.log 2>&1 || { tail -30 $$($(4))/grt.log; exit 1; }
+	@grep -E '^(figure|\[INFO GRT-0096\]|Total +[0-9])' $$($(4))/grt.log | tee $$($(4))/grt.rpt
+grt-$(1): $$($(2)_RESULTS)/5_1_grt.odb
 
-# partition detailed route and fillers, started only on a global route that nearly meets setup
-$(C)/route.hash: $(CLUSTER_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS))
-$(CLUSTER_RESULTS)/5_route.odb: $(C)/route.hash
-	@awk '$$2 == "wns_ps" {wns = $$3} END {if (wns < $(ROUTE_WNS_FLOOR)) {print "global route misses setup by " wns " ps"; exit 1}}' $(C)/grt.rpt
-	$(CLUSTER_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(C)/route.log 2>&1 || { tail -30 $(C)/route.log; exit 1; }
-	@{ grep -E 'DRT-0199' $(C)/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $(C)/route.log; } | tee $(C)/route.rpt
-route-cluster: $(CLUSTER_RESULTS)/5_route.odb
+# detailed route and fillers, started only on a global route that nearly meets setup
+$$($(4))/route.hash: $$($(2)_RESULTS)/5_1_grt.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS))
+$$($(2)_RESULTS)/5_route.odb: $$($(4))/route.hash
+	@awk '$$$$2 == "wns_ps" {wns = $$$$3} END {if (wns < $$(ROUTE_WNS_FLOOR)) {print "global route misses setup by " wns " ps"; exit 1}}' $$($(4))/grt.rpt
+	$$($(2)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $$($(4))/route.log 2>&1 || { tail -30 $$($(4))/route.log; exit 1; }
+	@{ grep -E 'DRT-0199' $$($(4))/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $$($(4))/route.log; } | tee $$($(4))/route.rpt
+route-$(1): $$($(2)_RESULTS)/5_route.odb
 
-# partition final report, GDS and the sign-off files
-$(C)/final.hash: $(CLUSTER_RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$< $(CLUSTER_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
-$(C)/final.gds: $(C)/final.hash
-	$(CLUSTER_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(C)/final.log 2>&1 || { tail -30 $(C)/final.log; exit 1; }
-	@grep -E '^figure' $(C)/final.log | tee $(C)/final.rpt
-	cp $(CLUSTER_RESULTS)/6_final.def $(C)/final.def
-	cp $(CLUSTER_RESULTS)/6_final.v $(C)/final.v
-	cp $(CLUSTER_RESULTS)/6_final.spef $(C)/final.spef
-	cp $(CLUSTER_RESULTS)/6_final.sdc $(C)/final.sdc
-	cp $(CLUSTER_RESULTS)/6_final.gds $@
-final-cluster: $(C)/final.gds
+# final report, GDS and the sign-off files
+$$($(4))/final.hash: $$($(2)_RESULTS)/5_route.odb $$($(2)_FINAL_NEEDS) FORCE
+	$$(call stamp,$$@,$$< $$($(2)_FINAL_NEEDS) $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
+$$($(4))/final.gds: $$($(4))/final.hash
+	$$($(2)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $$($(4))/final.log 2>&1 || { tail -30 $$($(4))/final.log; exit 1; }
+	@grep -E '^figure' $$($(4))/final.log | tee $$($(4))/final.rpt
+	cp $$($(2)_RESULTS)/6_final.def $$($(4))/final.def
+	cp $$($(2)_RESULTS)/6_final.v $$($(4))/final.v
+	cp $$($(2)_RESULTS)/6_final.spef $$($(4))/final.spef
+	cp $$($(2)_RESULTS)/6_final.sdc $$($(4))/final.sdc
+	cp $$($(2)_RESULTS)/6_final.gds $$@
+final-$(1): $$($(4))/final.gds
+endef
+
+# The top is laid out on the partition's abstract and merges its GDS.
+TOP_FLOORPLAN_NEEDS = $(C)/abstract/trk_cluster.lef
+TOP_FLOORPLAN_INPUTS = $(C)/abstract/trk_cluster.lef $(wildcard $(C)/abstract/trk_cluster_*.lib)
+TOP_GRT_INPUTS = flow/trk_top.global_route.tcl
+TOP_FINAL_NEEDS = $(C)/final.gds
+
+$(eval $(call layout_stages,cluster,CLUSTER,trk_cluster,C))
+$(eval $(call layout_stages,top,TOP,trk_top,T))
 
 # partition abstract for the top: LEF, and Liberty at SS, TT and FF from the routed database,
 # each corner in a session of its own
@@ -160,62 +174,6 @@ $(T)/synth.v: $(T)/synth.hash
 	@awk '/_ASAP7_75t_/ && $$1 ~ /^[A-Z]/ {n++; if ($$1 ~ /_SL$$/) s++} END {printf "slvt %d of %d cells (%.1f%%)\n", s, n, 100*s/n}' $@ | tee -a $(T)/synth.rpt
 synth-top: $(T)/synth.v
 
-# top floorplan on the partition's abstract
-$(T)/floorplan.hash: $(T)/synth.v $(C)/abstract/trk_cluster.lef FORCE
-	$(call stamp,$@,$< $(C)/abstract/trk_cluster.lef $(wildcard $(C)/abstract/trk_cluster_*.lib) $(TOP_SETTINGS) flow/trk_top.floorplan.tcl flow/tracks.tcl flow/scan_replace.tcl flow/trk_top.macros.tcl flow/tapcell.tcl flow/trk_top.pdn.tcl flow/floorplan_done.tcl)
-$(TOP_RESULTS)/2_floorplan.odb: $(T)/floorplan.hash
-	$(TOP_FLOW) do-yosys do-1_synth do-floorplan > $(T)/floorplan.log 2>&1 || { tail -30 $(T)/floorplan.log; exit 1; }
-	@grep -E '^(floorplan|scan replacement)' $(T)/floorplan.log | tee $(T)/floorplan.rpt
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-
-$(T)/global.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETTINGS) flow/scan_stitch.tcl flow/trk_top.pins.tcl flow/global_done.tcl flow/report.tcl)
-$(TOP_RESULTS)/3_4_place_resized.odb: $(T)/global.hash
-	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized > $(T)/global.log 2>&1 \
-		|| { tail -30 $(T)/global.log; exit 1; }
-	@grep -E '^(figure|scan chain)' $(T)/global.log | tee $(T)/global.rpt
-
-$(T)/place.hash: $(TOP_RESULTS)/3_4_place_resized.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETTINGS) flow/place_repair.tcl flow/place_done.tcl flow/report.tcl)
-$(TOP_RESULTS)/3_place.odb: $(T)/place.hash
-	$(TOP_FLOW) do-3_5_place_dp do-3_place do-3_place.sdc > $(T)/place.log 2>&1 || { tail -30 $(T)/place.log; exit 1; }
-	@grep -E '^figure' $(T)/place.log | tee $(T)/place.rpt
-place-top: $(TOP_RESULTS)/3_place.odb
-
-$(T)/cts.hash: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETTINGS) flow/cts_sram_clocks.tcl flow/post_cts.tcl flow/report.tcl)
-$(TOP_RESULTS)/4_cts.odb: $(T)/cts.hash
-	$(TOP_FLOW) do-4_1_cts do-4_cts > $(T)/cts.log 2>&1 || { tail -30 $(T)/cts.log; exit 1; }
-	@grep -E '^(figure|sram clocks: [0-9])' $(T)/cts.log | tee $(T)/cts.rpt
-cts-top: $(TOP_RESULTS)/4_cts.odb
-
-$(T)/grt.hash: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETTINGS) flow/trk_top.global_route.tcl flow/global_route_done.tcl flow/report.tcl)
-$(TOP_RESULTS)/5_1_grt.odb: $(T)/grt.hash
-	$(TOP_FLOW) do-5_1_grt > $(T)/grt.log 2>&1 || { tail -30 $(T)/grt.log; exit 1; }
-	@grep -E '^(figure|\[INFO GRT-0096\]|Total +[0-9])' $(T)/grt.log | tee $(T)/grt.rpt
-grt-top: $(TOP_RESULTS)/5_1_grt.odb
-
-$(T)/route.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETTINGS))
-$(TOP_RESULTS)/5_route.odb: $(T)/route.hash
-	@awk '$$2 == "wns_ps" {wns = $$3} END {if (wns < $(ROUTE_WNS_FLOOR)) {print "global route misses setup by " wns " ps"; exit 1}}' $(T)/grt.rpt
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(T)/route.log 2>&1 || { tail -30 $(T)/route.log; exit 1; }
-	@{ grep -E 'DRT-0199' $(T)/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $(T)/route.log; } | tee $(T)/route.rpt
-route-top: $(TOP_RESULTS)/5_route.odb
-
-# top final report and GDS, with the routed partition's GDS merged in
-$(T)/final.hash: $(TOP_RESULTS)/5_route.odb $(C)/final.gds FORCE
-	$(call stamp,$@,$< $(C)/final.gds $(TOP_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
-$(T)/final.gds: $(T)/final.hash
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(T)/final.log 2>&1 || { tail -30 $(T)/final.log; exit 1; }
-	@grep -E '^figure' $(T)/final.log | tee $(T)/final.rpt
-	cp $(TOP_RESULTS)/6_final.def $(T)/final.def
-	cp $(TOP_RESULTS)/6_final.v $(T)/final.v
-	cp $(TOP_RESULTS)/6_final.spef $(T)/final.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(T)/final.sdc
-	cp $(TOP_RESULTS)/6_final.gds $@
-final-top: $(T)/final.gds
 
 # floorplan and scan targets of a placed level, and its picture
 LEF_DIR = $(PLATFORM_DIR)/lef

@@ -95,4 +95,24 @@ Not run
 -------
 
 The top's DRC, LVS, power, IR drop, gate-level simulation, coverage and mutants on this layout,
-and the epoch and scan netlist simulations on it.
+and the epoch and scan netlist simulations on it. These ran later, the top with a widened power
+grid (``runs/signoff_top.rst``, ``runs/own_checks.rst``).
+
+Partition with the sharper testbench
+------------------------------------
+
+The testbench that catches six more mutants (commit ``8a443cd``) was run through a third whole
+run of the partition, on the same layout, with ``--record``::
+
+  PASS  bench        15 of 15 items passed, 428 s
+  PASS  coverage     3 of 3 items passed, 394 s
+  PASS  mutants      2 of 2 items passed, 1358 s
+  PASS  ir           2 of 2 items passed, 1373 s
+  SIGNOFF PASS trk_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+  faults, record
+
+The recorded figures did not move. Lines and branches stand at 99.5% and 98.9%, and the
+share of mutants caught is 96.7% (95% of the control mutants). Two survive, both
+explained in the testbench's notes: a Booth decode term whose wrong partial product the
+correction row makes up exactly, and the epoch-queue entry that a third pending epoch would take,
+which only a cluster lost across three epochs reaches and the pins do not show (review item W1). The IR drop read 0.42% on VDD and 0.33% on VSS.

@@ -94,8 +94,8 @@ gave the same items. ``make reset-cone`` (``runs/own_checks.rst``) stands in: wi
 constants folded, every reset pin reaches only its own synchronizer's first stage and the four
 partitions' ``core_rst_n`` pins.
 
-Not run
--------
+Partition
+---------
 
-A whole run of the partition with the new testbench followed; its record is
-``runs/signoff_head.rst``.
+The partition's whole run was repeated with the new testbench on the same layout
+(``runs/signoff_head.rst``). It gave ``SIGNOFF PASS`` again.

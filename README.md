@@ -39,14 +39,14 @@ typical-only views and are estimates.
 | Partition utilization | 56% | 56.3% placed, 57.1% routed (cells, taps and SRAMs over the core) | CI at `1092348`, `own_checks` (targets) |
 | Channels between partitions | at most 10 um | 9.79 um | `own_checks` |
 | SLVT share | at most 32% per level | 11.6% partition, 2.0% top | `own_checks` (targets) |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.35% VDD, 0.37% VSS; top 1.43% VDD, 1.32% VSS; 1.78% in total at worst | `signoff_head`, `signoff_top` |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.42% VDD, 0.33% VSS; top 1.43% VDD, 1.32% VSS; 1.86% in total at worst (VDD) | `signoff_head`, `signoff_top` |
 | Partition cells | about 26,000 (at most 52,000 by the limits) | 31,423 synthesized with TAPS = 3 | `taps_sizing`, CI at `1092348` |
 | Top cells | about 10,000 (at most 20,000 by the limits) | 12,663 synthesized | `signoff_top` |
 | Partition outline | about 1.5:1 | 122.36 x 183.06 um die, 1.50:1 | `signoff_head` |
 | Die | | 332.86 x 377.19 um | `signoff_top` |
 | Routing | no DRC marker | 0 router markers and 0 judged DRC markers at both levels | `signoff_head`, `signoff_top` |
 | Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**; top: **SIGNOFF OPEN** (28 checks pass, reset crossing item open) | `signoff_head`, `signoff_top` |
-| Testbench | every run passes | 12 of 12 runs pass; at the top 99.6% of lines, 98.9% of branches, 100% of mutants and 95% of control mutants caught | `signoff_top` |
+| Testbench | every run passes | 12 of 12 runs pass. Partition: 99.5% of lines, 98.9% of branches, 96.7% of mutants and 95% of control mutants caught; top: 99.6%, 98.9%, 100% and 95% | `signoff_head`, `signoff_top` |
 
 ## Using the repository
 

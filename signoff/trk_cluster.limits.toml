@@ -30,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# partition outline at 56% utilization of cells, taps and SRAMs over the core
+# (routed die 122.36 x 183.06 um = 22,400 um2 at the frozen RTL), with room
+# for a few rows of growth
+[[goal]]
+figure = "die_area_um2"
+max = 22600

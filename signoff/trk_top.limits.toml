@@ -87,3 +87,9 @@ max = 50
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 0.95
+
+# die of four 56% partitions in a 2x2 around the spine with 10 um channels
+# (routed die 332.86 x 377.19 um = 125,550 um2 at the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 126500

@@ -25,13 +25,24 @@ Clock              Period    Notes
 
 Each domain has its own active-low reset pin (``core_rst_n``, ``axi_rst_n``,
 ``sample_rst_n``). A pin may be asserted and released at any time, but must
-stay low for at least eight cycles of its clock with the clock running, so
-that every synchronizer of that reset (the top's and each partition's for
-``core_rst_n``) and the AXI half's view of the core reset all see it. It is
-synchronized by two flops in its own domain and then used synchronously. In
-``test_mode`` the synchronizers are bypassed and the pins act directly. The
-partition has only ``core_clk`` and ``core_rst_n``, which the top passes from
-its pins.
+stay low for at least eight cycles of its clock with the clock running. Each
+pin is synchronized by two flops in its own domain at the top and then used
+synchronously. The synchronizers have no test bypass, because their flops are
+scan flops and scan controls every reset through them.
+
+``core_rst_n`` is synchronized once. The synchronized reset reaches the
+clusters through the hub's per-cluster output register and the partition's
+``core_rst_n`` input register, like every other partition port, and the top's
+own core logic takes it from a copy that is two registers deep as well. So
+every ``core_clk`` register of the design enters and leaves reset in the same
+cycle, two cycles after the synchronizer's output changes. The partition has
+only ``core_clk`` and a synchronous ``core_rst_n``.
+
+The AXI half of the bridge sees the core reset from the synchronizer's output,
+two core cycles ahead of the core logic, and holds it until the core logic is
+released. So its registered ``AWREADY`` and ``ARREADY`` are low in every cycle
+in which the core logic is in reset, and no access reaches the core half before
+the release.
 
 A reset of one domain alone has these effects.
 
@@ -41,8 +52,10 @@ A reset of one domain alone has these effects.
    SRAM contents are kept but no longer valid. The row counter restarts at 0.
    The sample capture keeps running, and rows completed during the reset are
    dropped. The AXI half completes an access that it had already passed to the
-   core half with ``SLVERR`` and, until the reset ends, holds ``AWREADY`` and
-   ``ARREADY`` low for every address except ``BRIDGE_STATUS``.
+   core half with ``SLVERR`` and, until the core logic is released, holds
+   ``AWREADY`` and ``ARREADY`` low for every address except ``BRIDGE_STATUS``.
+   An access that waits on the AXI ports when the reset is asserted completes
+   no handshake before the release.
 ``axi_rst_n``
    The AXI half of the bridge returns to idle and loses any access in progress
    on the AXI side. An access already passed to the core half is completed
@@ -96,7 +109,6 @@ Port                     Dir    Width   Clock           Function
 ``sample_data``          in     16      ``sample_clk``  band b at bits ``4b+3:4b``, I at ``4b+3:4b+2``,
                                                         Q at ``4b+1:4b``
 ``scan_en``              in     1                       scan shift enable, 0 in functional mode
-``test_mode``            in     1                       bypasses reset synchronizers, 0 in functional mode
 ``scan_in``              in     12                      scan chain inputs
 ``scan_out``             out    12                      scan chain outputs, 0 while ``scan_en`` is low
 =======================  =====  ======  ==============  ===============================================
@@ -230,7 +242,7 @@ register-to-register ``core_clk`` cycle.
 Port               Dir    Width  Function
 =================  =====  =====  ======================================================
 ``core_clk``       in     1      clock
-``core_rst_n``     in     1      reset pin, synchronized inside
+``core_rst_n``     in     1      synchronous reset, from the top's synchronizer through the hub register
 ``cluster_id``     in     2      tied at the top: 0 to 3 for ``u_cluster0`` to ``u_cluster3``
 ``bw_valid``       in     1      a band word is present
 ``bw_band``        in     2      its band
@@ -253,7 +265,6 @@ Port               Dir    Width  Function
 ``host_rdata``     out    32     with ``host_ack``: read data, 0 for writes and errors
 ``irq``            out    1      cluster interrupt, level
 ``scan_en``        in     1      scan shift enable
-``test_mode``      in     1      reset synchronizer bypass
 ``scan_in``        in     8      scan chain inputs
 ``scan_out``       out    8      scan chain outputs, 0 while ``scan_en`` is low
 =================  =====  =====  ======================================================
@@ -325,8 +336,10 @@ Epoch port
 
 ``epoch_valid`` is a one-cycle pulse with the epoch's sample time on
 ``epoch_sample``. Each cluster keeps up to two pending epochs. Epochs are
-issued at least 16,384 samples apart, so two entries are enough even for a
-cluster that lags by 1,000 rows.
+issued at least 16,384 samples apart, so two entries are enough for a cluster
+that lags by 1,000 rows. A cluster that is lost and not restarted can hold two
+pending epochs when a third arrives. The third (the newest) is then dropped,
+the two pending epochs are kept, and ``IRQ_STATUS`` bit 2 is set.
 
 Measurement port
 ~~~~~~~~~~~~~~~~
@@ -418,15 +431,17 @@ Offset   Name               Type  Contents
                                   dropped for a wrong row (saturating)
 0x2      ``START_PC``       RW    bits 7:0: first bundle after ``RUN`` is set
 0x3      ``PC``             RO    bits 7:0: the bundle most recently in X
-0x4      ``CHAN_EN0``       RW    enables of channels 0 to 31
-0x5      ``CHAN_EN1``       RW    enables of channels 32 to 63
+0x4      ``CHAN_EN0``       RW    enables of channels 0 to 31; a write that would enable a marked
+                                  channel is refused (see below)
+0x5      ``CHAN_EN1``       RW    enables of channels 32 to 63, likewise
 0x6      ``CHAN_GEN0``      RO    generation bits of channels 0 to 31 (toggle when a channel is
                                   enabled)
 0x7      ``CHAN_GEN1``      RO    generation bits of channels 32 to 63
 0x8      ``EXPECTED_ROW``   RO    the next row the cluster expects
 0x9      ``RESYNC``         WO    write 1: take the next band-0 word whatever its row
-0xA      ``IRQ_STATUS``     W1C   bit 0: the engine halted on ``EBREAK``; bit 1: firmware interrupt
-0xB      ``IRQ_ENABLE``     RW    bits 1:0; ``irq`` is the OR of the enabled status bits
+0xA      ``IRQ_STATUS``     W1C   bit 0: the engine halted on ``EBREAK``; bit 1: firmware interrupt;
+                                  bit 2: an epoch was dropped because two were pending
+0xB      ``IRQ_ENABLE``     RW    bits 2:0; ``irq`` is the OR of the enabled status bits
 0xC      ``TAP_SPACING``    RW    bits 1:0: tap spacing, 0 = 1/4 chip, 1 = 1/2 chip, 2 and 3 = 1 chip
 0xD      ``CYCLES``         RW    core cycles since the last write to ``CYCLES``; a write of any
                                   value clears ``CYCLES`` and ``UPDATES``
@@ -438,6 +453,13 @@ Offset   Name               Type  Contents
 0x11     ``RUN_CYCLES``     RO    cycles in which ``CTRL.RUN`` read 1 since the last write of 1 to
                                   ``CTRL``
 =======  =================  ====  ===================================================================
+
+A channel is marked when its enable is set while anything of the channel can
+remain from before (the plan, section "Channel enables"), and the mark clears when
+nothing remains. A write to ``CHAN_EN0`` or ``CHAN_EN1`` that would set the
+enable of a marked channel is refused with ``host_error`` as a whole and
+changes no enable. The host retries it later. A write that only clears enables
+is never refused.
 
 ``CYCLES`` and ``UPDATES`` wrap at 2^32. The correlator load is
 ``UPDATES / CYCLES``, and during a replay burst it is the number of updates
@@ -471,6 +493,8 @@ Host read and correlator on one channel      The correlator goes first; the host
 SRAM                                         cycle
 Rate update for a disabled channel, or with  Dropped when it reaches the head of the update queue
 the wrong generation bit
+Enable of a marked channel                   Refused with ``host_error``; no enable changes
+Third pending epoch in a cluster             The newest is dropped and ``IRQ_STATUS`` bit 2 is set
 Gather write and ``MEAS_LO`` on one FIFO     The write goes first; the read follows in the next cycle
 SRAM
 Live write and replay read on one ring       The replay read goes first; the live write waits at most three

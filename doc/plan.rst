@@ -390,11 +390,36 @@ wait for its channel's next run, an engine stalled on a full update queue and a
 correlator stalled on a full record queue would wait for each other. With a
 dump rate of a few per bank, that happened within one bank.
 
-The generation bit is one bit, so a channel that is enabled twice while one of
-its old records still waits in the record queue makes that record, and the
-updates that firmware builds from it, look current. The host therefore halts
-the engine (which empties the record queue) before it enables a channel a
-second time without a record of the channel in between.
+Channel enables
+~~~~~~~~~~~~~~~
+
+A channel's generation bit toggles each time its enable is set. Records carry
+it, and ``UPDC`` and ``UPDK`` must carry the bit of the record that they are
+built from, so an update built from a record of an earlier enable is dropped.
+One bit tells the current enable only from the one before. The cluster
+therefore refuses an enable while anything of the enable before the previous
+one can remain. Something of a channel can remain while
+
+* its rows are in the correlator (prefetch register, running, or waiting for
+  write-back),
+* a record of any channel is being built or waits in the record queue,
+* the engine holds a record, from its first ``POP`` until it waits at a ``POP``
+  on the empty record queue or halts, or
+* an update of any channel waits in the update queue.
+
+A channel whose enable is set while something of it can remain is marked, and
+the mark clears in the first cycle in which nothing of it can remain. A write
+to ``CHAN_EN0`` or ``CHAN_EN1`` that would set the enable of a marked channel
+is refused with ``host_error`` and changes no enable. For example, with a dump
+record of channel 5 waiting in the record queue, the host can disable and
+enable channel 5 once (generation 1, marked); a second disable is accepted, and
+the enable after it is refused until the engine has taken the record and waits
+for the next one. The old record still carries generation 0, so the updates
+built from it are dropped. Halting the engine empties the record queue and
+ends the held record, so the marks clear within a few cycles of a halt.
+
+Firmware issues the updates that it builds from a record before it waits for
+the next record, since the engine counts as holding a record only until then.
 
 Top data flow
 -------------
@@ -544,13 +569,34 @@ stay at or below 32% of each level's cells.
 Reset and test
 --------------
 
-Each domain has its own reset pin, synchronized in that domain and used
-synchronously, because ASAP7's scan flops have no asynchronous reset. In
-``test_mode`` the synchronizers are bypassed. Full scan uses SDFH flops in 8
-chains per cluster, which run through the four clusters in series from the
-top's ``scan_in[7:0]`` to ``scan_out[7:0]``, and in chains of one clock
-domain each at the top (``scan_in[11:8]``). Clock gates are ICG cells behind a
-wrapper, with their test enable on ``scan_en``. In ``func``, ``scan_en`` and
-``test_mode`` are held at 0 by case analysis and the scan outputs are gated by
-``scan_en``, so no scan port is timed there. The ``shift`` mode runs every
-clock at 100 MHz and times the scan ports at 4.0 ns.
+Each domain has its own reset pin, synchronized at the top in that domain and
+used synchronously, because ASAP7's scan flops have no asynchronous reset.
+``core_rst_n`` is synchronized once. The synchronized reset goes to each
+partition through the hub's per-cluster output register and the partition's
+input register, as every partition port does, and the top's own core logic
+takes it from a copy of the same depth. So every ``core_clk`` register enters
+and leaves reset in the same cycle, and nothing needs to tell which cluster
+left reset first. The partition's ``core_rst_n`` is an ordinary synchronous
+input within the port budget. Its input register drives about 5,400 flops, so
+the reset net is buffered like any other high-fanout net.
+
+The AXI half of the bridge takes its view of the core reset from the
+synchronizer's output, two core cycles ahead of the copy, and holds it until
+the copy is released. Its ``AWREADY`` and ``ARREADY`` are registered on
+``axi_clk``, so a view taken from the copy would leave them high for one AXI
+cycle after the core logic has entered reset.
+
+The synchronizers have no test bypass. Whatever logic function of the raw pin
+and a test input we write, synthesis can map it to a gate whose consensus input
+keeps the pin on a path to the registers in functional mode. Their flops are
+scan flops, so scan controls every reset through them in capture, and shift
+does not depend on the reset. The raw pins reach only the synchronizers' first
+stages.
+
+Full scan uses SDFH flops in 8 chains per cluster, which run through the four
+clusters in series from the top's ``scan_in[7:0]`` to ``scan_out[7:0]``, and in
+chains of one clock domain each at the top (``scan_in[11:8]``). Clock gates
+are ICG cells behind a wrapper, with their test enable on ``scan_en``. In
+``func``, ``scan_en`` is held at 0 by case analysis and the scan outputs are
+gated by ``scan_en``, so no scan port is timed there. The ``shift`` mode runs
+every clock at 100 MHz and times the scan ports at 4.0 ns.

@@ -40,7 +40,7 @@
  "reset": {
   "port": "core_rst_n",
   "active": "low",
-  "sync": false
+  "sync": true
  },
  "bench": {
   "top": "trk_top_tb",

@@ -1,7 +1,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Port buffers that buffer_ports leaves out
-# It skips ports that the functional constraints hold constant (scan_en, test_mode, scan_in and
+# It skips ports that the functional constraints hold constant (scan_en, scan_in and
 # the scan outputs behind their gates), yet these switch in shift and sign-off wants a buffer at
 # every port that switches. dont_touch keeps repair from taking them out again.
 set clock_ports {}

@@ -55,14 +55,14 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # Repair under the shift constraints
-# The functional constraints hold scan_en, test_mode and scan_in constant, so their trees get no
-# slew repair and the scan paths no hold repair from them. Sign-off then found 0.84 ns of slew on
-# the top's test_mode and hold misses of up to 66 ps on scan paths in shift. This pass repairs
+# The functional constraints hold scan_en and scan_in constant, so their trees get no slew
+# repair and the scan paths no hold repair from them. Sign-off then found 0.84 ns of slew on a
+# held test input and hold misses of up to 66 ps on scan paths in shift. This pass repairs
 # those under the shift constraints. Its new cells and the buffer trees of the scan controls are
 # untimed in the functional mode, where later repairs sized them away, so they stay as they are.
 set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] { $inst getName }]
-unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+unset_case_analysis [get_ports {scan_en scan_in*}]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
     incr fixed
   }
 }
-set nets [lmap port [get_ports {scan_en test_mode scan_in*}] { $block findNet [get_full_name $port] }]
+set nets [lmap port [get_ports {scan_en scan_in*}] { $block findNet [get_full_name $port] }]
 while {[llength $nets]} {
   set net [lindex $nets end]
   set nets [lrange $nets 0 end-1]

@@ -93,10 +93,7 @@ set period 1111.0
 set uncertainty 35.0
 set outside_budget 600.0
 set inside_budget [expr {$period - $uncertainty - $outside_budget}]
-set held {scan_en test_mode scan_in scan_out}
-# The reset comes straight from the top's pin, which the top's SDC bounds by set_max_delay without
-# clock latency, so only its flat slack is judged and its shares are left out.
-set unclocked {core_rst_n}
+set held {scan_en scan_in scan_out}
 set mean 0.0
 if {[info exists ::clock_tree_built]} { set mean [mean_clock_arrival core_clk] }
 
@@ -180,12 +177,8 @@ foreach instance $instances {
     incr rows
     switch $status {
       timed {
-        # The reset pin's hold is false by the SDC, so it may have no hold slack.
         set over [expr {$setup < 0 || ($hold ne "" && $hold < 0)}]
-        if {$base in $unclocked} {
-          set outside NaN
-          set inside NaN
-        } elseif {$outside > $outside_budget || $inside > $inside_budget} {
+        if {$outside > $outside_budget || $inside > $inside_budget} {
           set over 1
         }
         if {$over} { incr port_misses }
@@ -274,7 +267,7 @@ foreach instance $instances {
     set name [get_full_name $pin]
     set port [string range $name [string length $instance/] end]
     set base [regsub {\[\d+\]$} $port {}]
-    if {$base eq "core_clk" || $base in $held || $base in $unclocked || ![dict exists $inner $name]} continue
+    if {$base eq "core_clk" || $base in $held || ![dict exists $inner $name]} continue
     set inside [dict get $inner $name]
     set outside [get_nets -quiet -of_objects $pin]
     if {$outside eq ""} continue

@@ -27,9 +27,9 @@ if [ "$level" = trk_top ]; then
   boxes="$boxes; read_liberty -lib $view"
 fi
 
-# Functional mode: scan and test controls low, as the SDC's case analysis holds them. The gate-level
-# rebuild then drops logic that these constants or plain redundancy leave without effect.
-constants="connect -set test_mode 1'b0; connect -set scan_en 1'b0"
+# Functional mode: scan_en low, as the SDC's case analysis holds it. The gate-level rebuild then
+# drops logic that this constant or plain redundancy leave without effect.
+constants="connect -set scan_en 1'b0"
 
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog $build/checks/cells/asap7_cells.v

@@ -9,8 +9,6 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Held low because scan shifts only in the shift mode, and scan_out is gated by scan_en in the RTL,
 # so no scan port is timed here.
 set_case_analysis 0 [get_ports scan_en]
-# Held low because test_mode only bypasses the reset synchronizer for scan.
-set_case_analysis 0 [get_ports test_mode]
 # Held low because scan_in only reaches the first SI pin of each chain, which is idle while
 # scan_en is low; this keeps those pins from standing as unclocked endpoints.
 set_case_analysis 0 [get_ports scan_in*]

@@ -19,7 +19,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ports
-# scan_en and test_mode are timed here, not held, so that shift and capture paths both get checked.
+# scan_en is timed here, not held, so that shift and capture paths both get checked.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

@@ -13,8 +13,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Held low because scan shifts only in the shift mode, and scan_out is gated by scan_en in the RTL,
 # so no scan port is timed here.
 set_case_analysis 0 [get_ports scan_en]
-# Held low because test_mode only bypasses the reset synchronizers for scan.
-set_case_analysis 0 [get_ports test_mode]
 # Held low because scan_in only reaches the first SI pin of each chain, which is idle while
 # scan_en is low; this keeps those pins from standing as unclocked endpoints.
 set_case_analysis 0 [get_ports scan_in*]
@@ -52,8 +50,8 @@ set_input_delay {*}$sample_outside -max 5000 [get_ports sample_data*]
 set_input_delay {*}$sample_outside -min 0 [get_ports sample_data*]
 
 # resets
-# Each reset pin is asynchronous and enters only its domain's two-flop synchronizer while
-# test_mode is low, so it is bounded by one period of that domain and has no hold check.
+# Each reset pin is asynchronous and enters only its domain's two-flop synchronizer, so it is
+# bounded by one period of that domain and has no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 2222 -ignore_clock_latency -from [get_ports axi_rst_n]

@@ -36,7 +36,7 @@ set_input_delay {*}$sample_outside -min 0 [get_ports {sample_data* sample_rst_n}
 
 # scan, test, resets and the rest, on the core clock
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n scan_en test_mode scan_in*}]
+set core_inputs [get_ports {core_rst_n scan_en scan_in*}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set core_outputs [get_ports {irq timemark scan_out*}]

@@ -50,18 +50,6 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "the reset pin is asynchronous and passes a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so that scan controls the reset"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

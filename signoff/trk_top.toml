@@ -55,7 +55,7 @@ reason = "each reset pin is asynchronous and passes a two-flop synchronizer in i
 scheme = "other"
 from = ["core_rst_n", "axi_rst_n", "sample_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+reason = "in shift the synchronizers' flops are links of the scan chains, so a first stage also feeds the next link; shift does not use the resets"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -79,12 +79,6 @@ scheme = "qualified"
 from = ["u_capture.row_hold"]
 to = ["u_capture.row_data"]
 reason = "the row is held for 16 sample clocks after its toggle, and the core side copies it only on the synchronized toggle"
-
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-modes = ["shift"]
-reason = "test_mode is set before a test and held for its whole length"
 
 [[allow]]
 what = "unread_input"

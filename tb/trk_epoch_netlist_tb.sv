@@ -44,7 +44,7 @@ module trk_epoch_netlist_tb;
     .s_axi_arvalid (1'b0), .s_axi_arready (), .s_axi_araddr ('0), .s_axi_arprot (3'd0),
     .s_axi_rvalid (), .s_axi_rready (1'b1), .s_axi_rdata (), .s_axi_rresp (),
     .irq (), .timemark, .sample_data,
-    .scan_en (1'b0), .test_mode (1'b0), .scan_in ('0), .scan_out ()
+    .scan_en (1'b0), .scan_in ('0), .scan_out ()
   );
 
   // Probes on the registers' QN pins, so each reads high when its register holds a 0.

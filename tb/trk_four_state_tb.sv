@@ -33,7 +33,7 @@ module trk_four_state_tb;
     .s_axi_arvalid (1'b0), .s_axi_arready (arready), .s_axi_araddr (20'd0), .s_axi_arprot (3'd0),
     .s_axi_rvalid (rvalid), .s_axi_rready (1'b0), .s_axi_rdata (rdata), .s_axi_rresp (rresp),
     .irq, .timemark, .sample_data (16'd0),
-    .scan_en (1'b0), .test_mode (1'b0), .scan_in (12'd0), .scan_out
+    .scan_en (1'b0), .scan_in (12'd0), .scan_out
   );
 
   // every output but the read data and the scan outputs

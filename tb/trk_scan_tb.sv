@@ -30,7 +30,7 @@ module trk_scan_tb;
     .s_axi_arvalid (1'b0), .s_axi_araddr ('0), .s_axi_arprot ('0), .s_axi_arready (),
     .s_axi_rvalid (), .s_axi_rready (1'b0), .s_axi_rdata (), .s_axi_rresp (),
     .irq (), .timemark (), .sample_data ('0),
-    .scan_en (1'b1), .test_mode (1'b1), .scan_in (scan_in), .scan_out (scan_out)
+    .scan_en (1'b1), .scan_in (scan_in), .scan_out (scan_out)
   );
 `else
   trk_cluster dut (
@@ -40,7 +40,7 @@ module trk_scan_tb;
     .meas_valid (), .meas_last (), .meas_data (), .meas_ready (1'b0),
     .host_req (1'b0), .host_write (1'b0), .host_addr ('0), .host_wdata ('0),
     .host_ack (), .host_error (), .host_rdata (), .irq (),
-    .scan_en (1'b1), .test_mode (1'b1), .scan_in (scan_in), .scan_out (scan_out)
+    .scan_en (1'b1), .scan_in (scan_in), .scan_out (scan_out)
   );
 `endif
 

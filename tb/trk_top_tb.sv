@@ -33,7 +33,6 @@ module trk_top_tb;
   logic        s_axi_rready = 1'b0;
   logic [15:0] sample_data = '0;
   logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
   logic [11:0] scan_in = 12'h000;
 
   initial begin : pins
@@ -86,7 +85,6 @@ module trk_top_tb;
     .timemark      (bench_if.timemark),
     .sample_data   (sample_data),
     .scan_en       (scan_en),
-    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (bench_if.scan_out)
   );

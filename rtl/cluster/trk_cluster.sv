@@ -38,21 +38,22 @@ module trk_cluster #(
 
   // test
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
 
+  // The top sends its synchronized core reset through a register like every
+  // other port, so this register releases the whole cluster in the cycle in
+  // which the top's core logic is released.
   logic rst_n;
   logic settled;
 
-  trk_reset_sync u_reset_sync (
-    .clk       (core_clk),
-    .rst_n_pin (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (rst_n),
-    .settled   (settled)
-  );
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
+  // for assertions only
+  assign settled = core_rst_n && rst_n;
 
   // scan chains are stitched in the layout
   assign scan_out = 8'd0;

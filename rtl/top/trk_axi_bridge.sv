@@ -5,6 +5,7 @@ module trk_axi_bridge (
   input  logic            axi_reset_n,
   input  logic            core_clk,
   input  logic            core_reset_n,
+  input  logic            core_reset_synced,
 
   // AXI4-Lite slave
   input  logic            s_axi_awvalid,
@@ -92,6 +93,7 @@ module trk_axi_bridge (
   trk_bridge_core u_core_half (
     .clk          (core_clk),
     .reset_n      (core_reset_n),
+    .reset_early_n (core_reset_synced),
     .req          (req),
     .req_write    (req_write),
     .req_top      (req_top),

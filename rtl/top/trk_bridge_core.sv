@@ -6,6 +6,7 @@
 module trk_bridge_core (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            reset_early_n,
 
   // AXI half
   input  logic            req,
@@ -48,7 +49,6 @@ module trk_bridge_core (
   localparam logic [1:0] DONE = 2'd3;
 
   logic [1:0]  state;
-  logic        reset_delay;
   logic        accept;
 
   logic [3:0]  stage_req;
@@ -67,14 +67,12 @@ module trk_bridge_core (
   logic        error_next;
   logic [31:0] read_next;
 
-  // The AXI half sees this for at least two core cycles after any reset,
-  // so it cannot miss one between two of its own edges. No access starts
-  // while it is high, so a request left over from before the reset is
-  // ended by the AXI half before it can be taken.
-  always_ff @(posedge clk) begin
-    reset_delay <= !reset_n;
-    resetting <= !reset_n || reset_delay;
-  end
+  // The AXI half registers its ready signals on axi_clk, so its view of the
+  // reset starts at the synchronizer's output, two cycles ahead of the core
+  // logic, and lasts until the core logic is released. Ready is then low in
+  // every cycle in which the core logic is in reset, and a request left over
+  // from before the reset is ended by the AXI half before it can be taken.
+  assign resetting = !reset_early_n || !reset_n;
 
   assign accept = state == IDLE && req && !resetting;
   assign quiet = state == IDLE && outstanding == 4'd0;

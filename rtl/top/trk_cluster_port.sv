@@ -4,6 +4,7 @@ module trk_cluster_port (
   input  logic        reset_n,
 
   // from the hub
+  input  logic        hub_rst_n,
   input  logic        hub_bw_valid,
   input  logic [1:0]  hub_bw_band,
   input  logic [31:0] hub_bw_row,
@@ -18,6 +19,7 @@ module trk_cluster_port (
   input  logic        hub_meas_ready,
 
   // to the cluster
+  output logic        rst_n,
   output logic        bw_valid,
   output logic [1:0]  bw_band,
   output logic [31:0] bw_row,
@@ -51,6 +53,11 @@ module trk_cluster_port (
   output logic [31:0] hub_host_rdata,
   output logic        hub_irq
 );
+
+  // the synchronized core reset, with the same two stages as every port
+  always_ff @(posedge clk) begin
+    rst_n <= hub_rst_n;
+  end
 
   // strobes
   always_ff @(posedge clk) begin

@@ -38,13 +38,16 @@ module trk_top (
 
   // test
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [11:0] scan_in,
   output logic [11:0] scan_out
 );
 
+  logic         core_reset_synced;
+  logic         core_reset_stage;
   logic         core_reset_n;
+  logic         core_sync_settled;
   logic         core_settled;
+  logic [3:0]   cluster_rst_n;
   logic         axi_reset_n;
   logic         sample_reset_n;
 
@@ -133,15 +136,23 @@ module trk_top (
   trk_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_reset_n),
-    .settled   (core_settled)
+    .rst_n     (core_reset_synced),
+    .settled   (core_sync_settled)
   );
+
+  // The top's core logic takes its reset from a copy as deep as the path to
+  // the clusters (hub register and partition input register), so every
+  // core_clk register enters and leaves reset in the same cycle.
+  always_ff @(posedge core_clk) begin
+    core_reset_stage <= core_reset_synced;
+    core_reset_n <= core_reset_stage;
+  end
+
+  assign core_settled = core_sync_settled && core_reset_n;
 
   trk_reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_n_pin (axi_rst_n),
-    .test_mode (test_mode),
     .rst_n     (axi_reset_n),
     .settled   ()
   );
@@ -149,7 +160,6 @@ module trk_top (
   trk_reset_sync u_sample_reset (
     .clk       (sample_clk),
     .rst_n_pin (sample_rst_n),
-    .test_mode (test_mode),
     .rst_n     (sample_reset_n),
     .settled   ()
   );
@@ -243,6 +253,7 @@ module trk_top (
     .axi_reset_n   (axi_reset_n),
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .core_reset_synced (core_reset_synced),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -315,6 +326,8 @@ module trk_top (
     trk_cluster_port u_port (
       .clk              (core_clk),
       .reset_n          (core_reset_n),
+      .hub_rst_n        (core_reset_synced),
+      .rst_n            (cluster_rst_n[k]),
       .hub_bw_valid     (hub_bw_valid[k]),
       .hub_bw_band      (hub_bw_band),
       .hub_bw_row       (hub_bw_row),
@@ -360,7 +373,7 @@ module trk_top (
 
   trk_cluster u_cluster0 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (cluster_rst_n[0]),
     .cluster_id   (2'd0),
     .bw_valid     (cluster_bw_valid[0]),
     .bw_band      (cluster_bw_band[0]),
@@ -383,14 +396,13 @@ module trk_top (
     .host_rdata   (cluster_host_rdata[0]),
     .irq          (cluster_irq[0]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_chain[0]),
     .scan_out     (scan_chain[1])
   );
 
   trk_cluster u_cluster1 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (cluster_rst_n[1]),
     .cluster_id   (2'd1),
     .bw_valid     (cluster_bw_valid[1]),
     .bw_band      (cluster_bw_band[1]),
@@ -413,14 +425,13 @@ module trk_top (
     .host_rdata   (cluster_host_rdata[1]),
     .irq          (cluster_irq[1]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_chain[1]),
     .scan_out     (scan_chain[2])
   );
 
   trk_cluster u_cluster2 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (cluster_rst_n[2]),
     .cluster_id   (2'd2),
     .bw_valid     (cluster_bw_valid[2]),
     .bw_band      (cluster_bw_band[2]),
@@ -443,14 +454,13 @@ module trk_top (
     .host_rdata   (cluster_host_rdata[2]),
     .irq          (cluster_irq[2]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_chain[2]),
     .scan_out     (scan_chain[3])
   );
 
   trk_cluster u_cluster3 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (cluster_rst_n[3]),
     .cluster_id   (2'd3),
     .bw_valid     (cluster_bw_valid[3]),
     .bw_band      (cluster_bw_band[3]),
@@ -473,7 +483,6 @@ module trk_top (
     .host_rdata   (cluster_host_rdata[3]),
     .irq          (cluster_irq[3]),
     .scan_en      (scan_en),
-    .test_mode    (test_mode),
     .scan_in      (scan_chain[3]),
     .scan_out     (scan_chain[4])
   );

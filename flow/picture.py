@@ -1,28 +1,75 @@
-# Floorplan picture of a placed or routed level: python picture.py OUT.png WIDTH_PX DEF LEF..
+# Floorplan picture of a placed or routed level, cells coloured by unit: python picture.py OUT.png WIDTH_PX DEF LEF..
 import math
 import re
 import sys
+from collections import Counter
 import klayout.db as db
 import klayout.lay as lay
 
 out, width, def_file, lef_files = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4:]
 
-# units drawn for the partition; any other level draws all of its own
-UNITS = {"trk_cluster": {"u_engine", "u_correlator"}}
+# units by instance path, the first match wins (engine in blues, correlator in reds)
+UNITS = {
+    "trk_cluster": [
+        (r"u_engine\.u_regfile\.", "register file", "#08306b"),
+        (r"u_engine\.(u_fetch\.|held_bundle)", "fetch/decode", "#9ecae1"),
+        (r"u_engine\.u_mac\.", "MAC", "#756bb1"),
+        (r"u_engine\.u_lsu\.", "LSU", "#17becf"),
+        (r"u_engine\.", "engine", "#3182bd"),
+        (r"u_correlator\.u_pipe\.", "correlator pipe", "#d62728"),
+        (r"u_correlator\.u_(record|update|epoch)_queue\.", "queues", "#e7ba52"),
+        (r"u_correlator\.", "correlator", "#ff7f0e"),
+        (r"u_host\.", "host port", "#2ca02c"),
+        (r"u_meas_port\.", "meas port", "#e377c2"),
+        (r"u_band_input\.", "band input", "#8c564b"),
+        (r"[^.]+\$_", "port registers", "#bcbd22"),
+    ],
+    "trk_top": [
+        (r"u_capture\.", "capture", "#8c564b"),
+        (r"u_ring\.", "ring", "#bcbd22"),
+        (r"u_broadcast\.", "broadcast", "#d62728"),
+        (r"u_timebase\.", "timebase", "#9467bd"),
+        (r"u_gather\.", "gather", "#1f77b4"),
+        (r"u_bridge\.", "AXI bridge", "#2ca02c"),
+        (r"g_cluster\[\d+\]\.u_port\.", "cluster ports", "#ff7f0e"),
+        (r"u_regs\.", "top registers", "#e377c2"),
+        (r"u_\w+_reset\.", "resets", "#17becf"),
+        (r"[^.]+\$_", "port registers", "#393b79"),
+    ],
+}
 PALETTE = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b",
            "#e377c2", "#17becf", "#bcbd22", "#393b79", "#e7969c", "#637939"]
-OTHER = "#c4c4c4"
+OTHER, CLOCK, TAP = "#c4c4c4", "#606060", "#d4d4d4"
 
-# macro and site sizes
+# The kit's cell LEFs give no pin directions, so cell outputs are known by name.
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "SN", "CON", "H", "L"}
+
+# macro and site sizes, blocks, clock pins and outputs
 sizes = {}
+blocks = set()
+clock_pins = {}
+outputs = {}
 for lef in lef_files:
-    name = None
+    name = pin = None
     for line in open(lef):
         words = line.split()
         if len(words) == 2 and words[0] in ("MACRO", "SITE"):
-            name = words[1]
+            name, pin = words[1], None
+            clock_pins[name], outputs[name] = set(), set()
         elif words[:1] == ["SIZE"] and name:
             sizes[name] = (float(words[1]), float(words[3]))
+        elif words[:2] == ["CLASS", "BLOCK"]:
+            blocks.add(name)
+        elif words[:1] == ["PIN"] and name:
+            pin = words[1]
+            if pin in OUTPUT_PINS:
+                outputs[name].add(pin)
+        elif words[:2] == ["DIRECTION", "OUTPUT"] and pin:
+            outputs[name].add(pin)
+        elif words[:2] == ["DIRECTION", "INPUT"] and pin:
+            outputs[name].discard(pin)
+        elif words[:2] == ["USE", "CLOCK"] and pin:
+            clock_pins[name].add(pin)
 
 # die, rows, components and pins
 text = open(def_file).read()
@@ -40,41 +87,140 @@ def section(keyword):
     body = re.search(rf"^{keyword} \d+ ;(.*?)^END {keyword}", text, re.M | re.S)[1]
     return [statement for statement in body.split(";") if statement.strip().startswith("-")]
 
+# placed cells without fillers and decaps
 place = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
-logic = {}
+names, cells, boxes = [], [], []
 macros = []
+taps = []
 for statement in section("COMPONENTS"):
     instance, cell = statement.split()[1:3]
     location = place.search(statement)
-    if not location or cell not in sizes or re.match(r"TAPCELL|FILLER|DECAP", cell):
+    if not location or cell not in sizes or re.match(r"FILLER|DECAP", cell):
         continue
     w, h = (round(v / dbu) for v in sizes[cell])
     if location[3] in ("E", "W", "FE", "FW"):
         w, h = h, w
     box = db.Box(0, 0, w, h).moved(int(location[1]), int(location[2]))
+    if cell.startswith("TAPCELL"):
+        taps.append(box)
+        continue
     instance = instance.replace("\\", "")
     if h > 10 * row_height:
         path = re.sub(r"[./]u_macro$", "", instance)
-        macros.append((box, path if path != instance else f"{instance}\n{cell}"))
-        continue
-    parts = re.split(r"[./]", instance, 1)
-    unit = re.sub(r"\[\d+\]$", "", parts[0]) if len(parts) == 2 else "other"
-    if unit not in UNITS.get(design, {unit}):
-        unit = "other"
-    logic.setdefault(unit, []).append(box)
+        macros.append((box, path if path != instance else f"{instance}\n{cell}", cell.startswith("fakeram")))
+    names.append(instance)
+    cells.append(cell)
+    boxes.append(box)
+by_name = {name: i for i, name in enumerate(names)}
 
+# drivers and loads of the signal nets, and the drivers of clock nets
+connection = re.compile(r"\( (\S+) (\S+) \)")
+fanin = [[] for _ in names]
+fanout = [[] for _ in names]
+clock_drivers = set()
+for statement in section("NETS"):
+    head = statement.replace("\\", "").split("+", 1)
+    drivers, loads = [], []
+    for instance, pin in connection.findall(head[0]):
+        i = by_name.get(instance)
+        if i is None:
+            continue
+        if pin in outputs[cells[i]]:
+            drivers.append(i)
+        elif pin not in clock_pins[cells[i]]:
+            loads.append(i)
+    if len(head) > 1 and "USE CLOCK" in head[1].split("\n", 1)[0]:
+        clock_drivers.update(drivers)
+        continue
+    for driver in drivers:
+        fanout[driver].extend(loads)
+    for load in loads:
+        fanin[load].extend(drivers)
+
+# units of named cells
+if design in UNITS:
+    rules = [(re.compile(pattern), unit) for pattern, unit, _ in UNITS[design]]
+    colors = {unit: color for _, unit, color in UNITS[design]}
+else:
+    rules = [(re.compile(r"([^./\[]+)(?:\[\d+\])?[./]"), None)]
+    colors = {}
+
+def unit_of(name):
+    for pattern, unit in rules:
+        match = pattern.match(name)
+        if match:
+            return unit or match[1]
+    return None
+
+unit = [unit_of(name) for name in names]
+for i in clock_drivers:
+    if unit[i] is None:
+        unit[i] = "clock tree"
+
+# Every register or block with a unit votes once for each unnamed cell in its fan-in cone, and a
+# cell takes the unit with most votes. Registers and blocks end the walk, named or not.
+stops = [cell in blocks or bool(clock_pins[cell]) for cell in cells]
+votes = [None] * len(names)
+for end, end_unit in enumerate(unit):
+    if not stops[end] or end_unit is None:
+        continue
+    seen = set()
+    stack = list(fanin[end])
+    while stack:
+        i = stack.pop()
+        if i in seen or stops[i]:
+            continue
+        seen.add(i)
+        votes[i] = votes[i] or Counter()
+        votes[i][end_unit] += 1
+        stack.extend(fanin[i])
+by_cone = 0
+for i, tally in enumerate(votes):
+    if unit[i] is None and tally:
+        unit[i] = tally.most_common(1)[0][0]
+        by_cone += 1
+
+# cells reaching no register take the unit most common among their neighbours, round by round
+pending = [i for i in range(len(names)) if unit[i] is None]
+by_neighbour = len(pending)
+while pending:
+    found = {}
+    for i in pending:
+        tally = Counter(unit[j] for j in fanin[i] + fanout[i] if unit[j] not in (None, "clock tree"))
+        if tally:
+            found[i] = tally.most_common(1)[0][0]
+    if not found:
+        break
+    for i, found_unit in found.items():
+        unit[i] = found_unit
+    pending = [i for i in pending if unit[i] is None]
+by_neighbour -= len(pending)
+
+# standard cells by unit, macros aside
+logic = {}
+for i, box in enumerate(boxes):
+    if cells[i] not in blocks:
+        logic.setdefault(unit[i] or "other", []).append(box)
+units = [unit for unit in colors if unit in logic]
+units += sorted((unit for unit in logic if unit not in colors and unit not in ("other", "clock tree")),
+                key=lambda unit: -len(logic[unit]))
+for number, unit in enumerate(units):
+    colors.setdefault(unit, PALETTE[number % len(PALETTE)])
+units += [unit for unit in ("other", "clock tree") if unit in logic]
+colors.update({"other": OTHER, "clock tree": CLOCK})
+
+for unit in units:
+    print(f"{design} {unit:16} {len(logic[unit]):6}")
+print(f"{design} {'tap':16} {len(taps):6}")
+print(f"{design} unnamed cells by fan-in cone {by_cone}, by neighbours {by_neighbour}, left over {len(pending)}")
+
+# pins by bus
 pins = {}
 for statement in section("PINS"):
     location = place.search(statement)
     if location and "+ SPECIAL" not in statement:
         group = re.sub(r"\[\d+\]$", "", statement.split()[1])
         pins.setdefault(group, []).append(db.Point(int(location[1]), int(location[2])))
-
-# units by size, the tail folded into other
-units = sorted((unit for unit in logic if unit != "other"), key=lambda unit: -len(logic[unit]))
-for unit in units[len(PALETTE):]:
-    logic.setdefault("other", []).extend(logic.pop(unit))
-units = units[:len(PALETTE)] + (["other"] if "other" in logic else [])
 
 # sizes follow the die so the picture reads the same at any width; a character is about 0.6 em wide
 em = die.width() / 38
@@ -98,19 +244,23 @@ def label(shapes, string, x, y, halign=db.HAlign.HAlignLeft):
 # die, core and logic
 layer("#000000", False, 2).insert(die)
 layer("#909090", False).insert(core)
+tap_shapes = layer(TAP)
+for box in taps:
+    tap_shapes.insert(box)
 swatches = {}
 for unit in units:
-    shapes = layer(PALETTE[units.index(unit)] if unit != "other" else OTHER)
+    shapes = layer(colors[unit])
     for box in logic[unit]:
         shapes.insert(box)
     swatches[unit] = shapes
 
-# macros with their names, one path component a line
-macro_fill = layer("#f4f1e6")
+# memories and partitions with their names, one path component a line
+memory_fill = layer("#f4f1e6")
+partition_fill = layer("#dfe6ee")
 macro_boxes = layer("#303030", False, 2)
 words = layer("#000000", True, 0)
-for box, name in macros:
-    macro_fill.insert(box)
+for box, name, memory in macros:
+    (memory_fill if memory else partition_fill).insert(box)
     macro_boxes.insert(box)
     lines = re.split(r"[./\n]", name)
     if 0.6 * em * max(map(len, lines)) < box.width():
@@ -144,7 +294,9 @@ for bounds in taken:
     picture += bounds
 label(words, f"{design}  {die.width() * dbu:g} x {die.height() * dbu:g} um", picture.left, picture.top + em)
 entries = [(f"{unit} {len(logic[unit])}", swatches[unit]) for unit in units]
-entries += [("macro", macro_fill), ("pin", pin_marks)]
+entries += [(f"tap {len(taps)}", tap_shapes), ("memory", memory_fill)]
+entries += [("partition", partition_fill)] if not all(memory for _, _, memory in macros) else []
+entries += [("pin", pin_marks)]
 column = max(len(name) for name, _ in entries) * 0.6 * em + 2.5 * em
 columns = max(1, int(picture.width() // column))
 for i, (name, shapes) in enumerate(entries):

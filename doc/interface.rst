@@ -459,7 +459,11 @@ remain from before (the plan, section "Channel enables"), and the mark clears wh
 nothing remains. A write to ``CHAN_EN0`` or ``CHAN_EN1`` that would set the
 enable of a marked channel is refused with ``host_error`` as a whole and
 changes no enable. The host retries it later. A write that only clears enables
-is never refused.
+is never refused. The cluster decides from its state in the cycle in which it
+takes the write, so a record pushed or popped in that cycle counts. A broadcast
+write of ``CHAN_EN0`` or ``CHAN_EN1`` is decided by each cluster alone: it can
+take effect in some clusters and be refused in others, and it is then answered
+``SLVERR``, so the host reads the four registers back before it retries.
 
 ``CYCLES`` and ``UPDATES`` wrap at 2^32. The correlator load is
 ``UPDATES / CYCLES``, and during a replay burst it is the number of updates

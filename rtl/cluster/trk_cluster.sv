@@ -184,6 +184,9 @@ module trk_cluster #(
   logic [4:0]  record_count;
   logic [2:0]  update_count;
   logic        update_issued;
+  logic        epoch_dropped;
+  logic [63:0] rows_held;
+  logic        any_pending;
 
   trk_host_target u_host (
     .clk                (core_clk),
@@ -232,6 +235,9 @@ module trk_cluster #(
     .update_count       (update_count),
     .update_issued      (update_issued),
     .epoch_valid        (epoch_valid_q),
+    .epoch_dropped      (epoch_dropped),
+    .rows_held          (rows_held),
+    .any_pending        (any_pending),
     .irq                (irq_d)
   );
 
@@ -337,9 +343,12 @@ module trk_cluster #(
     .row_done           (row_done),
     .row_error          (row_error),
     .row_rdata          (row_rdata),
+    .rows_held          (rows_held),
+    .any_pending        (any_pending),
     .record_count       (record_count),
     .update_count       (update_count),
-    .update_issued      (update_issued)
+    .update_issued      (update_issued),
+    .epoch_dropped      (epoch_dropped)
   );
 
   // ---------------------------------------------------------------- measurement port

@@ -63,6 +63,7 @@ module trk_corr_pipe #(
   output logic                 record_push,
   output logic                 record_first,
   output logic [31:0]          record_data,
+  output logic                 record_busy,
 
   output logic                 update_issued
 );
@@ -822,6 +823,9 @@ module trk_corr_pipe #(
   assign record_push = builder_busy;
   assign record_first = builder_word == 3'd0;
   assign record_end = dump_pending ? builder_word == 3'(TAPS) : builder_word == 3'd3;
+
+  // from the issue of an update that may carry a record to its last word
+  assign record_busy = record_in_flight || builder_busy;
 
   assign dump_header = {4'd1, 3'd0, builder_generation, 2'd0, builder_channel, 8'd0, 8'(TAPS)};
   assign epoch_header = {4'd2, 3'd0, builder_generation, 2'd0, builder_channel, 8'd0, 8'd3};

@@ -56,9 +56,14 @@ module trk_correlator #(
   output logic        row_error,
   output logic [31:0] row_rdata,
 
+  // what can remain of a channel's earlier enables
+  output logic [63:0] rows_held,
+  output logic        any_pending,
+
   output logic [4:0]  record_count,
   output logic [2:0]  update_count,
-  output logic        update_issued
+  output logic        update_issued,
+  output logic        epoch_dropped
 );
 
   // ---------------------------------------------------------------- queues
@@ -135,7 +140,8 @@ module trk_correlator #(
     .entry_valid   (epoch_entry_valid),
     .in_bank       (epoch_inside),
     .slot          (epoch_slot),
-    .sample_offset (epoch_offset)
+    .sample_offset (epoch_offset),
+    .dropped       (epoch_dropped)
   );
 
   // ---------------------------------------------------------------- pipeline
@@ -163,6 +169,7 @@ module trk_correlator #(
   logic                 wb_go;
   logic                 update_run;
   logic                 update_wb;
+  logic                 record_busy;
 
   trk_corr_pipe #(
     .TAPS (TAPS)
@@ -206,6 +213,7 @@ module trk_correlator #(
     .record_push    (record_push),
     .record_first   (record_first),
     .record_data    (record_data),
+    .record_busy    (record_busy),
     .update_issued  (update_issued)
   );
 
@@ -416,6 +424,36 @@ module trk_correlator #(
         prefetch_row[63:32] <= head_rate;
     end
   end
+
+  // ---------------------------------------------------------------- earlier enables
+  logic record_held;
+
+  // Rows are held from the prefetch read to the write-back. The walk takes its
+  // candidate from the enables of the cycle before, so a channel disabled by a
+  // host write can still be read in the next cycle. It shows up here a cycle
+  // later, before the host's next write can arrive.
+  always_comb begin
+    for (int channel = 0; channel < 64; channel++)
+      rows_held[channel] = ((prefetch_pending || prefetch_valid) && prefetch_channel == 6'(channel)) ||
+                           (run_active && run_channel == 6'(channel)) ||
+                           (wb_busy && wb_channel == 6'(channel));
+  end
+
+  // engine holds a record from a POP that takes a word until a POP waits or it halts
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_held <= 1'b0;
+    else if (engine_halted || (rec_pop && !rec_valid))
+      record_held <= 1'b0;
+    else if (rec_pop)
+      record_held <= 1'b1;
+  end
+
+  // Records and updates are not kept by channel, so they count for every
+  // channel. Every term is registered, so a record pushed or popped in the
+  // cycle of an enable write still counts, and so does the first cycle of a
+  // POP's wait.
+  assign any_pending = record_busy || rec_valid || record_held || head_valid;
 
   // ---------------------------------------------------------------- row SRAMs
   typedef enum logic [1:0] {

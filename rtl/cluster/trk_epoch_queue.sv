@@ -13,7 +13,8 @@ module trk_epoch_queue (
   output logic [1:0]  entry_valid,
   output logic [1:0]  in_bank [2],
   output logic [5:0]  slot [2][2],
-  output logic [3:0]  sample_offset [2]
+  output logic [3:0]  sample_offset [2],
+  output logic        dropped
 );
 
   logic [35:0] entry [2];
@@ -65,6 +66,9 @@ module trk_epoch_queue (
   assign free_entry = kept[0];
   assign write_entry = push && !kept[free_entry];
 
+  // the newest epoch is dropped while both entries are kept
+  assign dropped = push && !write_entry;
+
   always_ff @(posedge clk) begin
     if (write_entry)
       entry[free_entry] <= push_sample;
@@ -84,10 +88,10 @@ module trk_epoch_queue (
     end
   end
 
-  // epochs are 16,384 samples apart, so two entries are enough
+  // a drop needs both entries kept
   always_ff @(posedge clk) begin
     if (settled)
-      assert (!(push && kept == 2'b11)) else $error("epoch queue overflow");
+      assert (!dropped || kept == 2'b11) else $error("epoch dropped with a free entry");
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // Host port target: decodes each request into the engine's memories, a
 // channel row or a cluster register and answers it with one acknowledge.
 // Register accesses answer in the next cycle, the others when the engine or
-// the correlator has served or refused them, within a few cycles.
+// the correlator has served or refused them, within a few cycles. A channel
+// enabled while something of its earlier enables can remain is marked, and a
+// write that would enable a marked channel again is refused.
 module trk_host_target (
   input  logic        clk,
   input  logic        rst_n,
@@ -57,6 +59,9 @@ module trk_host_target (
   input  logic [2:0]  update_count,
   input  logic        update_issued,
   input  logic        epoch_valid,
+  input  logic        epoch_dropped,
+  input  logic [63:0] rows_held,
+  input  logic        any_pending,
 
   output logic        irq
 );
@@ -79,10 +84,17 @@ module trk_host_target (
   logic [31:0] updates;
   logic [31:0] epoch_cycle;
   logic [31:0] run_cycles;
-  logic [1:0]  irq_status;
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_enable;
   logic [31:0] enable_word;
   logic [31:0] enable_rising;
+  logic        enable_write;
+  logic        enable_refused;
+  logic [63:0] enable_set;
+  logic [63:0] remains;
+  logic [63:0] marks;
+  logic [63:0] marked;
+  logic [31:0] marked_word;
   logic        mem_write_pending;
 
   assign is_memory = address[13:11] == 3'b000;
@@ -134,6 +146,7 @@ module trk_host_target (
     if (state == IDLE && request) begin
       if (is_register) begin
         ack = 1'b1;
+        error = enable_refused;
         rdata = write ? 32'd0 : register_rdata;
       end else if (is_row && row_refused) begin
         ack = 1'b1;
@@ -173,8 +186,8 @@ module trk_host_target (
       5'h06: register_rdata = channel_generation[31:0];
       5'h07: register_rdata = channel_generation[63:32];
       5'h08: register_rdata = expected_row;
-      5'h0A: register_rdata = {30'd0, irq_status};
-      5'h0B: register_rdata = {30'd0, irq_enable};
+      5'h0A: register_rdata = {29'd0, irq_status};
+      5'h0B: register_rdata = {29'd0, irq_enable};
       5'h0C: register_rdata = {30'd0, tap_spacing};
       5'h0D: register_rdata = cycles;
       5'h0E: register_rdata = updates;
@@ -194,9 +207,9 @@ module trk_host_target (
       start_pc <= 8'd0;
       channel_enable <= 64'd0;
       channel_generation <= 64'd0;
-      irq_enable <= 2'd0;
+      irq_enable <= 3'd0;
       tap_spacing <= 2'd0;
-    end else if (register_write) begin
+    end else if (register_write && !enable_refused) begin
       case (offset)
         5'h02: start_pc <= wdata[7:0];
         5'h04: begin
@@ -207,24 +220,53 @@ module trk_host_target (
           channel_enable[63:32] <= wdata;
           channel_generation[63:32] <= channel_generation[63:32] ^ enable_rising;
         end
-        5'h0B: irq_enable <= wdata[1:0];
+        5'h0B: irq_enable <= wdata[2:0];
         5'h0C: tap_spacing <= wdata[1:0];
         default: ;
       endcase
     end
   end
 
+  // channel marks
+  assign remains = rows_held | {64{any_pending}};
+
+  // A mark clears in the first cycle in which nothing of its channel remains,
+  // so a write in that cycle already finds it clear.
+  assign marked = marks & remains;
+  assign marked_word = offset[0] ? marked[63:32] : marked[31:0];
+  assign enable_write = register_write && offset[4:1] == 4'b0010;
+  assign enable_refused = enable_write && |(enable_rising & marked_word);
+
+  always_comb begin
+    enable_set = 64'd0;
+    if (enable_write && !enable_refused) begin
+      if (offset[0])
+        enable_set[63:32] = enable_rising;
+      else
+        enable_set[31:0] = enable_rising;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      marks <= 64'd0;
+    else
+      marks <= marked | (enable_set & remains);
+  end
+
   // interrupt status: a new event wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_status <= 2'd0;
+      irq_status <= 3'd0;
     end else begin
       if (register_write && offset == 5'h0A)
-        irq_status <= irq_status & ~wdata[1:0];
+        irq_status <= irq_status & ~wdata[2:0];
       if (ebreak_event)
         irq_status[0] <= 1'b1;
       if (fw_irq)
         irq_status[1] <= 1'b1;
+      if (epoch_dropped)
+        irq_status[2] <= 1'b1;
     end
   end
 

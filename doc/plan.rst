@@ -402,7 +402,8 @@ one can remain. Something of a channel can remain while
 
 * its rows are in the correlator (prefetch register, running, or waiting for
   write-back),
-* a record of any channel is being built or waits in the record queue,
+* a record of any channel is being built (from the issue of an update that can
+  produce a record, whether it does or not) or waits in the record queue,
 * the engine holds a record, from its first ``POP`` until it waits at a ``POP``
   on the empty record queue or halts, or
 * an update of any channel waits in the update queue.

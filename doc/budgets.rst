@@ -71,8 +71,9 @@ Constraints
 -----------
 
 ``sdc/trk_cluster.func.sdc`` sets 600 ps, input and output, against ``core_clk`` on every
-functional port, including ``core_rst_n`` (driven by the top's reset synchronizer) and
-``cluster_id`` (tied at the top). ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 in
+functional port, including ``core_rst_n`` (driven from the top's core reset synchronizer
+through its port register) and ``cluster_id`` (tied at the top). ``scan_en`` and ``scan_in`` are
+held at 0 in
 that mode, and ``scan_out`` is then constant. ``sdc/trk_cluster.shift.sdc`` times every port at
 4.0 ns in the 10 ns shift clock. The top's SDC needs nothing for the partition ports, since flat
 timing sees the registers on both sides.

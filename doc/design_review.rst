@@ -8,7 +8,7 @@ carries, and the testbench run or layout run that covers it. Runs are the
 testbench's ``+test=`` names (see the testbench README). A second review of
 the plan and requirements added the cases S1 to S5. The testbench then found
 T1, and the changes that followed were reviewed again in the same way, which
-gave V1 to V9.
+gave V1 to V9. The reset change after the first full pass gave C1 and C2.
 
 =====  ==============================================  ========  ==================================================  ==========================
 Id     Failing case                                    Severity  Fix                                                 Covered by
@@ -41,8 +41,8 @@ R8     With the port registered on both sides, three   medium    Four-entry skid
 R9     A one-bundle loop right after its set-up runs   medium    The loop fields decoded in D feed the fetch         ``engine``
        once; a squashed loop-end bundle spends an                compare; fetch counts speculatively and restores
        iteration                                                 the count on a squash
-R10    ``scan_en`` cannot reach every flop within the  medium    Case analysis holds ``scan_en`` and ``test_mode``   sign-off timing in
-       450 ps left in ``func``                                   at 0 in ``func``; scan outputs are gated by         ``func`` and ``shift``
+R10    ``scan_en`` cannot reach every flop within the  medium    Case analysis holds ``scan_en`` at 0 in ``func``;   sign-off timing in
+       450 ps left in ``func``                                   scan outputs are gated by                           ``func`` and ``shift``
                                                                  ``scan_en``; ``shift`` times them at 4.0 ns
 R11    A sample reset alone toggles the hand-off flag  medium    The core side re-arms from the synchronized flag    ``reset_sample``,
        and the core writes a row that was never                  without an event while either side is in reset      ``reset_core``
@@ -74,9 +74,9 @@ V1     A host write to an in-flight channel waits      high      Such a write is
 V2     A rate update lands in the write-back copy      medium    The update goes into every copy the correlator      ``updates``
        while the running copy, forwarded from it,                holds
        overwrites the row later
-V3     The one-bit generation aliases when a channel   medium    Not fixed: the host must not re-enable a channel    open, listed
-       is re-enabled twice while its old record                  twice while its records can still be queued; a
-       waits                                                     wider generation is the fix
+V3     The one-bit generation aliases when a channel   medium    An enable is refused for a channel that was         ``channels``
+       is re-enabled twice while its old record                  enabled while something of it could remain, until
+       waits                                                     nothing can (plan, "Channel enables")
 V4     Records could be cut when discarding stops      medium    Records are kept or discarded whole, decided at     ``meas``
        in the middle of a record                                 the first word
 V5     An ``EPOCH_NEXT`` in the past issues one        medium    A past value steps forward without issuing; the     ``records``, own epoch
@@ -97,14 +97,45 @@ Weaknesses found later
 ----------------------
 
 These were found by reasoning over the RTL while tests were written for the
-surviving mutants. None has a test.
+surviving mutants.
 
-=====  ==============================================  ========  ==================================================
-Id     Case                                            Severity  Status
-=====  ==============================================  ========  ==================================================
-W1     A cluster that stays lost across three epochs   low       Open. The netlist drops the third epoch, since
-       has three pending, one more than the queue                both entries are kept until a bank retires them,
-       holds                                                     and the first bank after the restart retires the
-                                                                 two it kept. The queue's overflow assertion fires
-                                                                 in simulation, although the case can occur in use.
-=====  ==============================================  ========  ==================================================
+=====  ==============================================  ========  ==================================================  ==========================
+Id     Case                                            Severity  Fix                                                 Covered by
+=====  ==============================================  ========  ==================================================  ==========================
+W1     A cluster that stays lost across three epochs   low       The newest epoch is dropped, the two pending are    ``records``
+       has three pending, one more than the queue                kept, and ``IRQ_STATUS`` bit 2 is set
+       holds; the overflow assertion fired in a case
+       that can occur in use
+=====  ==============================================  ========  ==================================================  ==========================
+
+Reset distribution
+------------------
+
+After the first full pass the core reset was synchronized once at the top and
+sent to the partitions through the port registers, with no test bypass (plan,
+"Reset and test"). The change was reviewed in the same way, by a reviewer given
+the requirements and the changed plan, who worked resets, errors and mode
+changes through it.
+
+=====  ==============================================  ========  ==================================================  ==========================
+Id     Failing case                                    Severity  Fix                                                 Covered by
+=====  ==============================================  ========  ==================================================  ==========================
+C1     A bypass that lets the pin assert the reset     medium    No bypass at all: the synchronizers' flops are      top crossings item in
+       only in test mode (``!synced | test_mode &                scan flops and the resets are synchronous, so scan  sign-off, ``make
+       !pin``) maps to an OA22 that leaves the pin on            controls every reset through them; ``test_mode`` is reset-cone`` with its
+       a path with ``test_mode`` at 0, like the first            removed                                             bad-input case
+       pass's OA222
+C2     The copy of the core reset falls on an          low       The AXI half's view starts at the synchronizer's    ``reset_core`` (a write and
+       ``axi_clk`` edge; the AXI half registers                  output, two core cycles ahead of the copy, and      a read waiting when the
+       ``AWREADY`` high for two more core cycles, and            lasts until the copy is released                    reset is asserted)
+       a waiting write completes its handshake into
+       a core in reset
+=====  ==============================================  ========  ==================================================  ==========================
+
+Found to hold in the same review: traffic in flight between the top and a
+cluster at a core reset (band words, credits, records and ``meas_ready``, host
+requests and acknowledges, an epoch in its three stages) drops on both sides
+together; each reset alone and overlapping; scan shift and capture with resets
+from scan flops; the partition's reset input within the 600 ps port budget. The
+reset input register's fan-out of about 5,400 flops was estimated, not measured,
+at 600 to 700 ps of the 892 ps; placed timing shows it.

@@ -33,6 +33,12 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/trk_cluster.pins.tcl
 export IO_PLACER_V = M5
 
+# clock tree and global route
+# Repair after the tree and after global routing aims at 50 ps of setup slack. Without a margin
+# the correlator's tap adder trees ended routing at +37 ps, because repair stops at zero on
+# estimated parasitics.
+export SETUP_SLACK_MARGIN = 50
+
 # routing
 export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_done.tcl

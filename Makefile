@@ -209,13 +209,16 @@ ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
 	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
 ci: ci-function ci-flow check-floorplan-cluster ci-early
 
-# every level from its sources to GDS, then the whole sign-off runs, one at a time, and the
-# project's own checks; the partition's run comes first, since the top's judges it
+# every level from its sources to GDS, then the whole sign-off runs, one at a time, the
+# project's own checks and the hand-off views; the partition's run comes first, since the top's
+# judges it
 .PHONY: signoff
 signoff: final-cluster abstract-cluster final-top
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
 	$(SIGNOFF_RUN) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top
 	$(MAKE) own-checks
+	$(MAKE) handoff
 
 include scripts/checks.mk
+include scripts/handoff.mk
 include formal/model.mk

@@ -494,21 +494,45 @@ package trk_bench_pkg;
     // The scenario of a records run: initial rows, enables per bank, tap
     // spacing and epochs per cluster, and the forwarder firmware. The model
     // turns it into the words that each cluster must send.
+    localparam int SCENE_BANKS = 64;
+
     bit [255:0] scene_nco[4][64];
-    bit [63:0]  scene_enable[4][32];
+    bit [63:0]  scene_enable[4][SCENE_BANKS];
     int         scene_spacing[4];
     bit [35:0]  scene_epochs[$];
+    int         scene_epoch_bank[4][$];
+    int         scene_skip_first[4];
+    int         scene_skip_end[4];
+    bit         scene_dropped[4];
     bit [255:0] scene_final_nco[4][64];
     bit [63:0]  expected_words[4][$];
+
+    // An epoch reaches cluster k while it processes bank `bank[k]` or
+    // before it starts that bank. A lagging cluster gets its epochs early,
+    // which is what fills its queue.
+    function automatic void scene_add_epoch(bit [35:0] sample_time, int bank[4]);
+      scene_epochs.push_back(sample_time);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) scene_epoch_bank[k].push_back(bank[k]);
+    endfunction
+
+    // Cluster k processes no bank from `first` up to `last_end` (lost)
+    function automatic void scene_skip(int k, int first, int last_end);
+      scene_skip_first[k] = first;
+      scene_skip_end[k] = last_end;
+    endfunction
 
     task automatic scene_clear();
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
         scene_spacing[k] = 0;
+        scene_epoch_bank[k].delete();
+        scene_skip_first[k] = 0;
+        scene_skip_end[k] = 0;
         /*verilator unroll_disable*/
         for (int c = 0; c < 64; c++) scene_nco[k][c] = '0;
         /*verilator unroll_disable*/
-        for (int b = 0; b < 32; b++) scene_enable[k][b] = '0;
+        for (int b = 0; b < SCENE_BANKS; b++) scene_enable[k][b] = '0;
       end
       scene_epochs.delete();
     endtask
@@ -518,6 +542,7 @@ package trk_bench_pkg;
       trk_correlator cor[4];
       trk_engine eng[4];
       trk_image fw = gated(fw_forward());
+      if (banks > SCENE_BANKS) fail($sformatf("scene of %0d banks, the bench keeps %0d", banks, SCENE_BANKS));
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
         expected_words[k].delete();
@@ -526,8 +551,6 @@ package trk_bench_pkg;
         cor[k].tap_spacing = scene_spacing[k];
         /*verilator unroll_disable*/
         for (int c = 0; c < 64; c++) cor[k].nco[c] = scene_nco[k][c];
-        /*verilator unroll_disable*/
-        foreach (scene_epochs[e]) cor[k].add_epoch(scene_epochs[e]);
         eng[k] = new(k);
         eng[k].load(fw);
         eng[k].start(0);
@@ -539,6 +562,9 @@ package trk_bench_pkg;
         for (int r = 0; r < 64; r++) rows.push_back(row_at(64 * b + r, shift));
         /*verilator unroll_disable*/
         for (int k = 0; k < 4; k++) begin
+          /*verilator unroll_disable*/
+          foreach (scene_epochs[e]) if (scene_epoch_bank[k][e] == b) cor[k].add_epoch(scene_epochs[e]);
+          if (b >= scene_skip_first[k] && b < scene_skip_end[k]) continue;
           cor[k].set_enables(scene_enable[k][b]);
           cor[k].records.delete();
           cor[k].process_bank(64 * b, rows);
@@ -549,6 +575,7 @@ package trk_bench_pkg;
       end
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
+        scene_dropped[k] = cor[k].epoch_dropped;
         /*verilator unroll_disable*/
         foreach (eng[k].meas[i]) expected_words[k].push_back(eng[k].meas[i].data);
         /*verilator unroll_disable*/
@@ -594,15 +621,18 @@ package trk_bench_pkg;
     // Compares every cluster's words with the model for the first `banks`
     // banks. The shift from the sample origin to row 0 is found once, over
     // 0 to 8 samples, and must then hold for every word of every cluster.
-    task automatic scene_check(int banks, bit exact_count, output int shift_found);
+    task automatic scene_check(int banks, bit exact_count, inout int shift_found);
       int best_shift = -1;
       int best_total = -1;
+      int known = shift_found;
       shift_found = -1;
       find_taps();
       /*verilator unroll_disable*/
-      for (int shift = 0; shift <= 8; shift++) begin
+      for (int step = (known >= 0 && known <= 8) ? -1 : 0; step <= 8; step++) begin
         int total = 0;
         bit all = 1'b1;
+        int shift = step < 0 ? known : step;
+        if (step == known) continue;
         scene_expect(banks, shift);
         /*verilator unroll_disable*/
         for (int k = 0; k < 4; k++) begin
@@ -1092,7 +1122,7 @@ package trk_bench_pkg;
       longint third_epoch = 16 * 200 + 7;
       trk_code far_code = new(14'h2C07, 14'h3803, 14'h0155, 1023);
       trk_code edge_code = new(14'h1E25, 14'h2B41, 14'h0233, 64);
-      int shift;
+      int shift = -1;
       scene_clear();
       bring_up(1'b0);
       load_image(BROADCAST, gated(fw_forward()));
@@ -1122,12 +1152,12 @@ package trk_bench_pkg;
       en[FAR_CHANNEL] = 1'b1;
       en[EDGE_CHANNEL] = 1'b1;
       /*verilator unroll_disable*/
-      for (int k = 0; k < 4; k++) for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
+      for (int k = 0; k < 4; k++) for (int b = 0; b < SCENE_BANKS; b++) scene_enable[k][b] = en;
       set_enables(BROADCAST, en);
       expect_read(cl(2, CHAN_GEN0), en[31:0], "generation bits after the first enable");
-      scene_epochs.push_back(36'(first_epoch));
-      scene_epochs.push_back(36'(second_epoch));
-      scene_epochs.push_back(36'(third_epoch));
+      scene_add_epoch(36'(first_epoch), '{0, 0, 0, 0});
+      scene_add_epoch(36'(second_epoch), '{1, 1, 1, 1});
+      scene_add_epoch(36'(third_epoch), '{2, 2, 2, 2});
       wr(EPOCH_NEXT_HI, 0);
       wr(EPOCH_NEXT_LO, 32'(first_epoch));
       wr(TB_CTRL, 1);
@@ -1195,6 +1225,11 @@ package trk_bench_pkg;
           fail($sformatf("third epoch: EPOCH_CYCLE %0d in cluster %0d, %0d in cluster 0", epoch_cycle[k], k, epoch_cycle[0]));
       release_firmware(BROADCAST);
 
+      // two pending at most, so nothing dropped
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, C_IRQ_STATUS), 32'h0, $sformatf("cluster %0d epoch drop flag with two pending", k), 32'h4);
+
       // four banks, then no more records
       wait_row(4 * 64 + 8);
       wait_quiet();
@@ -1216,7 +1251,7 @@ package trk_bench_pkg;
     int scene_channels[4][2] = '{'{7, -1}, '{7, 8}, '{0, -1}, '{62, 63}};
 
     task automatic run_channels();
-      int shift;
+      int shift = -1;
       logic [31:0] banks;
       bit [255:0] row;
       logic [31:0] lag;
@@ -1238,7 +1273,7 @@ package trk_bench_pkg;
           en[c] = 1'b1;
         end
         /*verilator unroll_disable*/
-        for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
+        for (int b = 0; b < SCENE_BANKS; b++) scene_enable[k][b] = en;
         set_enables(k, en);
       end
       cwr(BROADCAST, TAP_SPACING, 1);
@@ -1288,6 +1323,8 @@ package trk_bench_pkg;
           if (row != scene_final_nco[k][c])
             fail($sformatf("cluster %0d channel %0d NCO row %h, the model gives %h", k, c, row, scene_final_nco[k][c]));
         end
+
+      enable_marks();
     endtask
 
     // replay
@@ -1298,7 +1335,9 @@ package trk_bench_pkg;
     localparam int RESTART_DROPS = 8;
 
     task automatic run_replay();
-      int shift;
+      int shift = -1;
+      int stuck_bank;
+      int arrival[4];
       logic [31:0] lag;
       logic [31:0] data;
       longint restart_row;
@@ -1321,7 +1360,7 @@ package trk_bench_pkg;
           en[c] = 1'b1;
         end
         /*verilator unroll_disable*/
-        for (int b = 0; b < 32; b++) scene_enable[k][b] = en;
+        for (int b = 0; b < SCENE_BANKS; b++) scene_enable[k][b] = en;
         set_enables(k, en);
       end
       cwr(BROADCAST, TAP_SPACING, 2);
@@ -1360,18 +1399,43 @@ package trk_bench_pkg;
       rd(TB_ROW, data);
       scene_check(int'(data) / 64, 1'b0, shift);
 
-      // lost and restarted
+      // lost and restarted, across three epochs
+      // Cluster 2 is stalled early in a bank, so its correlator stops in
+      // that bank (stuck_bank) once the record queue is full, and the next
+      // bank still reaches it before its credits run out. The first two
+      // epochs lie in that next bank and stay pending, and the third comes
+      // once the cluster is lost and is dropped there. The kept two give
+      // their records when the firmware resumes, the other clusters take all
+      // three, and every word is compared with the model at the end.
       meas_background = 1'b1;
       wait_quiet();
+      rd(TB_ROW, data);
+      if (data % 64 > 40) begin
+        wait_row(64 * (data / 64 + 1) + 2);
+        wait_quiet();
+      end
       stall_firmware(2, 32'h8000_0000);
+      rd(TB_ROW, data);
+      stuck_bank = int'(data / 64);
+      arrival = '{stuck_bank + 1, stuck_bank + 1, stuck_bank, stuck_bank + 1};
+      replay_epoch(16 * (64 * (stuck_bank + 1) + 10) + 3, 1, arrival);
+      replay_epoch(16 * (64 * (stuck_bank + 1) + 40) + 9, 2, arrival);
       poll(BW_LAG0 + 8, 32'h8000_0000, 32'h8000_0000, 200000, "cluster 2 is marked lost", ok);
       rd(BW_LAG0 + 8, lag);
       if (lag[30:0] <= 1000) fail($sformatf("cluster 2 lost at a lag of %0d rows", lag[30:0]));
+      expect_read(BW_EXPECTED0 + 8, 32'(64 * (stuck_bank + 2)), "cluster 2 holds its stuck bank and the next");
       expect_read(IRQ_STATUS, 32'h40, "lost flag of cluster 2 in IRQ_STATUS", 32'hF0);
       wr(IRQ_ENABLE, 32'h40);
       core_wait(8);
       if (vif.irq !== 1'b1) fail("irq low with the lost interrupt enabled");
       wr(IRQ_ENABLE, 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, C_IRQ_STATUS), 32'h0, $sformatf("cluster %0d epoch drop flag with two pending", k), 32'h4);
+      rd(TB_ROW, data);
+      arrival = '{int'(data + 4) / 64 - 1, int'(data + 4) / 64 - 1, stuck_bank, int'(data + 4) / 64 - 1};
+      replay_epoch(16 * (longint'(data) + 4) + 7, 3, arrival);
+      epoch_drop_irq();
       release_firmware(2);
       poll(BW_CREDITS0 + 8, 32'hFF, 32'd128, 40000, "cluster 2 gets its credits back while lost", ok);
 
@@ -1424,6 +1488,60 @@ package trk_bench_pkg;
         expect_read(BW_CREDITS0 + 4 * k, 128, $sformatf("cluster %0d credits once traffic stops", k));
       meas_reader_stop();
       meas_drain();
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      parser.errors.delete();
+
+      // every record of the run, cluster 2 without the banks it lost
+      note($sformatf("epoch records of the run: %0d %0d %0d %0d", epoch_records(0), epoch_records(1), epoch_records(2),
+                     epoch_records(3)));
+      scene_skip(2, stuck_bank + 2, int'(restart_row / 64));
+      scene_check(int'(stop_row / 64), 1'b1, shift);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        if (scene_dropped[k] != (k == 2))
+          fail($sformatf("the model %s an epoch in cluster %0d", scene_dropped[k] ? "drops" : "drops no", k));
+    endtask
+
+    // One epoch of the lost part of replay, issued with epochs off around
+    // the write so that it can lie close to the one before
+    task automatic replay_epoch(longint sample_time, int count, int bank[4]);
+      logic [31:0] data;
+      wr(EPOCH_NEXT_HI, 32'(sample_time >> 32));
+      wr(EPOCH_NEXT_LO, 32'(sample_time));
+      wr(TB_CTRL, 1);
+      scene_add_epoch(36'(sample_time), bank);
+      poll_at_least(EPOCH_COUNT, 32'(count), 40000, $sformatf("epoch %0d of the lost cluster", count), data);
+      wr(TB_CTRL, 0);
+      if (vif.timemark_count != count) fail($sformatf("%0d timemark pulses after epoch %0d", vif.timemark_count, count));
+    endtask
+
+    // The third epoch was dropped in cluster 2 alone. The flag is sticky,
+    // cleared only by writing 1, and raises irq through both enables.
+    task automatic epoch_drop_irq();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, C_IRQ_STATUS), (k == 2) ? 32'h4 : 32'h0,
+                    $sformatf("cluster %0d epoch drop flag after the third epoch", k), 32'h7);
+      expect_read(IRQ_STATUS, 32'h0, "cluster irq with the drop not enabled", 32'hF00);
+      if (vif.irq !== 1'b0) fail("irq high with no interrupt enabled");
+      cwr(2, C_IRQ_ENABLE, 32'h7);
+      expect_read(cl(2, C_IRQ_ENABLE), 32'h7, "IRQ_ENABLE bits 2:0");
+      cwr(2, C_IRQ_ENABLE, 32'h4);
+      expect_read(IRQ_STATUS, 32'h400, "cluster 2 irq from the epoch drop", 32'hF00);
+      wr(IRQ_ENABLE, 32'h400);
+      core_wait(8);
+      if (vif.irq !== 1'b1) fail("irq low with the epoch drop enabled");
+      cwr(2, C_IRQ_STATUS, 32'h3);
+      expect_read(cl(2, C_IRQ_STATUS), 32'h4, "epoch drop flag after writing 1 to bits 1:0", 32'h7);
+      cwr(2, C_IRQ_STATUS, 32'h4);
+      expect_read(cl(2, C_IRQ_STATUS), 32'h0, "epoch drop flag after writing 1 to bit 2", 32'h7);
+      expect_read(IRQ_STATUS, 32'h0, "cluster 2 irq once the drop flag is cleared", 32'hF00);
+      core_wait(8);
+      if (vif.irq !== 1'b0) fail("irq high once the epoch drop flag is cleared");
+      wr(IRQ_ENABLE, 0);
+      cwr(2, C_IRQ_ENABLE, 0);
     endtask
 
     // updates
@@ -1564,6 +1682,221 @@ package trk_bench_pkg;
       run_dump_storm();
     endtask
 
+    // channel enable marks
+    // Cluster 1 tracks one channel with a 64-chip code at one chip per word,
+    // so it dumps once per bank, in the first word of its run. The gated
+    // forwarder holds that record in the record queue between banks while
+    // the host disables and enables the channel. The first re-enable is
+    // taken and marks the channel, the second is refused until the engine
+    // has taken the record and waits at its next POP. A write that only
+    // clears enables is always taken.
+    localparam int MARK_CLUSTER = 1;
+    localparam int MARK_CHANNEL = 20;
+    localparam int MARK_OTHER = 21;
+    localparam int MARK_HIGH = 33;
+
+    trk_correlator mark_model;
+
+    // One enable write, checked against the model's answer and state
+    task automatic mark_write(int word, logic [31:0] value, bit remains, string what);
+      bit [63:0] en = mark_model.enable;
+      bit refused;
+      int resp;
+      logic [31:0] data;
+      if (word == CHAN_EN0) en[31:0] = value;
+      else en[63:32] = value;
+      refused = mark_model.write_enables(en, remains);
+      axi_write(cl(MARK_CLUSTER, word), value, resp);
+      if (resp != (refused ? SLVERR : OKAY))
+        fail($sformatf("%s: enable write of %h answered %0d, expected %0d", what, value, resp, refused ? SLVERR : OKAY));
+      crd(MARK_CLUSTER, word, data);
+      if (data != (word == CHAN_EN0 ? mark_model.enable[31:0] : mark_model.enable[63:32]))
+        fail($sformatf("%s: enables %h, expected %h", what, data,
+                       word == CHAN_EN0 ? mark_model.enable[31:0] : mark_model.enable[63:32]));
+      crd(MARK_CLUSTER, word + 2, data);
+      if (data != (word == CHAN_EN0 ? mark_model.generation[31:0] : mark_model.generation[63:32]))
+        fail($sformatf("%s: generation bits %h, expected %h", what, data,
+                       word == CHAN_EN0 ? mark_model.generation[31:0] : mark_model.generation[63:32]));
+    endtask
+
+    // Records of the marked channel from its two banks, with the generation
+    // bit that each bank ran under
+    function automatic void mark_expect(int shift, bit [255:0] nco, int first_bank, bit generation[2], int record_taps,
+                                        int spacing, ref bit [63:0] words[$]);
+      trk_correlator cor = new(record_taps);
+      trk_engine eng = new(MARK_CLUSTER);
+      bit [255:0] rows[$];
+      cor.dump_at_word_end = 1'b1;
+      cor.tap_spacing = spacing;
+      cor.nco[MARK_CHANNEL] = nco;
+      eng.load(gated(fw_forward()));
+      eng.start(0);
+      words.delete();
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 2; b++) begin
+        rows.delete();
+        /*verilator unroll_disable*/
+        for (int r = 0; r < 64; r++) rows.push_back(row_at(64 * (first_bank + b) + r, shift));
+        cor.set_enables(64'd1 << MARK_CHANNEL);
+        cor.generation[MARK_CHANNEL] = generation[b];
+        cor.records.delete();
+        cor.process_bank(64 * (first_bank + b), rows);
+        /*verilator unroll_disable*/
+        foreach (cor.records[i]) eng.push_record(cor.records[i]);
+        void'(eng.run(200000));
+      end
+      /*verilator unroll_disable*/
+      foreach (eng.meas[i]) words.push_back(eng.meas[i].data);
+    endfunction
+
+    // Waits until cluster k's correlator is idle with a record in the queue
+    task automatic wait_quiet_bank(int k);
+      logic [31:0] status;
+      logic [31:0] queues;
+      longint start = vif.core_cycles;
+      do begin
+        crd(k, STATUS, status);
+        crd(k, QUEUES, queues);
+      end while ((status[3] || queues[4:0] == 0) && vif.core_cycles - start < 20000);
+      if (status[3] || queues[4:0] == 0)
+        fail($sformatf("cluster %0d: no record waiting beside an idle correlator (STATUS %h, QUEUES %h)", k, status,
+                       queues));
+    endtask
+
+    task automatic enable_marks();
+      trk_code code = new(14'h1E25, 14'h2B41, 14'h0233, 64);
+      bit [255:0] nco = nco_pack(channel_init(code, 63, 32'h8000_0000, 32'h1000_0000, 32'h0400_0000, 32'h0076_5432, 0));
+      logic [31:0] data;
+      logic [31:0] start_row;
+      int bank;
+      int resp;
+      int refusals = 0;
+      int shift = -1;
+      longint released;
+      bit [63:0] words[$];
+      bit generation[2];
+      int record_words = 0;
+      int first_word;
+      logic [31:0] spacing;
+      bit [63:0] sent[$];
+      mark_model = new(taps);
+      halt_engine(MARK_CLUSTER);
+      crd(MARK_CLUSTER, TAP_SPACING, spacing);
+      /*verilator unroll_disable*/
+      for (int half = 0; half < 2; half++) begin
+        crd(MARK_CLUSTER, CHAN_EN0 + half, data);
+        mark_model.enable[32 * half +: 32] = data;
+        crd(MARK_CLUSTER, CHAN_GEN0 + half, data);
+        mark_model.generation[32 * half +: 32] = data;
+      end
+      first_word = cluster_words[MARK_CLUSTER].size();
+      load_image(MARK_CLUSTER, gated(fw_forward()));
+      cwr(MARK_CLUSTER, GATE_WORD, 32'h8000_0000);
+      write_row(MARK_CLUSTER, NCO_BASE, MARK_CHANNEL, nco);
+      write_row(MARK_CLUSTER, ACC_BASE, MARK_CHANNEL, '0);
+      write_row(MARK_CLUSTER, NCO_BASE, MARK_HIGH, quiet_row(MARK_HIGH, 1));
+      write_row(MARK_CLUSTER, ACC_BASE, MARK_HIGH, '0);
+      start_engine(MARK_CLUSTER);
+      meas_background = 1'b1;
+
+      // first enable with nothing left over: taken, not marked
+      rd(TB_ROW, data);
+      if (data % 64 > 48) wait_row(64 * (data / 64 + 1) + 2);
+      rd(TB_ROW, start_row);
+      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b0, "first enable");
+      generation[0] = mark_model.generation[MARK_CHANNEL];
+      rd(TB_ROW, data);
+      bank = int'(start_row / 64);
+      if (data / 64 != start_row / 64 || data % 64 > 60)
+        fail($sformatf("first enable of channel %0d from row %0d to %0d, too close to a bank boundary", MARK_CHANNEL,
+                       start_row, data));
+
+      // The bank's one dump record waits in the queue. Nothing has told the
+      // bench TAPS yet in this run, so the record's length gives it.
+      wait_row(64 * (bank + 1) + 4);
+      wait_quiet_bank(MARK_CLUSTER);
+      crd(MARK_CLUSTER, QUEUES, data);
+      record_words = int'(data[4:0]);
+      if (record_words < 4 || record_words > 8)
+        fail($sformatf("%0d words in the record queue after one bank, expected one dump record", record_words));
+
+      // disable and enable once: taken, and the channel is marked
+      mark_write(CHAN_EN0, 32'h0, 1'b1, "disable with a record waiting");
+      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "first re-enable with a record waiting");
+      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "write that keeps the marked channel enabled");
+
+      // disable and enable again: refused as a whole while the record waits
+      mark_write(CHAN_EN0, 32'h0, 1'b1, "second disable with a record waiting");
+      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "second re-enable with a record waiting");
+      mark_write(CHAN_EN0, (32'd1 << MARK_CHANNEL) | (32'd1 << MARK_OTHER), 1'b1,
+                 "second re-enable beside an unmarked channel");
+
+      // the other register: a new channel is taken and marked, a clear is taken
+      mark_write(CHAN_EN1, 32'd1 << (MARK_HIGH - 32), 1'b1, "enable of an unmarked channel with a record waiting");
+      mark_write(CHAN_EN1, 32'h0, 1'b1, "disable of a marked channel");
+      mark_write(CHAN_EN1, 32'd1 << (MARK_HIGH - 32), 1'b1, "re-enable of the channel marked in CHAN_EN1");
+      mark_write(CHAN_EN0, 32'h0, 1'b1, "clear with both channels marked");
+
+      // still refused while the engine holds back
+      core_wait(400);
+      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "re-enable 400 cycles later, record still waiting");
+      expect_read(cl(MARK_CLUSTER, QUEUES), 32'(record_words), "record still waiting", 32'h1F);
+
+      // the engine takes the record and waits at the next POP
+      release_firmware(MARK_CLUSTER);
+      released = vif.core_cycles;
+      forever begin
+        axi_write(cl(MARK_CLUSTER, CHAN_EN0), 32'd1 << MARK_CHANNEL, resp);
+        if (resp != SLVERR || vif.core_cycles - released > 4000) break;
+        refusals++;
+        core_wait(20);
+      end
+      note($sformatf("re-enable of channel %0d taken %0d cycles after the firmware resumed, %0d refusals",
+                     MARK_CHANNEL, vif.core_cycles - released, refusals));
+      if (resp != OKAY) fail($sformatf("re-enable after the record was taken answered %0d", resp));
+      mark_model.settle();
+      void'(mark_model.write_enables(64'd1 << MARK_CHANNEL, 1'b0));
+      generation[1] = mark_model.generation[MARK_CHANNEL];
+      expect_read(cl(MARK_CLUSTER, CHAN_EN0), mark_model.enable[31:0], "enables after the marks cleared");
+      expect_read(cl(MARK_CLUSTER, CHAN_GEN0), mark_model.generation[31:0], "generation bits after the marks cleared");
+      rd(TB_ROW, data);
+      if (data >= 64 * (bank + 2) - 2)
+        fail($sformatf("re-enable taken at row %0d, too close to the next bank", data));
+
+      // the next bank's record, then compare both with the model
+      wait_row(64 * (bank + 2) + 4);
+      wait_quiet();
+      mark_write(CHAN_EN0, 32'h0, 1'b1, "disable at the end");
+      halt_engine(MARK_CLUSTER);
+      meas_reader_stop();
+      meas_drain();
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      parser.errors.delete();
+      sent = cluster_words[MARK_CLUSTER][first_word:$];
+      /*verilator unroll_disable*/
+      for (int t = 0; t <= 8 && shift < 0; t++) begin
+        bit same;
+        mark_expect(t, nco, bank, generation, record_words - 1, int'(spacing), words);
+        same = words.size() == sent.size();
+        /*verilator unroll_disable*/
+        for (int i = 0; i < words.size() && same; i++) same = words[i] == sent[i];
+        if (same) shift = t;
+      end
+      if (shift < 0) begin
+        mark_expect(2, nco, bank, generation, record_words - 1, int'(spacing), words);
+        fail($sformatf("cluster %0d sent %0d words for the marked channel, the model gives %0d", MARK_CLUSTER,
+                       sent.size(), words.size()));
+        /*verilator unroll_disable*/
+        for (int i = 0; i < words.size() && i < sent.size(); i++)
+          if (words[i] != sent[i])
+            fail($sformatf("word %0d of the marked channel is %h, the model gives %h", i, sent[i], words[i]));
+      end else begin
+        note($sformatf("records of the marked channel match the model: %0d words", words.size()));
+      end
+    endtask
+
     // dump storm
     // Every cluster runs the loop filter on 64 channels with codes of 151 to
     // 167 chips, about 16 dumps per bank, each queueing two rate updates for
@@ -1585,6 +1918,14 @@ package trk_bench_pkg;
         src.set_band(b, 14'h2C07 ^ 14'(b), 14'h3803 ^ 14'(4 * b), 14'h0155 + 14'(b), storm_length[b],
                      32'h0A3D_70A4 + 32'h0000_1000 * b, 32'h0123_4567 * (b + 1), 32'h1111_1111 * b,
                      longint'(b) << 34, 120, 80);
+    endfunction
+
+    function automatic int epoch_records(int k);
+      int n = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < cluster_words[k].size(); i++)
+        if (cluster_words[k][i][63] && cluster_words[k][i][60:57] == 0) n++;
+      return n;
     endfunction
 
     function automatic int dump_records(int k);
@@ -1949,7 +2290,7 @@ package trk_bench_pkg;
     int first_scene_bank = 0;
 
     task automatic run_host_conflicts();
-      int shift;
+      int shift = -1;
       logic [31:0] data;
       logic [31:0] updates;
       int resp;
@@ -2070,7 +2411,7 @@ package trk_bench_pkg;
       end
       set_enables(3, 64'd1 << 20);
       /*verilator unroll_disable*/
-      for (int b = 0; b < 32; b++) scene_enable[3][b] = (b < first_scene_bank) ? '0 : 64'd1 << 20;
+      for (int b = 0; b < SCENE_BANKS; b++) scene_enable[3][b] = (b < first_scene_bank) ? '0 : 64'd1 << 20;
       wait_row(64 * first_scene_bank + 60);
       /*verilator unroll_disable*/
       for (int i = 0; i < 3000; i++) begin
@@ -2299,6 +2640,7 @@ package trk_bench_pkg;
       realtime release_time;
       realtime last_edge_time;
       realtime next_edge_time;
+      bit release_axi_level;
       bring_up(1'b0);
       held_setup(1);
       wr(TB_CTRL, 0);
@@ -2337,6 +2679,7 @@ package trk_bench_pkg;
           release_cycle = vif.core_cycles;
           release_time = $realtime;
           last_edge_time = vif.core_edge_time;
+          release_axi_level = vif.axi_clk;
           vif.core_rst_n = 1'b1;
           @(posedge vif.core_clk);
           next_edge_time = $realtime;
@@ -2378,15 +2721,190 @@ package trk_bench_pkg;
 
       epoch_cycle_since_reset(release_cycle, release_time - last_edge_time < 0.002 ||
                                              next_edge_time - release_time < 0.002);
+
+      // C2, released on the other phase of axi_clk
+      waiting_into_reset(release_axi_level);
+    endtask
+
+    // reset under waiting accesses
+    // A write and a read are taken first, so that a second write and read
+    // wait behind them with their valid high when the core reset pin falls.
+    // The pin falls one AXI cycle after the first pair is taken. A pin
+    // released just after core edge p (core_cycles = p) is taken by edge
+    // p + 1, the synchronizer's output rises at p + 2 and the core logic
+    // leaves reset at p + 4, so the address of the second pair may be taken
+    // at edge p + 5 at the earliest. The driver reads core_cycles before the
+    // edge acts, so it sees p + 4 there.
+    localparam logic [31:0] WAITING_START_PC = 32'h55;
+
+    longint waiting_taken[2];
+    longint waiting_data_taken;
+    int     waiting_resp[4];
+    logic [31:0] waiting_rdata[2];
+    bit     waiting_pin_low = 1'b0;
+    bit     waiting_done = 1'b0;
+
+    task automatic waiting_driver();
+      int write_ticket;
+      int read_ticket;
+      int writes_taken = 0;
+      int data_taken = 0;
+      int reads_taken = 0;
+      int responses = 0;
+      int read_responses = 0;
+      int n = 0;
+      bit first_taken = 1'b0;
+      waiting_taken = '{-1, -1};
+      waiting_data_taken = -1;
+      waiting_resp = '{NO_RESPONSE, NO_RESPONSE, NO_RESPONSE, NO_RESPONSE};
+      waiting_rdata = '{'x, 'x};
+      write_ticket = wr_ticket++;
+      read_ticket = rd_ticket++;
+      while (wr_serving != write_ticket || rd_serving != read_ticket) @(posedge vif.axi_clk);
+
+      // first pair, presented together
+      vif.s_axi_awvalid <= 1'b1;
+      vif.s_axi_awaddr <= cl(0, START_PC);
+      vif.s_axi_wvalid <= 1'b1;
+      vif.s_axi_wdata <= 32'h22;
+      vif.s_axi_wstrb <= 4'hF;
+      vif.s_axi_bready <= 1'b1;
+      vif.s_axi_arvalid <= 1'b1;
+      vif.s_axi_araddr <= ID;
+      vif.s_axi_rready <= 1'b1;
+      while ((responses < 2 || read_responses < 2) && n < axi_timeout_cycles) begin
+        @(posedge vif.axi_clk);
+        n++;
+        if (vif.s_axi_awvalid && vif.s_axi_awready) begin
+          writes_taken++;
+          if (writes_taken == 1) vif.s_axi_awaddr <= cl(3, START_PC);
+          else begin
+            waiting_taken[0] = vif.core_cycles;
+            vif.s_axi_awvalid <= 1'b0;
+          end
+        end
+        if (vif.s_axi_wvalid && vif.s_axi_wready) begin
+          data_taken++;
+          if (data_taken == 1) vif.s_axi_wdata <= WAITING_START_PC;
+          else begin
+            waiting_data_taken = vif.core_cycles;
+            vif.s_axi_wvalid <= 1'b0;
+          end
+        end
+        if (vif.s_axi_arvalid && vif.s_axi_arready) begin
+          reads_taken++;
+          if (reads_taken == 1) vif.s_axi_araddr <= MEAS_THRESHOLD;
+          else begin
+            waiting_taken[1] = vif.core_cycles;
+            vif.s_axi_arvalid <= 1'b0;
+          end
+        end
+        if (vif.s_axi_bvalid && vif.s_axi_bready) begin
+          waiting_resp[responses] = int'(vif.s_axi_bresp);
+          responses++;
+        end
+        if (vif.s_axi_rvalid && vif.s_axi_rready) begin
+          waiting_resp[2 + read_responses] = int'(vif.s_axi_rresp);
+          waiting_rdata[read_responses] = vif.s_axi_rdata;
+          read_responses++;
+        end
+
+        // The pin falls one AXI cycle after both of the first pair are taken
+        if (writes_taken == 1 && reads_taken == 1 && data_taken >= 1 && !waiting_pin_low && !first_taken) begin
+          first_taken = 1'b1;
+        end else if (first_taken && !waiting_pin_low) begin
+          #(0.37);
+          if (!(vif.s_axi_awvalid && vif.s_axi_arvalid))
+            fail("second write or read not waiting on the ports when the core reset pin falls");
+          vif.checks_on = 1'b0;
+          vif.core_rst_n = 1'b0;
+          waiting_pin_low = 1'b1;
+        end
+      end
+      vif.s_axi_awvalid <= 1'b0;
+      vif.s_axi_wvalid <= 1'b0;
+      vif.s_axi_arvalid <= 1'b0;
+      vif.s_axi_bready <= 1'b0;
+      vif.s_axi_rready <= 1'b0;
+      if (responses < 2 || read_responses < 2)
+        fail($sformatf("waiting accesses: %0d write and %0d read responses after %0d AXI cycles", responses,
+                       read_responses, n));
+      wr_serving++;
+      rd_serving++;
+      waiting_done = 1'b1;
+    endtask
+
+    // C2: the second pair waits through the reset and is served after it.
+    // With release_late set, the pin is released just after a core edge that
+    // is not an axi_clk edge, so edge p + 1 is one.
+    task automatic waiting_into_reset(bit release_late);
+      longint pin_cycle;
+      longint release_cycle;
+      longint earliest;
+      bit released = 1'b0;
+      wr(MEAS_THRESHOLD, 5);
+      cwr(3, START_PC, 32'h11);
+      waiting_pin_low = 1'b0;
+      waiting_done = 1'b0;
+      fork
+        waiting_driver();
+        begin
+          while (!waiting_pin_low && !waiting_done) @(posedge vif.core_clk);
+          pin_cycle = vif.core_cycles;
+
+          // held for 40 core cycles, then released on the chosen phase
+          core_wait(40);
+          @(posedge vif.axi_clk);
+          if (release_late) @(posedge vif.core_clk);
+          #(0.37);
+          release_cycle = vif.core_cycles;
+          vif.core_rst_n = 1'b1;
+          released = 1'b1;
+        end
+      join
+      core_wait(8);
+      vif.checks_on = 1'b1;
+
+      // the first pair: SLVERR, unless an access was done before the reset
+      if (waiting_resp[0] != SLVERR && waiting_resp[0] != OKAY)
+        fail($sformatf("write ahead of the core reset answered %0d", waiting_resp[0]));
+      if (waiting_resp[2] != SLVERR && !(waiting_resp[2] == OKAY && waiting_rdata[0] == ID_VALUE))
+        fail($sformatf("read of ID ahead of the core reset answered %0d with %h", waiting_resp[2], waiting_rdata[0]));
+
+      // the waiting pair: taken after the release, then served normally
+      earliest = release_cycle + 4;
+      if (!released) fail("core reset never released under the waiting accesses");
+      if (waiting_taken[0] < earliest)
+        fail($sformatf("waiting write taken before edge %0d (pin released after edge %0d, taken at %0d)", earliest + 1,
+                       release_cycle, waiting_taken[0] + 1));
+      if (waiting_taken[1] < earliest)
+        fail($sformatf("waiting read taken before edge %0d (pin released after edge %0d, taken at %0d)", earliest + 1,
+                       release_cycle, waiting_taken[1] + 1));
+      if (waiting_taken[0] > earliest + 64 || waiting_taken[1] > earliest + 64)
+        fail($sformatf("waiting accesses taken at edges %0d and %0d, more than 64 cycles after the release at %0d",
+                       waiting_taken[0] + 1, waiting_taken[1] + 1, earliest + 1));
+      if (waiting_resp[1] != OKAY) fail($sformatf("waiting write answered %0d after the core reset", waiting_resp[1]));
+      if (waiting_resp[3] != OKAY || waiting_rdata[1] != 32'd1)
+        fail($sformatf("waiting read of MEAS_THRESHOLD answered %0d with %h, expected the reset value 1",
+                       waiting_resp[3], waiting_rdata[1]));
+      note($sformatf("core reset pin low after edge %0d, released after edge %0d (%s phase); first write and read answered %0d and %0d; waiting write taken at edge %0d, its data at %0d, waiting read at %0d",
+                     pin_cycle, release_cycle, release_late ? "late" : "early", waiting_resp[0], waiting_resp[2],
+                     waiting_taken[0] + 1, waiting_data_taken + 1, waiting_taken[1] + 1));
+      expect_read(cl(3, START_PC), WAITING_START_PC, "write that waited through the core reset");
+      expect_read(BRIDGE_STATUS, 0, "BRIDGE_STATUS after the second core reset", 32'h1);
+      epoch_cycle_since_reset(release_cycle, 1'b0);
     endtask
 
     // CYCLES counts from the end of each partition's reset, and nothing has
-    // written it since the core reset. The pin is released in cycle p, the
-    // two-flop synchronizer ends the reset in cycle p + 2 (CYCLES reads 0),
-    // and the epoch sits in the port register two cycles after the cycle T
-    // in which timemark is high, so every cluster's EPOCH_CYCLE is T - p.
-    // A release within 2 ps of a core edge may be sampled by that edge or
-    // the next, so there one cycle more or less is accepted.
+    // written it since the core reset. A pin released after core edge p is
+    // taken by edge p + 1, the synchronizer's output follows at p + 2, and
+    // the hub register and the partition's input register release the
+    // cluster at p + 4, where CYCLES reads 0. timemark rises at edge T, one
+    // cycle after the timebase register, and the epoch reaches the
+    // partition's input register at T + 2, so every cluster's EPOCH_CYCLE is
+    // T + 2 - (p + 4) = T - p - 2. A release within 2 ps of a core edge may
+    // be taken by that edge or the next, so there one cycle more or less is
+    // accepted.
     task automatic epoch_cycle_since_reset(longint release_cycle, bit near_edge);
       logic [31:0] row;
       logic [31:0] value[4];
@@ -2404,15 +2922,15 @@ package trk_bench_pkg;
       end
       core_wait(8);
       wr(TB_CTRL, 0);
-      want = vif.timemark_cycle - release_cycle;
+      want = vif.timemark_cycle - release_cycle - 2;
       /*verilator unroll_disable*/
       for (int k = 0; k < 4; k++) begin
         crd(k, EPOCH_CYCLE, value[k]);
         if (value[k] != want && !(near_edge && (value[k] == want - 1 || value[k] == want + 1)))
-          fail($sformatf("cluster %0d EPOCH_CYCLE %0d after the core reset, timemark %0d cycles after the release",
-                         k, value[k], want));
+          fail($sformatf("cluster %0d EPOCH_CYCLE %0d after the core reset, expected %0d (timemark %0d cycles after the release)",
+                         k, value[k], want, want + 2));
       end
-      note($sformatf("EPOCH_CYCLE %0d %0d %0d %0d, timemark %0d cycles after the core reset%s", value[0], value[1],
+      note($sformatf("EPOCH_CYCLE %0d %0d %0d %0d, expected %0d%s", value[0], value[1],
                      value[2], value[3], want, near_edge ? " (release next to a core edge)" : ""));
     endtask
 

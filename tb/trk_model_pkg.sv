@@ -650,7 +650,9 @@ package trk_model_pkg;
     bit [255:0] acc[64];
     bit [63:0] enable;
     bit [63:0] generation;
+    bit [63:0] marked;
     bit [35:0] epochs[$];
+    bit epoch_dropped;
     bit [31:0] records[$];
     int unsigned update_count;
 
@@ -669,6 +671,8 @@ package trk_model_pkg;
       end
       enable = '0;
       generation = '0;
+      marked = '0;
+      epoch_dropped = 0;
       update_count = 0;
       dump_at_word_end = 0;
     endfunction
@@ -678,7 +682,29 @@ package trk_model_pkg;
       enable = en;
     endfunction
 
+    // A host write of the enables, which returns 1 when it is refused. Only
+    // the caller knows whether anything of an earlier enable can still be in
+    // the cluster (rows in the correlator, a record built, queued or held by
+    // the engine, an update queued), so it passes that as `remains`.
+    function bit write_enables(bit [63:0] en, bit remains);
+      bit [63:0] rising = en & ~enable;
+      if ((rising & marked) != 0) return 1;
+      if (remains) marked |= rising;
+      set_enables(en);
+      return 0;
+    endfunction
+
+    // Nothing of any earlier enable remains
+    function void settle();
+      marked = '0;
+    endfunction
+
+    // Two epochs can be pending, and a third is dropped and flagged
     function void add_epoch(bit [35:0] sample_time);
+      if (epochs.size() >= 2) begin
+        epoch_dropped = 1;
+        return;
+      end
       epochs.push_back(sample_time);
     endfunction
 

@@ -150,6 +150,56 @@ module trk_top_tb;
 
   always @(posedge bench_if.core_clk) bench_if.core_cycles <= bench_if.core_cycles + 1;
 
+  // core reset model
+  // Every core_clk register takes the pin through the synchronizer's two
+  // flops and two more register stages, so stage 3 below is the reset that
+  // the core logic sees in the current cycle. The model reads the pin 1 ps
+  // after each edge. A pin change in the time step of the edge itself may be
+  // taken by that edge or the next, so the early and late copies keep both
+  // outcomes, and they differ only then. The ready check starts after eight
+  // edges, when the AXI reset has cleared whatever state the design started
+  // from.
+  logic [3:0] core_reset_early = 4'b0000;
+  logic [3:0] core_reset_late = 4'b0000;
+  int         core_reset_edges = 0;
+  realtime    core_rst_change = -1.0;
+  longint     reset_cycles_seen = 0;
+
+  always @(core_rst_n) core_rst_change = $realtime;
+
+  initial begin : core_reset_model
+    realtime edge_time;
+    bit pin;
+    forever begin
+      @(posedge core_clk);
+      edge_time = $realtime;
+      #0.001;
+      pin = core_rst_n;
+      if (core_rst_change == edge_time) begin
+        core_reset_early = {core_reset_early[2:0], pin};
+        core_reset_late = {core_reset_late[2:0], !pin};
+      end else begin
+        if (core_rst_change > edge_time) pin = !pin;
+        core_reset_early = {core_reset_early[2:0], pin};
+        core_reset_late = {core_reset_late[2:0], pin};
+      end
+      if (core_reset_edges < 8) core_reset_edges++;
+    end
+  end
+
+  // No address but BRIDGE_STATUS is taken while the core logic is in reset
+  always @(posedge bench_if.core_clk) begin
+    if (core_reset_edges >= 8 && !core_reset_early[3] && !core_reset_late[3]) begin
+      reset_cycles_seen++;
+      if (bench_if.s_axi_awready === 1'b1 && s_axi_awaddr[19:2] != BRIDGE_STATUS[19:2])
+        monitor_fail($sformatf("AWREADY high for %h in cycle %0d, with the core logic in reset", s_axi_awaddr,
+                               bench_if.core_cycles));
+      if (bench_if.s_axi_arready === 1'b1 && s_axi_araddr[19:2] != BRIDGE_STATUS[19:2])
+        monitor_fail($sformatf("ARREADY high for %h in cycle %0d, with the core logic in reset", s_axi_araddr,
+                               bench_if.core_cycles));
+    end
+  end
+
   // monitors
   // Outputs are judged only while checks_on is set, which the runs do once
   // the resets have acted and clear around a reset.
@@ -199,6 +249,7 @@ module trk_top_tb;
     $display("run %s, core_clk %0.3f ns", name, period_ns);
     bench.run(name);
     bench_if.checks_on = 1'b0;
+    $display("core reset: AWREADY and ARREADY checked in %0d cycles of core reset", reset_cycles_seen);
     if (bench_if.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed in %s", bench_if.errors, name);
     $finish;

@@ -6,9 +6,9 @@ ifndef FOUR_STATE_SIM
 include tools/tools.mk
 endif
 
-.PHONY: own-checks flat-timing epoch-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
+.PHONY: own-checks flat-timing epoch-netlist-sim reset-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
 
-own-checks: flat-timing epoch-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
+own-checks: flat-timing epoch-netlist-sim reset-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
 
 # One timing session a corner, and a session that ends without its closing line failed. The timer
 # reads its script as it goes, so each session runs a copy to keep edits out of a run.
@@ -24,7 +24,11 @@ flat-timing:
 	done; exit $$status
 
 epoch-netlist-sim:
-	scripts/epoch_netlist_sim.sh $(BUILD)
+	scripts/netlist_sim.sh epoch $(BUILD)
+
+# The core reset registers of the top and the four partitions, by name, against the pin
+reset-netlist-sim:
+	scripts/netlist_sim.sh reset $(BUILD)
 
 scan-shift-sim:
 	@status=0; for level in trk_cluster trk_top; do scripts/scan_shift_sim.sh $$level $(BUILD) || status=1; done; exit $$status

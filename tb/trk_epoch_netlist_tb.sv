@@ -48,11 +48,11 @@ module trk_epoch_netlist_tb;
   );
 
   // Probes on the registers' QN pins, so each reads high when its register holds a 0.
-  wire timebase_n = dut.\u_timebase.epoch_valid$_DFF_P_ .QN;
-  wire [3:0] port_n = {dut.\g_cluster[3].u_port.epoch_valid$_DFF_P_ .QN, dut.\g_cluster[2].u_port.epoch_valid$_DFF_P_ .QN,
-                       dut.\g_cluster[1].u_port.epoch_valid$_DFF_P_ .QN, dut.\g_cluster[0].u_port.epoch_valid$_DFF_P_ .QN};
-  wire [3:0] input_n = {dut.u_cluster3.\epoch_valid_q$_DFF_P_ .QN, dut.u_cluster2.\epoch_valid_q$_DFF_P_ .QN,
-                        dut.u_cluster1.\epoch_valid_q$_DFF_P_ .QN, dut.u_cluster0.\epoch_valid_q$_DFF_P_ .QN};
+  wire timebase_n = dut.\u_timebase.epoch_valid$_SDFF_PP0_ .QN;
+  wire [3:0] port_n = {dut.\g_cluster[3].u_port.epoch_valid$_SDFF_PP0_ .QN, dut.\g_cluster[2].u_port.epoch_valid$_SDFF_PP0_ .QN,
+                       dut.\g_cluster[1].u_port.epoch_valid$_SDFF_PP0_ .QN, dut.\g_cluster[0].u_port.epoch_valid$_SDFF_PP0_ .QN};
+  wire [3:0] input_n = {dut.u_cluster3.\epoch_valid_q$_SDFF_PP0_ .QN, dut.u_cluster2.\epoch_valid_q$_SDFF_PP0_ .QN,
+                        dut.u_cluster1.\epoch_valid_q$_SDFF_PP0_ .QN, dut.u_cluster0.\epoch_valid_q$_SDFF_PP0_ .QN};
 
   // handshakes are sampled at the falling edge and drives change just after the rising one
   task automatic axi_write(input logic [19:0] address, input logic [31:0] data);

@@ -102,7 +102,7 @@ surviving mutants.
 =====  ==============================================  ========  ==================================================  ==========================
 Id     Case                                            Severity  Fix                                                 Covered by
 =====  ==============================================  ========  ==================================================  ==========================
-W1     A cluster that stays lost across three epochs   low       The newest epoch is dropped, the two pending are    ``records``
+W1     A cluster that stays lost across three epochs   low       The newest epoch is dropped, the two pending are    ``replay``
        has three pending, one more than the queue                kept, and ``IRQ_STATUS`` bit 2 is set
        holds; the overflow assertion fired in a case
        that can occur in use

@@ -54,8 +54,9 @@ A reset of one domain alone has these effects.
    dropped. The AXI half completes an access that it had already passed to the
    core half with ``SLVERR`` and, until the core logic is released, holds
    ``AWREADY`` and ``ARREADY`` low for every address except ``BRIDGE_STATUS``.
-   An access that waits on the AXI ports when the reset is asserted completes
-   no handshake before the release.
+   An access that it has taken but not yet passed is answered ``SLVERR`` too.
+   An address that waits on the AXI ports when the reset is asserted is not
+   taken before the release (write data may be taken and held).
 ``axi_rst_n``
    The AXI half of the bridge returns to idle and loses any access in progress
    on the AXI side. An access already passed to the core half is completed

@@ -52,8 +52,17 @@ module trk_cluster #(
     rst_n <= core_rst_n;
   end
 
-  // for assertions only
-  assign settled = core_rst_n && rst_n;
+  // For assertions only. The reset pin is a register at the top, so from an
+  // all-ones start it reads released before the reset has acted, and the
+  // checks wait until this cluster has seen its reset once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assign settled = reset_seen && rst_n;
 
   // scan chains are stitched in the layout
   assign scan_out = 8'd0;

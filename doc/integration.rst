@@ -1,0 +1,379 @@
+Kirkwall-TRK integration
+========================
+
+Kirkwall-TRK goes into the SoC as one hard block, ``trk_top``, built in ASAP7 for 900 MHz at SS
+(0.63 V, 100 C). Its spine holds the sample capture and ring, the band-word broadcast, the
+timebase, the measurement gather and the AXI4-Lite bridge. Around the spine sit four placements
+of one hardened partition, ``trk_cluster``, each of which tracks 64 channels. The SoC sees three
+clocks and their resets, one AXI4-Lite slave, the sample input from the RF front end, ``irq``,
+``timemark`` and the scan ports, and it feeds power through via points on M9. Ports, protocols and
+registers are given in the interface document.
+
+The layout figures that these notes rely on (die size, slack, power, IR drop) are collected in
+one table at the end, "Figures at hand-off", so that a new layout changes only that table.
+
+Clocks
+------
+
+======================  ==================  =================================================  ==========
+Clock                   Period              Source                                             Pin edge
+======================  ==================  =================================================  ==========
+``core_clk``            1.111 ns (900 MHz)  SoC core clock                                     south
+``axi_clk``             2.222 ns            ``core_clk`` divided by two in the SoC's divider   south
+``sample_clk``          10 ns (100 MHz)     RF front end, asynchronous to the other two        west
+======================  ==================  =================================================  ==========
+
+The block's constraints declare ``axi_clk`` as generated from the ``core_clk`` pin, so every
+rising edge of ``axi_clk`` must coincide with a rising edge of ``core_clk`` at the pins. Paths
+between the two domains are timed as synchronous paths, and any skew between the two clocks at the
+pins comes out of their slack, so the SoC must balance the two clocks to the block's pins. Either
+phase of the divider will do, because the two halves of the bridge exchange levels rather than
+pulses.
+
+``sample_clk`` needs no relation to the other clocks. Its only crossing is the row hand-off, a
+toggle synchronizer with the row held stable for 16 sample clocks. Every clock carries 35 ps of
+setup and 8 ps of hold uncertainty in the constraints. The clock trees are built per level, and
+the top's tree allows for the partitions' insertion delay.
+
+Port timing
+-----------
+
+The functional constraints set these port delays. Each delay counts from the mean clock arrival
+at the block's registers, so the SoC's share of a path starts or ends at the clock as those
+registers see it. For example, an AXI input must be stable at its pin within 1,000 ps of the
+``axi_clk`` edge at the block's registers, and the rest of the 2,222 ps period belongs to the
+block. Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+10 fF.
+
+=================================  ==============  ============================  ============================
+Ports                              Clock           Input delay (min to max)      Output delay (min to max)
+=================================  ==============  ============================  ============================
+``s_axi_*``                        ``axi_clk``     0 to 1,000 ps                 0 to 1,000 ps
+``irq``, ``timemark``              ``core_clk``                                  0 to 450 ps
+``sample_data``                    ``sample_clk``  0 to 5,000 ps
+``core_rst_n``                     none            at most 1,111 ps to its
+                                                   synchronizer, no hold check
+``axi_rst_n``                      none            at most 2,222 ps, no hold
+                                                   check
+``sample_rst_n``                   none            at most 10,000 ps, no hold
+                                                   check
+``scan_en``, ``scan_in``           none            held at 0
+``scan_out``                       none                                          driven 0
+=================================  ==============  ============================  ============================
+
+The scan mode is timed differently (see "Test" below).
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. A pin may be asserted and released at any
+time and in any order with the others, but it must stay low for at least eight cycles of its own
+clock with that clock running. Each pin reaches only the first flop of a two-flop synchronizer in
+its own domain at the top, and the synchronized reset is used synchronously, because ASAP7's scan
+flops have no asynchronous reset.
+
+==================  ==============  ============================================================
+Pin                 Domain          Resets
+==================  ==============  ============================================================
+``core_rst_n``      ``core_clk``    the four partitions, ring control, broadcast, timebase,
+                                    measurement gather and the core half of the bridge
+``axi_rst_n``       ``axi_clk``     the AXI half of the bridge
+``sample_rst_n``    ``sample_clk``  the sample capture
+==================  ==============  ============================================================
+
+``core_rst_n`` is synchronized once, at the top. The synchronized reset reaches each partition
+through the hub's per-cluster output register and the partition's input register, like every
+other partition port, and the top's own core logic takes it from a copy of the same depth. So
+every ``core_clk`` register of the block enters and leaves reset in the same cycle. For a pin
+released just after core edge p, the synchronizer's output rises at edge p + 2 and every core
+register leaves reset at edge p + 4.
+
+The AXI half of the bridge takes the core reset from the synchronizer's output, two core cycles
+earlier, and holds it until the core logic is released. While the core logic is in reset,
+``AWREADY`` and ``ARREADY`` stay low for every address except ``BRIDGE_STATUS``, whose bit 0 reads
+1, so software can poll that register to see the release.
+
+No release sequence is required. A convenient bring-up, and the one the testbench uses, releases
+``core_rst_n`` and ``axi_rst_n`` first, sets the clusters up over AXI, and releases
+``sample_rst_n`` last, so that row 0 is the first row captured and no bank is processed
+half-configured. What a reset of one domain alone does is given in the interface document,
+section "Clocks and resets", and why the resets are distributed this way in the plan, section
+"Reset and test".
+
+Floorplan and pins
+------------------
+
+The four partitions stand in two columns and two rows. The spine, 87 um wide, runs the full die
+height between the columns, and a 10 um channel separates the rows. The ring SRAMs fill the
+spine's north half, the hub sits at the die centre, and the measurement FIFO and AXI bridge lie
+along the south edge.
+
+The flow's pin placer puts the top's signal pins within two regions:
+
+=================================================  ==========================================  ==========
+Pins                                               Region                                      Layers
+=================================================  ==========================================  ==========
+``sample_clk``, ``sample_rst_n``, ``sample_data``  west edge, within the channel between the    M4, M6
+                                                   two western partitions
+every other signal pin                             south edge, under the spine                 M5, M7
+=================================================  ==========================================  ==========
+
+The exact pin positions are those of the routed top (its DEF and GDS).
+
+The partition is drawn for the south-west slot and placed in four orientations, so that its pin
+window always faces the die centre:
+
+==============  ===========  ==========  ===========================================
+Instance        Orientation  Slot        Pin window in the top
+==============  ===========  ==========  ===========================================
+``u_cluster0``  R0           south-west  east edge, north end
+``u_cluster1``  MX           north-west  east edge, south end
+``u_cluster2``  MY           south-east  west edge, north end
+``u_cluster3``  R180         north-east  west edge, south end
+==============  ===========  ==========  ===========================================
+
+Each partition is placed at the outer corner of its quadrant and then moved north or south by a
+fraction of a micron, until the centre of every one of its pins lies on a routing track of the
+top. The partition's signal pins are on the east edge of its own outline, within the 60 um nearest
+the die centre, on M4 and M6. Its supply pins are on M6. Because the four placements only mirror the
+master, the pins and the port budgets are written once and hold in every placement (budget
+document, section "Flat timing"). The hand-off views carry one pin table for each orientation,
+with every pin's layer, edge, offset and centre in the top's coordinates.
+
+Routing layers
+--------------
+
+=======  =========================================  ===================================================
+Layer    Partition                                  Top
+=======  =========================================  ===================================================
+M1       cell pins, grid rails                      cell pins and grid rails in the spine
+M2       signals, grid rails                        signals and grid rails in the spine
+M3, M4   signals                                    signals in the spine
+M5, M6   signals, grid straps, supply pins on M6    signals and grid straps in the spine
+M7       not used                                   signals over the whole die, the only signal layer
+                                                    over the partitions, and grid straps
+M8, M9   not used                                   grid only
+=======  =========================================  ===================================================
+
+ASAP7 has nine metal layers and the block uses all of them, so no SoC signal can be routed over
+it.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. The SoC feeds each rail
+through one via point every 40 um, in both directions, on the block's M9 straps.
+``scripts/power_sources.py`` writes the points from the routed top into the top's sign-off
+settings (``signoff/trk_top.toml``, ``[power]``), and the IR drop analysis holds them at the
+supply voltage.
+
+==========  ======================  =============  ===============  =========================
+Layer       Level                   Width          Pitch per rail   Joins
+==========  ======================  =============  ===============  =========================
+M1, M2      both                    0.018 um       0.54 um          cell rails
+M5          both                    0.12 um        5.4 um           M2, and the SRAMs' M4
+M6          both                    0.288 um       4.32 um          M5, and holds the partition's pins
+M7          top                     0.544 um       5.4 um           M6 of the spine and the partitions
+M8          top                     2.0 um         10 um            M7
+M9          top                     2.0 um         10 um            M8, and the feed points
+==========  ======================  =============  ===============  =========================
+
+The partition's grid ends on M6, where its supply pins are. At the top the current spreads from
+the feed points along M9 and M8 and comes down through M7 to the partitions' M6 pins, so these
+three layers set the top's drop. 2 um is the widest strap that the rules allow on M8 and M9, and
+the M7 straps leave about four fifths of M7 to the signals that cross the partitions.
+
+The specification allows 3% static drop per rail and shares it as 1.0% inside each partition
+and 2.0% at the top, because the two levels' drops add. The analysis measures the drops from
+the feed points, so they do not include the SoC's own grid above M9. The plan derives the grid in
+sections "Layers" and "Power".
+
+The plan estimates each partition at about 33 mW (23 mW of SRAM and 10 mW of logic) and the
+top's own logic and SRAMs at about 47 mW, about 180 mW for the block. The sign-off workload runs
+read higher, about 50 mW per partition, which is the figure the top's grid was sized for. Their
+figures are in the final table.
+
+SRAMs
+-----
+
+=======================  =======  ==========================================  =====================
+Macro                    Size     Instances                                   Power (specification)
+=======================  =======  ==========================================  =====================
+``fakeram_256x128``      256x128  1 in each partition                         5 mW
+``fakeram_256x64``       256x64   4 in each partition, 2 at the top (FIFO)    3 mW
+``fakeram7_64x256``      64x256   2 in each partition                         3 mW
+``fakeram7_256x256``     256x256  4 at the top (the ring)                     9 mW
+=======================  =======  ==========================================  =====================
+
+The SRAMs have typical-only timing views. The constraints time them with a 10% derate in place
+of the 5% that the cells carry, and their power is the specification's fixed figure per macro.
+Every figure that rests on these views (slack on paths into and out of an SRAM, power and IR
+drop) is an estimate.
+
+Test
+----
+
+The block has full scan with SDFH flops and no ``test_mode`` pin. The reset synchronizers have no
+test bypass. Their flops are scan flops, so scan controls every reset through them in capture,
+and shift does not depend on the resets. Clock gates are ICG cells whose test enable is
+``scan_en``.
+
+=====================  =================================  ===========================================
+Pins                   Functional mode (``func``)         Shift mode (``shift``)
+=====================  =================================  ===========================================
+``scan_en``            held at 0                          1 while shifting, timed at 4.0 ns
+``scan_in[11:0]``      held at 0                          chain inputs, timed at 4.0 ns
+``scan_out[11:0]``     driven 0 (gated by ``scan_en``)    chain outputs, timed at 4.0 ns
+the three clocks       1.111, 2.222 and 10 ns             each 10 ns (100 MHz) from the tester
+every other port       as in "Port timing"                timed at 4.0 ns against its own clock
+=====================  =================================  ===========================================
+
+=========  ===========================  ===================================================
+Chains     Ports                        Contents
+=========  ===========================  ===================================================
+0 to 7     ``scan_in[7:0]`` to          chain k of ``u_cluster0``, ``u_cluster1``,
+           ``scan_out[7:0]``            ``u_cluster2`` and ``u_cluster3`` in series
+8 to 11    ``scan_in[11:8]`` to         the top's own flops, one clock domain a chain
+           ``scan_out[11:8]``
+=========  ===========================  ===================================================
+
+The partition has eight chains of its own on its ``scan_in[7:0]`` and ``scan_out[7:0]``. The
+flow stitches the chains of each level by location after global placement, so their lengths come
+from the layout and are given in the final table.
+
+Hand-off views
+--------------
+
+``make signoff`` builds everything from a clean checkout. It takes both levels through synthesis
+and layout to GDS, writes the partition's abstract, runs the whole sign-off of the partition and
+then of the top, runs the project's own checks, and ends with ``make handoff``. The tools
+document lists which tool runs each step.
+
+``make handoff`` writes ``build/handoff`` from the final databases. It lays nothing out again.
+GDS, netlists, SPEF, LEF and Liberty are byte copies, and the SDC files and pin tables are derived
+from the same databases and checked. If the flat timing reports are missing or older than a final
+netlist, it runs the flat timing first. It refuses to run if the partition's abstract is older
+than its final netlist or if a flat timing session did not end, and it removes
+``build/handoff`` whenever it fails, so that no stale view stays behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File under ``build/handoff`` (``LEVEL`` is ``trk_cluster`` or ``trk_top``)
+     - Contents
+   * - ``LEVEL/LEVEL.gds``
+     - final GDS, the top's with the four partitions merged
+   * - ``trk_cluster/trk_cluster.lef``
+     - the partition's abstract, on which the top was laid out
+   * - ``trk_cluster/trk_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the partition's timing model at SS, TT and FF, written from its functional SDC without the
+       driving cells
+   * - ``LEVEL/LEVEL.v``
+     - final netlist
+   * - ``LEVEL/LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the level's one extraction, under each corner's name
+   * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL/LEVEL.shift.sdc``
+     - stand-alone constraints of each mode
+   * - ``flat/slow.*.rpt``, ``flat/fast.*.rpt``, ``flat/*.summary.txt``
+     - flat timing at SS and FF: worst setup and hold paths, port budget table, port register
+       skew table and the closing lines
+   * - ``pins/trk_cluster.pins.R0.csv`` (and ``MX``, ``MY``, ``R180``), ``pins/checks.txt``
+     - the partition's pins as placed in each orientation, and their checks
+   * - ``README.rst``, ``SHA256SUMS``
+     - every file with its size, source and digest, and the results of the checks
+
+Each SDC is the timer's own ``write_sdc`` (OpenSTA) of the project's mode constraints, applied as
+after the clock tree with propagated clocks. The written file sources nothing. The port delays
+that the project places at the mean clock arrival stand as plain input and output delays with
+``-reference_pin`` on the chosen register clock pin, so the SDC must be loaded with its netlist
+and SPEF and with propagated clocks. Each written SDC is read back in a fresh session with the
+views of the folder, and its clocks, port delays, unconstrained endpoints and worst and total
+slack at every corner must equal those of the session that wrote it. ``make handoff-check``
+repeats that read-back on an existing folder.
+
+The pin tables are computed from the partition's final DEF and each instance's place and
+orientation in the top's DEF. Their checks confirm that the abstract has the DEF's outline and pin
+shapes, that every pin faces the die centre, and that the top's routed net of every pin touches
+the pin shape where the table puts it. KLayout checks that the partition cells in the top's GDS
+have the partition GDS's shapes, and that the four instances sit where the top's DEF puts them.
+
+The ASAP7 extraction rules hold one model only, with no variant per corner. Each level is
+therefore extracted once, and its three SPEF files are byte copies of that one extraction, named
+by corner. The corners differ in their Liberty, not in their wires. The hand-off stops if the
+rules ever hold more than one model, since each corner would then need an extraction of its own.
+
+Known limits
+------------
+
+* The block is not signed off. The machine's ``signoff`` command is the project's sign-off, and
+  only ``SIGNOFF PASS`` signs a level off. The partition gave ``SIGNOFF PASS`` (run
+  ``signoff_head``). The top gave ``SIGNOFF OPEN`` on the reset crossing item alone, which read
+  each partition by its timing view and followed the sample reset through the former test bypass
+  (run ``signoff_top``). Both runs were made on layouts that predate the reset distribution
+  described above, which still had ``test_mode``. The current layouts have had flat timing
+  (budget document, section "Flat timing") and no whole sign-off run yet.
+* The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
+* Each level has one extraction, read at every corner, because the kit's rules have one model.
+* The hand-off carries no abstract and no timing model of ``trk_top`` itself. The partition has
+  both, and the top has its GDS, netlist, SPEF and constraints.
+* The DRC deck ran on 259 of the top's 1,292 windows, as sign-off draws them, and found no
+  marker in the rules it judges. The 312,628 markers of 14 stock rules, which the kit's own blocks
+  also break, are not judged (run ``signoff_top``).
+* Hold is thin at FF. Flat timing of the current layouts has +5.7 ps of hold at FF, and each
+  level keeps a 10 ps hold margin in its own flow because flat hold reads a few ps worse than
+  either level alone.
+* The scan shift check runs on zero-delay cell models. It shows the chains' order and
+  connections, and the hold timing of shift is left to sign-off's ``shift`` mode. The netlist
+  epoch check and the four-state run drive no AXI reads and no cluster traffic, and the reset cone
+  check judges logic only, not glitches or timing on the reset paths (record of the own checks,
+  section "Not checked").
+* The own bench of the core reset registers has passed on the RTL and the synthesized netlists
+  (testbench README, section "Core reset"). A run on the routed netlists is not recorded.
+* Some cases cannot be seen at the pins, and the testbench checks their consequences instead. The
+  list is in the testbench README, section "Limits". Among them, the release of the top's core
+  logic is bounded only from below in the sign-off runs, and the channel marks are tested only
+  with a waiting dump record.
+* Two mutants survive, and the testbench README shows that neither can change an output: a
+  Booth digit decode term in the partition's multiplier, and the condition under which the AXI
+  half of the bridge clears its held write data.
+* A write that waits on the AXI ports through a core reset has its data taken during the reset,
+  once the write ahead of it has been answered, while its address handshake waits for the
+  release. An access that the bridge has taken but not yet passed to the core half when a core
+  reset starts is answered ``SLVERR`` (interface document, section "Clocks and resets").
+* Every finding of the design review, the later weakness W1 and the reset findings C1 and C2
+  among them, has its fix in the design and a run that covers it (design review document).
+
+Figures at hand-off
+-------------------
+
+Each figure names its run. The sign-off runs (``signoff_head`` and ``signoff_top``) were made at
+the frozen RTL on layouts before the reset distribution change, and the flat timing on the
+current layouts (flat timing of the closure layouts, own checks). Slack, power and IR drop rest
+on the SRAMs' typical-only views and are estimates.
+
+==============================================  ================================================  ===============================
+Figure                                          Value                                             Run
+==============================================  ================================================  ===============================
+partition die                                   122.36 x 183.06 um                                ``signoff_head``
+top die                                         332.86 x 377.19 um (125,550 um2)                  ``signoff_top``
+partition slack, every mode and corner          setup +71.4 ps, hold +6.3 ps                      ``signoff_head``
+top slack, every mode and corner                setup +62.8 ps, hold +7.0 ps (``shift``, FF)      ``signoff_top``
+flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     flat timing of the closure
+                                                                                                  layouts (own checks)
+flat slack at FF                                setup +435.0 ps, hold +5.7 ps                     same
+partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
+                                                +381.6 ps (SS), least hold +33.6 ps (FF)
+port register skew                              36.7 ps at SS, 28.7 ps at FF, limit 55.6 ps       same
+partition power, workload                       49.8 mW                                           ``signoff_head``
+block power with its four partitions, workload  260.7 mW                                          ``signoff_top``
+partition IR drop (limit 1.0%)                  0.42% VDD, 0.33% VSS                              ``signoff_head``
+top IR drop (limit 2.0%)                        1.43% VDD, 1.32% VSS                              ``signoff_top``
+both levels added (limit 3%)                    about 1.85% VDD, 1.65% VSS                        ``signoff_head``,
+                                                                                                  ``signoff_top``
+feed points                                     81 a rail, 40 um apart both ways                  ``signoff_top``
+DRC markers judged                              0 at both levels                                  ``signoff_head``,
+                                                                                                  ``signoff_top``
+scan flops and chains                           partition 8 chains, 5,378 flops, and top 12       own checks at the frozen RTL
+                                                chains, 26,154 flops, with chains 0 to 7
+                                                holding 2,692 and 2,668
+==============================================  ================================================  ===============================

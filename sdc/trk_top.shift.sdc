@@ -24,24 +24,31 @@ source /opt/signoff/sdc.tcl
 
 # AXI4-Lite
 set axi_outside [at_mean_arrival axi_clk]
-set_input_delay {*}$axi_outside -max 4000 [get_ports {s_axi_* axi_rst_n} -filter "direction == input"]
-set_input_delay {*}$axi_outside -min 0 [get_ports {s_axi_* axi_rst_n} -filter "direction == input"]
+set_input_delay {*}$axi_outside -max 4000 [get_ports s_axi_* -filter "direction == input"]
+set_input_delay {*}$axi_outside -min 0 [get_ports s_axi_* -filter "direction == input"]
 set_output_delay {*}$axi_outside -max 4000 [get_ports s_axi_* -filter "direction == output"]
 set_output_delay {*}$axi_outside -min 0 [get_ports s_axi_* -filter "direction == output"]
 
 # samples
 set sample_outside [at_mean_arrival sample_clk]
-set_input_delay {*}$sample_outside -max 4000 [get_ports {sample_data* sample_rst_n}]
-set_input_delay {*}$sample_outside -min 0 [get_ports {sample_data* sample_rst_n}]
+set_input_delay {*}$sample_outside -max 4000 [get_ports sample_data*]
+set_input_delay {*}$sample_outside -min 0 [get_ports sample_data*]
 
-# scan, test, resets and the rest, on the core clock
+# scan and the rest, on the core clock
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n scan_en scan_in*}]
+set core_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_outside -max 4000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set core_outputs [get_ports {irq timemark scan_out*}]
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# resets
+# Each reset pin is asynchronous in this mode too and enters only its domain's two-flop
+# synchronizer, so it is bounded by one shift period and has no hold check. The tester holds the
+# resets while it shifts.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n sample_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n sample_rst_n}]
 
 # sample to core crossing
 # A captured row is held for 16 sample clocks while its toggle passes a two-flop synchronizer,

@@ -32,7 +32,7 @@ for stage in synth final; do
   fi
 
   rm -rf "$out/$stage"
-  verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -DNETLIST --top-module $bench \
+  verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style -DNETLIST -Itb --top-module $bench \
     --Mdir "$out/$stage" -o Vbench "$build/checks/cells/asap7_cells.v" tb/cells/ICGx1_ASAP7_75t_R.sv models/*.sv \
     ${netlists[$stage]} tb/$bench.sv > "$out/$stage.build.log" 2>&1 \
     || { tail -20 "$out/$stage.build.log"; echo "$tag: $stage FAIL bench did not build"; failures=$((failures + 1)); continue; }

@@ -3,25 +3,9 @@
 
 module trk_reset_netlist_tb;
 
-  logic core_clk = 1'b0;
-  logic axi_clk = 1'b0;
-  logic sample_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
-  logic sample_rst_n = 1'b0;
-  logic [15:0] sample_data = '0;
-  int errors = 0;
+`include "trk_netlist_clocks.svh"
 
-  initial forever begin
-    #0.5555 core_clk = 1'b1;
-    axi_clk = ~axi_clk;
-    #0.5555 core_clk = 1'b0;
-  end
-  initial begin
-    #3.217;
-    forever #5 sample_clk = ~sample_clk;
-  end
-  always @(posedge sample_clk) sample_data <= 16'($urandom);
+  int errors = 0;
 
   trk_top dut (
     .core_clk, .axi_clk, .sample_clk, .core_rst_n, .axi_rst_n, .sample_rst_n,

@@ -122,8 +122,8 @@ Id     Failing case                                    Severity  Fix            
 =====  ==============================================  ========  ==================================================  ==========================
 C1     A bypass that lets the pin assert the reset     medium    No bypass at all: the synchronizers' flops are      top crossings item in
        only in test mode (``!synced | test_mode &                scan flops and the resets are synchronous, so scan  sign-off, ``make
-       !pin``) maps to an OA22 that leaves the pin on            controls every reset through them; ``test_mode`` is reset-cone`` with its
-       a path with ``test_mode`` at 0, like the first            removed                                             bad-input case
+       !pin``) maps to an OA22 that leaves the pin on            controls every reset through them; ``test_mode``    reset-cone`` with its
+       a path with ``test_mode`` at 0, like the first            is removed                                          bad-input case
        pass's OA222
 C2     The copy of the core reset falls on an          low       The AXI half's view starts at the synchronizer's    ``reset_core`` (a write and
        ``axi_clk`` edge; the AXI half registers                  output, two core cycles ahead of the copy, and      a read waiting when the

@@ -305,20 +305,18 @@ rules ever hold more than one model, since each corner would then need an extrac
 Known limits
 ------------
 
-* The block is not signed off. The machine's ``signoff`` command is the project's sign-off, and
-  only ``SIGNOFF PASS`` signs a level off. The partition gave ``SIGNOFF PASS`` (run
-  ``signoff_head``). The top gave ``SIGNOFF OPEN`` on the reset crossing item alone, which read
-  each partition by its timing view and followed the sample reset through the former test bypass
-  (run ``signoff_top``). Both runs were made on layouts that predate the reset distribution
-  described above, which still had ``test_mode``. The current layouts have had flat timing
-  (budget document, section "Flat timing") and no whole sign-off run yet.
+* Both levels are signed off: the partition and the top each gave ``SIGNOFF PASS`` in a whole
+  run on the layouts built after the reset distribution change (run ``signoff_closure``). No
+  release build from a clean clone has been run yet.
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
 * The hand-off carries no abstract and no timing model of ``trk_top`` itself. The partition has
   both, and the top has its GDS, netlist, SPEF and constraints.
 * The DRC deck ran on 259 of the top's 1,292 windows, as sign-off draws them, and found no
-  marker in the rules it judges. The 312,628 markers of 14 stock rules, which the kit's own blocks
-  also break, are not judged (run ``signoff_top``).
+  marker in the rules it judges. The 313,137 markers of 13 stock rules, which the kit's own blocks
+  also break, are not judged (run ``signoff_closure``).
+* The top's GDS holds the partition's standard-cell shapes twice, exactly on top of each other.
+  DRC and LVS passed on it; the cause in the merge has not been looked into.
 * Hold is thin at FF. Flat timing of the current layouts has +5.7 ps of hold at FF, and each
   level keeps a 10 ps hold margin in its own flow because flat hold reads a few ps worse than
   either level alone.
@@ -327,8 +325,8 @@ Known limits
   epoch check and the four-state run drive no AXI reads and no cluster traffic, and the reset cone
   check judges logic only, not glitches or timing on the reset paths (record of the own checks,
   section "Not checked").
-* The own bench of the core reset registers has passed on the RTL and the synthesized netlists
-  (testbench README, section "Core reset"). A run on the routed netlists is not recorded.
+* The own bench of the core reset registers has passed on the RTL and on the synthesized and
+  routed netlists of both levels (record of the own checks).
 * Some cases cannot be seen at the pins, and the testbench checks their consequences instead. The
   list is in the testbench README, section "Limits". Among them, the release of the top's core
   logic is bounded only from below in the sign-off runs, and the channel marks are tested only
@@ -346,34 +344,31 @@ Known limits
 Figures at hand-off
 -------------------
 
-Each figure names its run. The sign-off runs (``signoff_head`` and ``signoff_top``) were made at
-the frozen RTL on layouts before the reset distribution change, and the flat timing on the
-current layouts (flat timing of the closure layouts, own checks). Slack, power and IR drop rest
-on the SRAMs' typical-only views and are estimates.
+Each figure names its run. The sign-off runs are the closure's whole runs on the layouts built
+after the reset distribution change (``signoff_closure``), and the flat timing, scan and IR sums
+come from the own checks on the same layouts. Slack, power and IR drop rest on the SRAMs'
+typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
 Figure                                          Value                                             Run
 ==============================================  ================================================  ===============================
-partition die                                   122.36 x 183.06 um                                ``signoff_head``
-top die                                         332.86 x 377.19 um (125,550 um2)                  ``signoff_top``
-partition slack, every mode and corner          setup +71.4 ps, hold +6.3 ps                      ``signoff_head``
-top slack, every mode and corner                setup +62.8 ps, hold +7.0 ps (``shift``, FF)      ``signoff_top``
-flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     flat timing of the closure
-                                                                                                  layouts (own checks)
+partition die                                   122.53 x 183.33 um (22,463 um2)                   ``signoff_closure``
+top die                                         333.23 x 377.73 um (125,871 um2)                  ``signoff_closure``
+partition slack, every mode and corner          setup +89.7 ps, hold +6.0 ps                      ``signoff_closure``
+top slack, every mode and corner                setup +86.6 ps, hold +8.9 ps                      ``signoff_closure``
+flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     own checks, closure layouts
 flat slack at FF                                setup +435.0 ps, hold +5.7 ps                     same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
                                                 +381.6 ps (SS), least hold +33.6 ps (FF)
 port register skew                              36.7 ps at SS, 28.7 ps at FF, limit 55.6 ps       same
-partition power, workload                       49.8 mW                                           ``signoff_head``
-block power with its four partitions, workload  260.7 mW                                          ``signoff_top``
-partition IR drop (limit 1.0%)                  0.42% VDD, 0.33% VSS                              ``signoff_head``
-top IR drop (limit 2.0%)                        1.43% VDD, 1.32% VSS                              ``signoff_top``
-both levels added (limit 3%)                    about 1.85% VDD, 1.65% VSS                        ``signoff_head``,
-                                                                                                  ``signoff_top``
-feed points                                     81 a rail, 40 um apart both ways                  ``signoff_top``
-DRC markers judged                              0 at both levels                                  ``signoff_head``,
-                                                                                                  ``signoff_top``
-scan flops and chains                           partition 8 chains, 5,378 flops, and top 12       own checks at the frozen RTL
-                                                chains, 26,154 flops, with chains 0 to 7
-                                                holding 2,692 and 2,668
+partition power, workload                       49.8 mW                                           ``signoff_closure``
+block power with its four partitions, workload  261.0 mW                                          ``signoff_closure``
+partition IR drop (limit 1.0%)                  0.36% VDD, 0.36% VSS                              ``signoff_closure``
+top IR drop (limit 2.0%)                        1.43% VDD, 1.29% VSS                              ``signoff_closure``
+both levels added (limit 3%)                    1.79% VDD, 1.65% VSS                              own checks (targets)
+feed points                                     81 a rail, 40 um apart both ways                  ``signoff_closure``
+DRC markers judged                              0 at both levels                                  ``signoff_closure``
+scan flops and chains                           partition 8 chains, 5,444 flops, and top 12       own checks, closure layouts
+                                                chains, 26,422 flops, with chains 0 to 7
+                                                holding 2,724 and 2,708
 ==============================================  ================================================  ===============================

@@ -13,9 +13,11 @@ Ports, registers and protocols are in the interface document. This document
 covers the engine, the correlator, the top's data flow, and the sizes, floorplan,
 clocking and budgets that follow from them.
 
-The RTL is frozen at commit ``a59798f``. A later change to the RTL needs a
-reason from a sign-off report, a review finding or a failing test, and its
-commit names that reason.
+The RTL was frozen at commit ``a59798f`` and changed after the first full pass
+for the reset distribution (review findings C1 and C2) and the weaknesses W1
+and V3. It is frozen again at commit ``9cf5f3b``. A later change to the RTL
+needs a reason from a sign-off report, a review finding or a failing test, and
+its commit names that reason.
 
 Engine
 ------
@@ -563,7 +565,9 @@ Power
 The SRAM estimates are 3 mW per 256x64 or 64x256 and 5 mW per 256x128 or 9 mW
 per 256x256, which gives 23 mW of SRAM in each cluster and 42 mW at the top.
 With about 10 mW of logic per cluster and 5 mW at the top, the die takes about
-180 mW. The 3% static drop allowed per rail is shared as 1.0% inside a
+180 mW. That was the planning figure. Sign-off's workload run measures about
+50 mW per partition at TT, so the logic draws about 27 mW a cluster, and the
+top's power grid is sized for that (section "Layers"). The 3% static drop allowed per rail is shared as 1.0% inside a
 partition and 2.0% at the top, because the two levels' drops add. SLVT cells
 stay at or below 32% of each level's cells.
 

@@ -10,13 +10,16 @@ make target in ``scripts/checks.mk`` and prints one line per figure, starting wi
 Make target            Script                            Bench                             Output under build/
 =====================  ================================  ================================  ====================
 ``flat-timing``        ``scripts/flat_timing.tcl``                                         ``checks/flat``
-``epoch-netlist-sim``  ``scripts/epoch_netlist_sim.sh``  ``tb/trk_epoch_netlist_tb.sv``    ``checks/epoch``
+``epoch-netlist-sim``  ``scripts/netlist_sim.sh epoch``  ``tb/trk_epoch_netlist_tb.sv``    ``checks/epoch``
+``reset-netlist-sim``  ``scripts/netlist_sim.sh reset``  ``tb/trk_reset_netlist_tb.sv``    ``checks/reset``
 ``scan-shift-sim``     ``scripts/scan_shift_sim.sh``     ``tb/trk_scan_tb.sv``             ``checks/scan``
 ``four-state-sim``     ``scripts/four_state_sim.sh``     ``tb/trk_four_state_tb.sv``       ``checks/four_state``
+``reset-cone``         ``scripts/reset_cone.sh``                                           ``checks/reset``
 ``check-targets``      ``scripts/targets.py``                                              (printed)
 =====================  ================================  ================================  ====================
 
-``own-checks`` runs all five. Flat timing runs one sta session a corner.
+``own-checks`` runs them all (the epoch script was ``scripts/epoch_netlist_sim.sh`` until the
+reset bench joined it, and the reset bench and reset cone came later than the first runs). Flat timing runs one sta session a corner.
 
 The netlist benches share cell models that ``scripts/cell_models.sh`` writes from the kit's
 typical Liberty (RVT and SLVT), with the project's clock-gate model beside them.
@@ -281,6 +284,49 @@ Bad inputs, second round
      - routed top with six BUFx2 in the clock of the top's ``meas_ready`` register for
        ``u_cluster1``
      - 146.8 ps at that register, 1 skew miss, exit 1
+
+Runs on the closure layouts
+---------------------------
+
+The reset change removed ``test_mode`` and the partition's synchronizer, and both levels were
+rebuilt (the closure record). Every own check ran again on those layouts: the partition of
+commit ``5839cd6`` and the top rebuilt at ``df5fd2c`` with its new shift constraints, whose
+routed netlist came out the same as before.
+
+======================  ==========================================================================
+Check                   Result
+======================  ==========================================================================
+flat-timing             SS setup +75.5 ps, hold +16.2 ps; FF setup +435.0 ps, hold +5.7 ps.
+                        100 partition-port rows at each corner (four fewer with ``test_mode``
+                        gone), 0 misses. Port register skew 36.7 ps at worst at SS
+                        (``g_cluster[3].u_port.hub_meas_data[30]``) and 28.7 ps at FF, against
+                        55.6 ps, 160 rows each, 0 misses
+epoch-netlist-sim       synthesized and routed: timebase register in cycle 1,495, every port
+                        register 2 cycles and every partition input register 3 cycles after it
+reset-netlist-sim       synthesized and routed: the synchronizer's output, the top's copy stages,
+                        the four hub registers and the four partition input registers follow
+                        the pin model in each of 364 cycles over 19 reset changes; the top's copy
+                        and the four partitions change in the same cycle
+scan-shift-sim          partition: 8 chains, 5,444 flops (seven of 681, one of 677); top: 12
+                        chains, 26,422 flops (chains 0 to 6 of 2,724 and chain 7 of 2,708 through
+                        the four partitions, chains 8 to 11 of 173, 1,975, 1,975 and 523), 0
+                        misses
+four-state-sim          RTL and synthesized netlist: 0 unknown control samples in 500 cycles
+reset-cone              0 misses at both levels. The partition's ``core_rst_n`` reaches only its
+                        input register, and each top reset pin only its synchronizer's first
+                        stage
+check-targets           partition utilization 57.5%, channels 9.83 um, SLVT 11.8% and 1.8%, IR drop
+                        1.79% on VDD and 1.65% on VSS in total (partition 0.36% and 0.36%, top
+                        1.43% and 1.29%), 0 misses
+======================  ==========================================================================
+
+The partition's ``core_rst_n`` is now an ordinary port of the budget table: at SS its top share is
+145 to 325 ps and its inside share about 220 ps, with 528 ps of setup slack at worst
+(``u_cluster3``). The flat timing script lost its special case for the raw reset pin.
+
+The reset cone was seen to fail again with the new rules: in a copy of the routed top, the
+inverter after ``u_sample_reset``'s second stage was fed from the raw ``sample_rst_n`` pin, and the
+check listed six capture registers that the pin then reaches (6 misses, exit 1).
 
 Not checked
 -----------

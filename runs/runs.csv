@@ -22,3 +22,15 @@ ci_1092348,trk_cluster,detailed placement,82.6,0.0,-2.3,,,5012.2,33602,1092348
 signoff_top,trk_top,sign-off (first whole run),72.1,0.0,0.7,,0,2909.4,18278,54bf6c6
 signoff_top,trk_top,final (grid of M8 and M9 at 2 um every 10 um and M7 every 5.4 um),51.5,0.0,10.7,,0,2956.7,18678,d0f2cd1
 signoff_top,trk_top,sign-off (second whole run),62.8,0.0,7.0,,0,2956.7,18678,8a443cd
+closure,trk_cluster,global route without a setup margin,27.2,0.0,10.5,171,,5196.3,35142,d613d1f
+closure,trk_cluster,final without a setup margin,37.3,0.0,7.4,,0,5196.3,35142,d613d1f
+closure,trk_cluster,detailed placement,74.9,0.0,-3.9,,,5064.3,33450,5839cd6
+closure,trk_cluster,clock tree,72.2,0.0,10.0,,,5266.6,35376,5839cd6
+closure,trk_cluster,global route,70.0,0.0,12.1,193,,5320.5,35885,5839cd6
+closure,trk_cluster,final,77.9,0.0,11.6,,0,5320.5,35885,5839cd6
+closure,trk_top,detailed placement,145.8,0.0,16.1,,,2661.5,15385,5839cd6
+closure,trk_top,clock tree,3.5,0.0,10.0,,,2794.0,16654,5839cd6
+closure,trk_top,global route,59.9,0.0,10.4,361,,2884.7,17757,5839cd6
+closure,trk_top,final,75.1,0.0,9.0,,0,2884.7,17757,5839cd6
+signoff_closure,trk_cluster,sign-off (whole run),89.7,0.0,6.0,,0,5320.5,35885,9cf5f3b
+signoff_closure,trk_top,sign-off (whole run),86.6,0.0,8.9,,0,2884.7,17757,df5fd2c

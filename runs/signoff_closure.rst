@@ -126,6 +126,14 @@ mutant 103 on the AXI half's held write data (``req_wdata``), which the testbenc
 be equivalent. DRC judged 259 of the top's 1,292 windows, as the deck samples them, and the
 313,137 markers that it lists lie in 13 rules that stock blocks break too, as before.
 
+Release bars, probe
+-------------------
+
+As a probe ahead of the release, ``signoff run --release`` ran on the same partition build (its
+own output folder, 50 minutes beside the CI run). It gave ``SIGNOFF PASS trk_cluster: 29 passed``,
+with the record check comparing its figures with ``runs/signoff.csv`` (16 of 16 within 2%). This
+is not the release: that needs ``make signoff`` from a clean clone with an empty build folder.
+
 Not checked or still open
 -------------------------
 

@@ -324,6 +324,10 @@ The partition's ``core_rst_n`` is now an ordinary port of the budget table: at S
 145 to 325 ps and its inside share about 220 ps, with 528 ps of setup slack at worst
 (``u_cluster3``). The flat timing script lost its special case for the raw reset pin.
 
+The budget document's tables come from ``scripts/budget_table.py``, which stops on any port that
+misses. It was seen to stop (``FAIL slow: core_rst_n of u_cluster0 reads MISS``, exit 1) on a
+copy of the SS table in which that row was made a miss.
+
 The reset cone was seen to fail again with the new rules: in a copy of the routed top, the
 inverter after ``u_sample_reset``'s second stage was fed from the raw ``sample_rst_n`` pin, and the
 check listed six capture registers that the pin then reaches (6 misses, exit 1).

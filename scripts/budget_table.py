@@ -31,15 +31,16 @@ def fail(text):
     sys.exit(f"budget_table: FAIL {text}")
 
 
+def report_lines(corner, report):
+    for line in open(os.path.join(FLAT, f"{corner}.{report}.rpt")):
+        fields = line.split()
+        if fields and not line.startswith(("#", "port ")):
+            yield line, fields
+
+
 def read_ports(corner):
     rows = {}
-    path = os.path.join(FLAT, f"{corner}.ports.rpt")
-    for line in open(path):
-        if line.startswith("#") or line.startswith("port "):
-            continue
-        fields = line.split()
-        if not fields:
-            continue
+    for line, fields in report_lines(corner, "ports"):
         bit, instance = fields[0], fields[1]
         base = re.sub(r"\[\d+\]$", "", bit)
         if "not timed" in line:
@@ -59,11 +60,7 @@ def read_ports(corner):
 
 def read_skew(corner):
     worst = {}
-    path = os.path.join(FLAT, f"{corner}.port_skew.rpt")
-    for line in open(path):
-        if line.startswith("#") or line.startswith("port "):
-            continue
-        fields = line.split()
+    for line, fields in report_lines(corner, "port_skew"):
         if len(fields) < 4:
             continue
         if "MISS" in line:

@@ -129,10 +129,12 @@ be equivalent. DRC judged 259 of the top's 1,292 windows, as the deck samples th
 Release bars, probe
 -------------------
 
-As a probe ahead of the release, ``signoff run --release`` ran on the same partition build (its
-own output folder, 50 minutes beside the CI run). It gave ``SIGNOFF PASS trk_cluster: 29 passed``,
-with the record check comparing its figures with ``runs/signoff.csv`` (16 of 16 within 2%). This
-is not the release: that needs ``make signoff`` from a clean clone with an empty build folder.
+As a probe ahead of the release, ``signoff run --release`` ran on the same builds of both levels,
+each into an output folder of its own. The partition gave ``SIGNOFF PASS trk_cluster: 29 passed``
+(50 minutes beside a CI run) and the top ``SIGNOFF PASS trk_top: 30 passed`` (51 minutes on
+twelve cores). In both the record check compared the figures with ``runs/signoff.csv`` (16 of 16
+and 17 of 17 within 2%). This is not the release: that needs ``make signoff`` from a clean clone
+with an empty build folder.
 
 Not checked or still open
 -------------------------

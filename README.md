@@ -16,8 +16,9 @@ Both levels are **signed off**: the partition and the top each give
 sources (record `signoff_closure`), and the project's own checks pass on those
 layouts. The RTL changed after the first full pass for the core reset
 distribution (one synchronizer at the top, no test bypass) and two review
-weaknesses, and is frozen again at commit `9cf5f3b`. Release 1.0 from a clean
-build has not been run yet.
+weaknesses, and is frozen again at commit `9cf5f3b`. The release bars
+(`signoff run --release`) also pass at both levels on these builds, but release
+1.0 from a clean clone with an empty build folder has not been run yet.
 
 ## Targets and results
 

@@ -209,15 +209,19 @@ ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
 	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
 ci: ci-function ci-flow check-floorplan-cluster ci-early
 
-# every level from its sources to GDS, then the whole sign-off runs, one at a time, the
-# project's own checks and the hand-off views; the partition's run comes first, since the top's
-# judges it
-.PHONY: signoff
+# every level from its sources to GDS, then the whole sign-off runs, one at a time, with the
+# netlist checks beside them, then the targets (which read the runs' reports) and the hand-off
+# views; the partition's run comes first, since the top's judges it. RELEASE=1 adds the release
+# bars to both runs.
+SIGNOFF_WHOLE = $(SIGNOFF_RUN) $(if $(RELEASE),--release)
+.PHONY: signoff signoff-runs netlist-checks
 signoff: final-cluster abstract-cluster final-top
-	$(SIGNOFF_RUN) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
-	$(SIGNOFF_RUN) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top
-	$(MAKE) own-checks
+	$(MAKE) -j2 --output-sync=line signoff-runs netlist-checks
+	$(MAKE) check-targets
 	$(MAKE) handoff
+signoff-runs:
+	$(SIGNOFF_WHOLE) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
+	$(SIGNOFF_WHOLE) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top
 
 include scripts/checks.mk
 include scripts/handoff.mk

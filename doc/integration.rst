@@ -246,8 +246,9 @@ Hand-off views
 
 ``make signoff`` builds everything from a clean checkout. It takes both levels through synthesis
 and layout to GDS, writes the partition's abstract, runs the whole sign-off of the partition and
-then of the top, runs the project's own checks, and ends with ``make handoff``. The tools
-document lists which tool runs each step.
+then of the top while the own netlist checks run beside them, checks the targets against the
+runs' reports, and ends with ``make handoff``. With ``RELEASE=1`` both sign-off runs also judge
+the release bars. The tools document lists which tool runs each step.
 
 ``make handoff`` writes ``build/handoff`` from the final databases. It lays nothing out again.
 GDS, netlists, SPEF, LEF and Liberty are byte copies, and the SDC files and pin tables are derived

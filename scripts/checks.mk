@@ -6,9 +6,10 @@ ifndef FOUR_STATE_SIM
 include tools/tools.mk
 endif
 
-.PHONY: own-checks flat-timing epoch-netlist-sim reset-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
+.PHONY: own-checks netlist-checks flat-timing epoch-netlist-sim reset-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
 
-own-checks: flat-timing epoch-netlist-sim reset-netlist-sim scan-shift-sim four-state-sim reset-cone check-targets
+own-checks: netlist-checks check-targets
+netlist-checks: flat-timing epoch-netlist-sim reset-netlist-sim scan-shift-sim four-state-sim reset-cone
 
 # One timing session a corner, and a session that ends without its closing line failed. The timer
 # reads its script as it goes, so each session runs a copy to keep edits out of a run.

@@ -59,7 +59,7 @@ SRAMs rest on their typical-only views and are estimates.
 | `make ci` | the checks that run on every landing (this is the test command) |
 | `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make final-cluster`, `make final-top` | clock tree, routing, GDS, extraction and the partition's views |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off runs, the own checks and the hand-off views |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off runs, the own checks and the hand-off views (`RELEASE=1` adds the release bars to the sign-off runs) |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode, flat timing reports and pin tables |
 | `make own-checks` | flat timing with port budgets and port register skew, epoch, reset and scan netlist simulations, four-state run, reset cone, floorplan and IR targets |
 | `make model` | the replay-protocol models (outside CI) |

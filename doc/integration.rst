@@ -306,19 +306,21 @@ rules ever hold more than one model, since each corner would then need an extrac
 Known limits
 ------------
 
-* Both levels are signed off: the partition and the top each gave ``SIGNOFF PASS`` in a whole
-  run on the layouts built after the reset distribution change (run ``signoff_closure``). No
-  release build from a clean clone has been run yet.
+* Release 1.0 (commit ``12a516a``) was built from a clean clone by ``make signoff RELEASE=1``,
+  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_0``).
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
 * The hand-off carries no abstract and no timing model of ``trk_top`` itself. The partition has
   both, and the top has its GDS, netlist, SPEF and constraints.
 * The DRC deck ran on 259 of the top's 1,292 windows, as sign-off draws them, and found no
   marker in the rules it judges. The 313,137 markers of 13 stock rules, which the kit's own blocks
-  also break, are not judged (run ``signoff_closure``).
-* The top's GDS holds the partition's standard-cell shapes twice, exactly on top of each other.
-  DRC and LVS passed on it; the cause in the merge has not been looked into.
-* Hold is thin at FF. Flat timing of the current layouts has +5.7 ps of hold at FF, and each
+  also break, are not judged (run ``release_1_0``).
+* The top's GDS holds the shapes of every standard cell that both levels use twice, exactly on
+  top of each other. The GDS merge reads the standard-cell library and then the partition's GDS,
+  which carries its own copy of each cell it uses, and a cell of the same name takes the shapes
+  of both copies (186 of the partition's 195 cell masters, 22,249 repeated shapes). DRC and LVS
+  pass on it, and only the file is larger. The merge has not been changed.
+* Hold is thin at FF. Flat timing of the release layouts has +5.7 ps of hold at FF, and each
   level keeps a 10 ps hold margin in its own flow because flat hold reads a few ps worse than
   either level alone.
 * The scan shift check runs on zero-delay cell models. It shows the chains' order and
@@ -345,31 +347,30 @@ Known limits
 Figures at hand-off
 -------------------
 
-Each figure names its run. The sign-off runs are the closure's whole runs on the layouts built
-after the reset distribution change (``signoff_closure``), and the flat timing, scan and IR sums
-come from the own checks on the same layouts. Slack, power and IR drop rest on the SRAMs'
-typical-only views and are estimates.
+Every figure comes from the release 1.0 build (run ``release_1_0``): the sign-off figures from
+its two release runs, and the flat timing, scan and IR sums from the own checks of the same
+build. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
 Figure                                          Value                                             Run
 ==============================================  ================================================  ===============================
-partition die                                   122.53 x 183.33 um (22,463 um2)                   ``signoff_closure``
-top die                                         333.23 x 377.73 um (125,871 um2)                  ``signoff_closure``
-partition slack, every mode and corner          setup +89.7 ps, hold +6.0 ps                      ``signoff_closure``
-top slack, every mode and corner                setup +86.6 ps, hold +8.9 ps                      ``signoff_closure``
-flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     own checks, closure layouts
+partition die                                   122.53 x 183.33 um (22,463 um2)                   ``release_1_0``
+top die                                         333.23 x 377.73 um (125,872 um2)                  ``release_1_0``
+partition slack, every mode and corner          setup +89.7 ps, hold +6.0 ps                      ``release_1_0``
+top slack, every mode and corner                setup +86.6 ps, hold +8.9 ps                      ``release_1_0``
+flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     own checks, release build
 flat slack at FF                                setup +435.0 ps, hold +5.7 ps                     same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
                                                 +381.6 ps (SS), least hold +33.6 ps (FF)
 port register skew                              36.7 ps at SS, 28.7 ps at FF, limit 55.6 ps       same
-partition power, workload                       49.8 mW                                           ``signoff_closure``
-block power with its four partitions, workload  261.0 mW                                          ``signoff_closure``
-partition IR drop (limit 1.0%)                  0.36% VDD, 0.36% VSS                              ``signoff_closure``
-top IR drop (limit 2.0%)                        1.43% VDD, 1.29% VSS                              ``signoff_closure``
+partition power, workload                       49.8 mW                                           ``release_1_0``
+block power with its four partitions, workload  261.0 mW                                          ``release_1_0``
+partition IR drop (limit 1.0%)                  0.36% VDD, 0.36% VSS                              ``release_1_0``
+top IR drop (limit 2.0%)                        1.43% VDD, 1.29% VSS                              ``release_1_0``
 both levels added (limit 3%)                    1.79% VDD, 1.65% VSS                              own checks (targets)
-feed points                                     81 a rail, 40 um apart both ways                  ``signoff_closure``
-DRC markers judged                              0 at both levels                                  ``signoff_closure``
-scan flops and chains                           partition 8 chains, 5,444 flops, and top 12       own checks, closure layouts
+feed points                                     81 a rail, 40 um apart both ways                  ``release_1_0``
+DRC markers judged                              0 at both levels                                  ``release_1_0``
+scan flops and chains                           partition 8 chains, 5,444 flops, and top 12       own checks, release build
                                                 chains, 26,422 flops, with chains 0 to 7
                                                 holding 2,724 and 2,708
 ==============================================  ================================================  ===============================

@@ -34,3 +34,7 @@ closure,trk_top,global route,59.9,0.0,10.4,361,,2884.7,17757,5839cd6
 closure,trk_top,final,75.1,0.0,9.0,,0,2884.7,17757,5839cd6
 signoff_closure,trk_cluster,sign-off (whole run),89.7,0.0,6.0,,0,5320.5,35885,9cf5f3b
 signoff_closure,trk_top,sign-off (whole run),86.6,0.0,8.9,,0,2884.7,17757,df5fd2c
+release_1_0,trk_cluster,final,77.9,0.0,11.6,,0,5320.5,35885,12a516a
+release_1_0,trk_top,final,75.1,0.0,9.0,,0,2884.7,17757,12a516a
+release_1_0,trk_cluster,sign-off (release run),89.7,0.0,6.0,,0,5320.5,35885,12a516a
+release_1_0,trk_top,sign-off (release run),86.6,0.0,8.9,,0,2884.7,17757,12a516a

@@ -11,46 +11,67 @@ bridge.
 
 ![routed top level](runs/routed_trk_top.png)
 
-Both levels are **signed off**: the partition and the top each give
-`SIGNOFF PASS` in a whole sign-off run on layouts built from one set of
-sources (record `signoff_closure`), and the project's own checks pass on those
-layouts. The RTL changed after the first full pass for the core reset
-distribution (one synchronizer at the top, no test bypass) and two review
-weaknesses, and is frozen again at commit `9cf5f3b`. The release bars
-(`signoff run --release`) also pass at both levels on these builds, but release
-1.0 from a clean clone with an empty build folder has not been run yet.
+## Release 1.0
+
+Release 1.0 is commit `12a516a` (tag `v1.0`). It was built from a clean clone
+of that commit with an empty build folder by `make signoff RELEASE=1`, which
+takes both levels to GDS, runs the whole sign-off of each level with the
+release bars, runs the own checks and writes the hand-off views (record
+`release_1_0`, 2 h 29 min in all).
+
+| Level | Verdict | Checks | Setup | Hold |
+|---|---|---|---|---|
+| `trk_cluster` (partition) | **SIGNOFF PASS** | 29 passed, release bars included | +89.7 ps | +6.0 ps |
+| `trk_top` (top with four partitions) | **SIGNOFF PASS** | 30 passed, release bars included | +86.6 ps | +8.9 ps |
+
+The three exit criteria are met by the same build. Flat timing of both levels
+together has positive setup and hold at SS and FF, every partition port is
+within its budget in all four placements (one table per corner in the budget
+document), and the epoch strobe reaches all four clusters in the same cycle in
+netlist simulation of the synthesized and the routed netlists. The routed
+netlists, DEF and SPEF of the release are byte-identical to those of the
+closure build. The RTL is frozen at commit `9cf5f3b`.
+
+The release has known weaknesses, listed in full in the integration notes
+(section "Known limits"). Flat hold at FF is +5.7 ps, positive but under the
+10 ps margin that each level keeps in its own flow. The SRAMs have
+typical-only views, so slack through them, power and IR drop are estimates.
+The top's GDS holds the shapes of every standard cell that both levels use
+twice, exactly on top of each other (DRC and LVS pass on it). Two mutants
+survive, and the testbench README argues each equivalent.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). Both
-levels were rebuilt after the reset change from commit `5839cd6` (the top's
-shift constraints at `df5fd2c`, which left its routed netlist as it was), and
-the whole sign-off runs are those of the closure record. Figures that touch the
-SRAMs rest on their typical-only views and are estimates.
+Every figure comes from the release build (record `release_1_0`), from the
+sign-off report of the level, the own checks or the testbench as the last
+column says. Figures that touch the SRAMs rest on their typical-only views and
+are estimates.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +89.7 ps setup, +6.0 ps hold; top +86.6 ps setup, +8.9 ps hold | `signoff_closure` |
-| Flat setup and hold at SS and FF | slack at least 0 | SS setup +75.5 ps, hold +16.2 ps; FF setup +435.0 ps, hold +5.7 ps | `own_checks` (closure layouts) |
-| Partition port budgets in flat timing, all four placements | every port within its budget | 100 port rows at each corner, 0 misses at SS and FF (table in the budget document) | `own_checks` |
-| Port register skew across each partition boundary, flat | within 5% of the period (55.6 ps) | 36.7 ps at worst at SS, 28.7 ps at FF, 160 rows each | `own_checks` |
-| Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | `own_checks` |
-| Core reset release | every `core_clk` register in the same cycle | same cycle at the top's copy and the four partitions' input registers, on the synthesized and routed netlists (19 reset changes, 364 cycles compared); checked at the pins in every testbench run | `own_checks`, testbench `reset_core` |
-| Scan chains | every chain shifts, partitions' chains reachable from the top | 8 partition chains (5,444 flops) and 12 top chains (26,422 flops) shift at their stitched lengths; top chains 0 to 7 pass all four partitions | `own_checks` |
-| Control outputs after reset | none unknown | 0 unknown samples in 500 cycles, RTL and synthesized netlist | `own_checks` |
+| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +89.7 ps setup, +6.0 ps hold; top +86.6 ps setup, +8.9 ps hold | sign-off `slack` |
+| Flat setup and hold at SS and FF | slack at least 0 | SS setup +75.5 ps, hold +16.2 ps; FF setup +435.0 ps, hold +5.7 ps | own check `flat-timing` |
+| Partition port budgets in flat timing, all four placements | every port within its budget | 100 port rows at each corner, 0 misses at SS and FF (tables in the budget document) | own check `flat-timing` |
+| Port register skew across each partition boundary, flat | within 5% of the period (55.6 ps) | 36.7 ps at worst at SS, 28.7 ps at FF, 160 rows each | own check `flat-timing` |
+| Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | own check `epoch-netlist-sim` |
+| Core reset release | every `core_clk` register in the same cycle | same cycle at the top's copy and the four partitions' input registers, on the synthesized and routed netlists (19 reset changes, 364 cycles compared); checked at the pins in every testbench run | own check `reset-netlist-sim`, testbench `reset_core` |
+| Scan chains | every chain shifts, partitions' chains reachable from the top | 8 partition chains (5,444 flops) and 12 top chains (26,422 flops) shift at their stitched lengths; top chains 0 to 7 pass all four partitions | own check `scan-shift-sim` |
+| Control outputs after reset | none unknown | 0 unknown samples in 500 cycles, RTL and synthesized netlist | own check `four-state-sim` |
 | Correlator load, live tracking of 64 channels | under 50% | 44.71% | testbench `workload` |
 | Updates per cycle in a replay burst | at least 0.95 | 0.956 | testbench `workload` |
-| Partition utilization | 56% | 57.5% routed (cells, taps and SRAMs over the core) | `own_checks` (targets) |
-| Channels between partitions | at most 10 um | 9.83 um | `own_checks` (targets) |
-| SLVT share | at most 32% per level | 11.8% partition, 1.8% top | `own_checks` (targets) |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.36% VDD, 0.36% VSS; top 1.43% VDD, 1.29% VSS; 1.79% VDD and 1.65% VSS in total | `signoff_closure` |
-| Partition cells | about 26,000 (at most 52,000 by the limits) | 31,284 synthesized with TAPS = 3, 35,885 routed | `signoff_closure` |
-| Top cells | about 10,000 (at most 20,000 by the limits) | 12,439 synthesized, 17,757 routed | `signoff_closure` |
-| Partition die | at most 22,600 um2, about 1.5:1 | 122.53 x 183.33 um, 22,463 um2, 1.50:1 | `signoff_closure` |
-| Top die | at most 126,500 um2 | 333.23 x 377.73 um, 125,871 um2 | `signoff_closure` |
-| Routing | no DRC marker | 0 router markers at both levels; 0 judged DRC markers at both levels (the deck's sampled windows) | `signoff_closure` |
-| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**; top: **SIGNOFF PASS** | `signoff_closure` |
-| Testbench | every run passes | 12 of 12 runs pass. Partition: 99.5% of lines, 99.1% of branches, 96.7% of mutants and 100% of control mutants caught; top: 99.6%, 99.1%, 100% and 95% (the one control survivor is argued equivalent in the testbench README) | `signoff_closure` |
+| Partition utilization | 56% | 57.5% routed (cells, taps and SRAMs over the core) | own check `check-targets` |
+| Channels between partitions | at most 10 um | 9.83 um | own check `check-targets` |
+| SLVT share | at most 32% per level | 11.8% partition, 1.8% top | own check `check-targets` |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.36% VDD, 0.36% VSS; top 1.43% VDD, 1.29% VSS; 1.79% VDD and 1.65% VSS in total | sign-off `ir`, own check `check-targets` |
+| Power (workload, TT) | reported | 49.8 mW per partition, 261.0 mW in all | sign-off `power` |
+| Partition cells | about 26,000 (at most 52,000 by the limits) | 31,284 synthesized with TAPS = 3, 35,885 routed | sign-off figures |
+| Top cells | about 10,000 (at most 20,000 by the limits) | 12,429 synthesized, 17,757 routed | sign-off figures |
+| Partition die | at most 22,600 um2, about 1.5:1 | 122.53 x 183.33 um, 22,463 um2, 1.50:1 | sign-off `goals` |
+| Top die | at most 126,500 um2 | 333.23 x 377.73 um, 125,872 um2 | sign-off `goals` |
+| Routing | no DRC marker | 0 router markers at both levels; 0 judged DRC markers at both levels (the top's deck ran on 259 of 1,292 windows, as sign-off draws them) | sign-off `routing`, `drc` |
+| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**; top: **SIGNOFF PASS**, both with the release bars | sign-off verdict |
+| Testbench | every run passes | 12 of 12 runs pass. Partition: 99.5% of lines, 99.1% of branches, 96.7% of mutants and 100% of control mutants caught; top: 99.6%, 99.1%, 100% and 95% (the one control survivor is argued equivalent in the testbench README) | sign-off `bench`, `coverage`, `mutants` |
+| Hand-off views | every view built and read back | 35 files (494 MB); each SDC read back in a fresh timer session with the same slack at three corners; pins of all four placements face the die centre | `make handoff` |
 
 ## Using the repository
 

@@ -89,8 +89,9 @@ Mutants / control mutants caught  96.7% / 100%                100% / 95%
 ================================  ==========================  ==========================
 
 The synthesized and routed netlists, the DEF and the SPEF of both levels are byte-identical to
-those of the closure build (``signoff_closure``). The GDS files differ in their structure
-timestamps only, and a geometry comparison of each level found no difference.
+those of the closure build (``signoff_closure``). The GDS files are not byte-identical (1,164
+bytes of the partition's differ, which was not traced further), but a geometry comparison of each
+level (KLayout's layout diff) found no difference.
 
 Own checks
 ----------

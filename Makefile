@@ -38,7 +38,7 @@ CLUSTER_SETTINGS = flow/trk_cluster/config.mk flow/common.mk sdc/trk_cluster.fun
 TOP_SETTINGS = flow/trk_top/config.mk flow/common.mk sdc/trk_top.func.sdc sdc/trk_top.shift.sdc tools/tools.mk
 
 .PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster final-cluster abstract-cluster
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top ci-flow
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top ci-flow
 
 # Detailed routing starts only when global route leaves setup within this many ps of zero.
 ROUTE_WNS_FLOOR ?= -20
@@ -55,8 +55,9 @@ $(C)/synth.v: $(C)/synth.hash
 synth-cluster: $(C)/synth.v
 
 # Layout stages of one level, from the floorplan to GDS: $(call layout_stages,SHORT,PREFIX,LEVEL,DIR).
-# PREFIX_RESULTS, _FLOW and _SETTINGS name the level's flow; PREFIX_FLOORPLAN_NEEDS and _FINAL_NEEDS
-# are built first, and PREFIX_FLOORPLAN_INPUTS and _GRT_INPUTS join those stages' stamps.
+# PREFIX_RESULTS, _FLOW and _SETTINGS name the level's flow, PREFIX_FLOORPLAN_NEEDS is built first,
+# PREFIX_FLOORPLAN_INPUTS and _GRT_INPUTS join those stages' stamps, and PREFIX_LEFS and
+# _GDS_SOURCES feed the GDS.
 define layout_stages
 # floorplan, macros, taps, power grid and scan flops
 $$($(4))/floorplan.hash: $$($(4))/synth.v $$($(2)_FLOORPLAN_NEEDS) FORCE
@@ -107,25 +108,43 @@ $$($(2)_RESULTS)/5_route.odb: $$($(4))/route.hash
 	@{ grep -E 'DRT-0199' $$($(4))/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $$($(4))/route.log; } | tee $$($(4))/route.rpt
 route-$(1): $$($(2)_RESULTS)/5_route.odb
 
-# final report, GDS and the sign-off files
-$$($(4))/final.hash: $$($(2)_RESULTS)/5_route.odb $$($(2)_FINAL_NEEDS) FORCE
-	$$(call stamp,$$@,$$< $$($(2)_FINAL_NEEDS) $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
-$$($(4))/final.gds: $$($(4))/final.hash
-	$$($(2)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $$($(4))/final.log 2>&1 || { tail -30 $$($(4))/final.log; exit 1; }
+# final report and the sign-off files
+$$($(4))/final.hash: $$($(2)_RESULTS)/5_route.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
+$$($(4))/final.def: $$($(4))/final.hash
+	$$($(2)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $$($(4))/final.log 2>&1 || { tail -30 $$($(4))/final.log; exit 1; }
 	@grep -E '^figure' $$($(4))/final.log | tee $$($(4))/final.rpt
 	cp $$($(2)_RESULTS)/6_final.def $$($(4))/final.def
 	cp $$($(2)_RESULTS)/6_final.v $$($(4))/final.v
 	cp $$($(2)_RESULTS)/6_final.spef $$($(4))/final.spef
 	cp $$($(2)_RESULTS)/6_final.sdc $$($(4))/final.sdc
-	cp $$($(2)_RESULTS)/6_final.gds $$@
+
+# GDS: the DEF's own wires, and every cell master once from the first source that draws it
+$$($(4))/gds.hash: $$($(4))/final.def $$($(2)_GDS_SOURCES) FORCE
+	$$(call stamp,$$@,$$($(4))/final.def $$($(2)_GDS_SOURCES) $$($(2)_LEFS) $$(GDS_TECH) flow/merge_gds.py)
+$$($(4))/final.gds: $$($(4))/gds.hash
+	$$(PYTHON_EXE) flow/merge_gds.py --def $$($(4))/final.def --tech $$(GDS_TECH) --lefs "$$($(2)_LEFS)" --top $(3) \
+		--allow-empty 'fakeram.*' --out $$@ $$($(2)_GDS_SOURCES) > $$($(4))/gds.log 2>&1 || { tail -5 $$($(4))/gds.log; exit 1; }
+	@grep '^merge_gds' $$($(4))/gds.log
 final-$(1): $$($(4))/final.gds
 endef
 
-# The top is laid out on the partition's abstract and merges its GDS.
+# LEF views of each level, for the checks, pictures and GDS that read a DEF
+LEF_DIR = $(PLATFORM_DIR)/lef
+BASE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+CLUSTER_LEFS = $(BASE_LEFS) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef)
+TOP_LEFS = $(BASE_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(abspath $(C)/abstract/trk_cluster.lef)
+
+# The top is laid out on the partition's abstract and takes the partition's cells from its GDS.
 TOP_FLOORPLAN_NEEDS = $(C)/abstract/trk_cluster.lef
 TOP_FLOORPLAN_INPUTS = $(C)/abstract/trk_cluster.lef $(wildcard $(C)/abstract/trk_cluster_*.lib)
 TOP_GRT_INPUTS = flow/trk_top.global_route.tcl
-TOP_FINAL_NEEDS = $(C)/final.gds
+
+# GDS sources: the kit's cells at both threshold voltages, and at the top the merged partition
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS = $(foreach vt,R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CLUSTER_GDS_SOURCES = $(KIT_GDS)
+TOP_GDS_SOURCES = $(KIT_GDS) $(C)/final.gds
 
 $(eval $(call layout_stages,cluster,CLUSTER,trk_cluster,C))
 $(eval $(call layout_stages,top,TOP,trk_top,T))
@@ -142,6 +161,16 @@ $(C)/abstract/trk_cluster.lef: $(C)/abstract.hash
 	done
 	@grep -h '^abstract' $(C)/abstract_*.log
 abstract-cluster: $(C)/abstract/trk_cluster.lef
+
+# the top's abstract LEF for the SoC, with supply pins on the M9 straps
+$(T)/abstract.hash: $(T)/final.gds FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(TOP_SETTINGS) flow/top_abstract.tcl)
+$(T)/abstract/trk_top.lef: $(T)/abstract.hash
+	@mkdir -p $(T)/abstract
+	$(TOP_FLOW) ODB=$(abspath $(TOP_RESULTS))/6_final.odb OUT=$(abspath $@) RUN_SCRIPT=$(CURDIR)/flow/top_abstract.tcl \
+		RUN_LOG_NAME_STEM=top_abstract run > $(T)/abstract.log 2>&1 || { tail -30 $(T)/abstract.log; exit 1; }
+	@grep -h '^top_abstract' $(T)/abstract.log
+abstract-top: $(T)/abstract/trk_top.lef
 
 # CI: partition through global placement, its checks, equivalence with the RTL, and the DEF for
 # the early sign-off run
@@ -176,10 +205,6 @@ synth-top: $(T)/synth.v
 
 
 # floorplan and scan targets of a placed level, and its picture
-LEF_DIR = $(PLATFORM_DIR)/lef
-BASE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
-CLUSTER_LEFS = $(BASE_LEFS) $(foreach macro,$(CLUSTER_MACROS),$(LEF_DIR)/$(macro).lef)
-TOP_LEFS = $(BASE_LEFS) $(foreach macro,$(TOP_MACROS),$(LEF_DIR)/$(macro).lef) $(abspath $(C)/abstract/trk_cluster.lef)
 .PHONY: check-floorplan-cluster check-floorplan-top pictures routed-pictures
 check-floorplan-cluster: $(CLUSTER_RESULTS)/3_place.odb
 	LEVEL=trk_cluster DEF=$(CLUSTER_RESULTS)/3_place.def LEFS="$(CLUSTER_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl > $(C)/check_floorplan.log 2>&1; \
@@ -215,7 +240,7 @@ ci: ci-function ci-flow check-floorplan-cluster ci-early
 # bars to both runs.
 SIGNOFF_WHOLE = $(SIGNOFF_RUN) $(if $(RELEASE),--release)
 .PHONY: signoff signoff-runs netlist-checks
-signoff: final-cluster abstract-cluster final-top
+signoff: final-cluster abstract-cluster final-top abstract-top
 	$(MAKE) -j2 --output-sync=line signoff-runs netlist-checks
 	$(MAKE) check-targets
 	$(MAKE) handoff

@@ -87,7 +87,7 @@ main() {
   # inputs: the final databases, the partition's abstract, the project's SDCs and the flat reports
   missing=()
   for file in $C/final.{gds,v,def,spef} $C/abstract/trk_cluster.lef $C/abstract/trk_cluster_{ss,tt,ff}.lib \
-              $T/final.{gds,v,def,spef}; do
+              $T/final.{gds,v,def,spef} $T/abstract/trk_top.lef; do
     [ -s "$file" ] || missing+=("$file")
   done
   for level in trk_cluster trk_top; do
@@ -100,6 +100,7 @@ main() {
   for file in $C/abstract/trk_cluster.lef $C/abstract/trk_cluster_{ss,tt,ff}.lib; do
     [ "$file" -ot "$C/final.v" ] && fail "$file is older than $C/final.v: make abstract-cluster first"
   done
+  [ "$T/abstract/trk_top.lef" -ot "$T/final.v" ] && fail "$T/abstract/trk_top.lef is older than $T/final.v: make abstract-top first"
   for corner in slow fast; do
     for report in $flat_reports; do
       for netlist in $C/final.v $T/final.v; do
@@ -121,7 +122,7 @@ main() {
 
   # copies of the final views
   copies=("$C/final.gds" trk_cluster/trk_cluster.gds "$C/abstract/trk_cluster.lef" trk_cluster/trk_cluster.lef
-          "$T/final.gds" trk_top/trk_top.gds)
+          "$T/final.gds" trk_top/trk_top.gds "$T/abstract/trk_top.lef" trk_top/trk_top.lef)
   for corner in ss tt ff; do copies+=("$C/abstract/trk_cluster_$corner.lib" "trk_cluster/trk_cluster_$corner.lib"); done
   for level in trk_cluster trk_top; do
     copies+=("$build/$level/final.v" "$level/$level.v")
@@ -142,14 +143,18 @@ main() {
     > "$logs/pins.log" 2>&1 &
   pins_pid=$!
   python3 "$root/scripts/handoff_gds.py" "$work/trk_cluster/trk_cluster.gds" "$work/trk_top/trk_top.gds" "$T/final.def" \
-    > "$logs/gds.log" 2>&1
+    "$PLATFORM_DIR"/gds/asap7sc7p5t_28_{R,SL}_220121a.gds > "$logs/gds.log" 2>&1
   gds_status=$?
   wait $pins_pid
   pins_status=$?
+  python3 "$root/scripts/handoff_top_lef.py" "$work/trk_top/trk_top.lef" "$T/final.def" > "$logs/top_lef.log" 2>&1
+  top_lef_status=$?
   grep -h '^handoff_pins' "$logs/pins.log" | sed 's/^/handoff: /'
   grep -h '^handoff_gds' "$logs/gds.log" | sed 's/^/handoff: /'
+  grep -h '^handoff_top_lef' "$logs/top_lef.log" | sed 's/^/handoff: /'
   [ $pins_status -eq 0 ] || fail "pin table, see $logs/pins.log"
   [ $gds_status -eq 0 ] || fail "GDS check, see $logs/gds.log"
+  [ $top_lef_status -eq 0 ] || fail "top LEF check, see $logs/top_lef.log"
   cp "$logs/pins.log" "$work/pins/checks.txt"
 
   run_sdc_jobs "$work" "write check" || fail "an SDC does not read back as written, see $logs"

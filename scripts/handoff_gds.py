@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Checks of the two GDS views: python3 scripts/handoff_gds.py PARTITION_GDS TOP_GDS TOP_DEF
+"""Checks of the two GDS views: python3 scripts/handoff_gds.py PARTITION_GDS TOP_GDS TOP_DEF KIT_GDS ...
 
 - the partition's GDS has the one top cell trk_cluster, the top's the one top cell trk_top;
 - the top holds the partition four times, each where and as the top's DEF places it;
 - the partition in the top's GDS is merged: its cell tree and the shapes of every cell in it equal
-  the partition's own GDS (an abstract or empty cell would differ).
+  the partition's own GDS (an abstract or empty cell would differ);
+- no cell of either file repeats a shape on its layer, except where the kit's own cell draws it
+  so: each kit cell must hold exactly the kit's shapes, and those repeats are listed apart.
 Ends with 'handoff_gds: ok' or 'handoff_gds: FAIL ...' and exit 1.
 """
 
+import collections
 import os
 import sys
 
@@ -34,36 +37,96 @@ def read(path, top):
     return layout
 
 
+def outline(shape):
+    """A shape's geometry, the same for a box and the polygon that draws it."""
+    return f"text {shape.text}" if shape.is_text() else f"polygon {shape.polygon}"
+
+
+def cell_shapes(layout, cell):
+    """{layer: Counter of geometries} of one cell's own shapes."""
+    layers = {}
+    for layer in layout.layer_indexes():
+        shapes = collections.Counter(outline(shape) for shape in cell.shapes(layer).each())
+        if shapes:
+            layers[str(layout.get_info(layer))] = shapes
+    return layers
+
+
 def tree(layout, name):
-    """{cell name: {layer: set of shapes}} of a cell and every cell below it, and the number of shapes
-    that repeat another of their cell and layer."""
+    """{cell name: {layer: Counter of shapes}} of a cell and every cell below it."""
     cell = layout.cell(name)
+    return {layout.cell(index).name: cell_shapes(layout, layout.cell(index))
+            for index in [cell.cell_index()] + list(cell.called_cells())}
+
+
+def kit_cells(paths):
     found = {}
-    repeats = 0
-    for index in [cell.cell_index()] + list(cell.called_cells()):
-        child = layout.cell(index)
-        layers = {}
-        for layer in layout.layer_indexes():
-            shapes = [str(shape) for shape in child.shapes(layer).each()]
-            if shapes:
-                layers[str(layout.get_info(layer))] = set(shapes)
-                repeats += len(shapes) - len(layers[str(layout.get_info(layer))])
-        found[child.name] = layers
-    return found, repeats
+    for path in paths:
+        layout = db.Layout()
+        layout.read(path)
+        for cell in layout.each_cell():
+            if cell.name in found:
+                fail(f"kit cell {cell.name} is drawn by two kit files")
+            found[cell.name] = cell_shapes(layout, cell)
+    return found
+
+
+def repeats(layers):
+    return sum(count - 1 for shapes in layers.values() for count in shapes.values())
+
+
+def check_repeats(label, cells, kit):
+    """Misses for shapes that a cell holds more or less often than its source draws them; the kit's
+    own repeats are listed apart."""
+    kit_drawn = {}
+    differ = {}
+    extra = {}
+    for name, layers in sorted(cells.items()):
+        if name not in kit:
+            if repeats(layers):
+                extra[name] = repeats(layers)
+        elif layers == kit[name]:
+            if repeats(layers):
+                kit_drawn[name] = repeats(layers)
+        else:
+            more = sum(max(0, count - kit[name].get(layer, {}).get(shape, 0))
+                       for layer, shapes in layers.items() for shape, count in shapes.items())
+            fewer = sum(max(0, count - layers.get(layer, {}).get(shape, 0))
+                        for layer, shapes in kit[name].items() for shape, count in shapes.items())
+            differ[name] = (more, fewer)
+
+    misses = 0
+    if differ:
+        print(f"handoff_gds: MISS the {label} GDS draws {len(differ)} kit cells unlike the kit,"
+              f" with {sum(more for more, _ in differ.values())} shapes more and"
+              f" {sum(fewer for _, fewer in differ.values())} fewer in all, such as"
+              f" {', '.join(f'{name} (+{more} -{fewer})' for name, (more, fewer) in list(differ.items())[:4])}")
+        misses += 1
+    if extra:
+        print(f"handoff_gds: MISS the {label} GDS repeats {sum(extra.values())} shapes in {len(extra)} cells of its own,"
+              f" such as {', '.join(f'{name} ({count})' for name, count in list(extra.items())[:4])}")
+        misses += 1
+    if not misses:
+        print(f"handoff_gds: the {label} GDS draws its {len(cells)} cells once, every kit cell exactly as the kit")
+    if kit_drawn:
+        print(f"handoff_gds: NOTE the {label} GDS keeps {sum(kit_drawn.values())} repeated shapes as the kit draws them,"
+              f" in {len(kit_drawn)} kit cells: {', '.join(f'{name} {count}' for name, count in kit_drawn.items())}")
+    return misses
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: handoff_gds.py PARTITION_GDS TOP_GDS TOP_DEF")
-    partition_gds, top_gds, top_def = sys.argv[1:]
+    if len(sys.argv) < 5:
+        fail("usage: handoff_gds.py PARTITION_GDS TOP_GDS TOP_DEF KIT_GDS ...")
+    partition_gds, top_gds, top_def = sys.argv[1:4]
+    kit = kit_cells(sys.argv[4:])
     partition = read(partition_gds, "trk_cluster")
     top = read(top_gds, "trk_top")
     misses = 0
 
     if top.cell("trk_cluster") is None:
         fail(f"{top_gds} has no trk_cluster cell")
-    own, own_repeats = tree(partition, "trk_cluster")
-    merged, merged_repeats = tree(top, "trk_cluster")
+    own = tree(partition, "trk_cluster")
+    merged = tree(top, "trk_cluster")
     shapes = sum(sum(len(shapes) for shapes in layers.values()) for layers in own.values())
     if not shapes:
         fail(f"{partition_gds} has no shapes under trk_cluster")
@@ -75,11 +138,8 @@ def main():
     else:
         print(f"handoff_gds: trk_cluster in the top has the shapes of the partition's GDS: {len(own)} cells,"
               f" {shapes} distinct shapes")
-    # Cells that both levels use can be merged twice into the top; the copies lie on each other.
-    for label, count in (("partition's", own_repeats), ("top's", merged_repeats)):
-        if count:
-            print(f"handoff_gds: NOTE the {label} GDS repeats {count} shapes in cells under trk_cluster,"
-                  " each on an equal shape of its cell and layer")
+    misses += check_repeats("partition's", own, kit)
+    misses += check_repeats("top's", tree(top, "trk_top"), kit)
 
     instances, units, _ = top_instances(top_def, "trk_cluster")
     master = top.cell("trk_cluster")

@@ -7,13 +7,12 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_DIR = $(PROJECT_DIR)/flow
 export BUILD_DIR ?= $(PROJECT_DIR)/build/trk_top
 
-# macros and the partition's views, one Liberty file a corner
+# macros and the partition's views, one Liberty file a corner (its GDS joins in the Makefile's merge)
 export CLUSTER_DIR ?= $(PROJECT_DIR)/build/trk_cluster
 CLUSTER_VIEWS = $(CLUSTER_DIR)/abstract
 MACROS = fakeram_256x64 fakeram7_256x256
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(CLUSTER_VIEWS)/trk_cluster.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(CLUSTER_VIEWS)/trk_cluster_ss.lib
-export ADDITIONAL_GDS = $(CLUSTER_DIR)/orfs/results/asap7/trk_cluster/base/6_final.gds
 
 # corners
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(CLUSTER_VIEWS)/trk_cluster_ss.lib

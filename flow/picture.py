@@ -259,16 +259,17 @@ memory_fill = layer("#f4f1e6")
 partition_fill = layer("#dfe6ee")
 macro_boxes = layer("#303030", False, 2)
 words = layer("#000000", True, 0)
+# A name too long for its box gets a number there, and the legend gives the name.
+keys = []
 for box, name, memory in macros:
     (memory_fill if memory else partition_fill).insert(box)
     macro_boxes.insert(box)
     lines = re.split(r"[./\n]", name)
-    if 0.6 * em * max(map(len, lines)) < box.width():
+    if 0.6 * em * max(map(len, lines)) < box.width() - em / 2 and 1.2 * em * len(lines) < box.height():
         label(words, "\n".join(lines), box.center().x, box.center().y, db.HAlign.HAlignCenter)
-    elif box.center().x < die.center().x:
-        label(words, "\n".join(lines), box.left + em / 4, box.center().y)
     else:
-        label(words, "\n".join(lines), box.right - em / 4, box.center().y, db.HAlign.HAlignRight)
+        keys.append(name)
+        label(words, str(len(keys)), box.center().x, box.center().y, db.HAlign.HAlignCenter)
 
 # pin marks, then one label per group where it fits
 pin_marks = layer("#b00000")
@@ -305,10 +306,19 @@ for i, (name, shapes) in enumerate(entries):
     shapes.insert(db.Box(round(x), round(y - em / 2), round(x + em), round(y + em / 2)))
     label(words, name, x + 1.5 * em, y)
 
+y = picture.bottom - (2 + 1.5 * ((len(entries) - 1) // columns)) * em
+if keys:
+    column = max(len(f"{index} {name}") for index, name in enumerate(keys, 1)) * 0.6 * em + 1.5 * em
+    columns = max(1, int(picture.width() // column))
+    top_row = y - 1.5 * em
+    for i, name in enumerate(keys):
+        y = top_row - 1.5 * (i // columns) * em
+        label(words, f"{i + 1} {name}", picture.left + (i % columns) * column, y)
+
 target = die.width() * dbu / 4
 magnitude = 10 ** math.floor(math.log10(target))
 scale = max(step * magnitude for step in (1, 2, 5) if step * magnitude <= target)
-y = picture.bottom - (3.5 + 1.5 * ((len(entries) - 1) // columns)) * em
+y -= 1.5 * em
 words.insert(db.Box(picture.left, round(y - em / 8), picture.left + round(scale / dbu), round(y + em / 8)))
 label(words, f"{scale:g} um", picture.left + scale / dbu + em, y)
 

@@ -59,8 +59,10 @@ def main():
     top = os.path.join(build, "trk_top")
     how = {}
     for level, path in (("trk_cluster", cluster), ("trk_top", top)):
-        merged = " with the four partitions merged by the flow" if level == "trk_top" else ""
-        how[f"{level}/{level}.gds"] = f"copy of {source(os.path.join(path, 'final.gds'))}, the flow's GDS{merged}"
+        merged = ", with the partition's cells from its GDS" if level == "trk_top" else ""
+        how[f"{level}/{level}.gds"] = (
+            f"copy of {source(os.path.join(path, 'final.gds'))}, the final DEF with every cell master defined once"
+            f" (``flow/merge_gds.py``){merged}")
         how[f"{level}/{level}.v"] = f"copy of {source(os.path.join(path, 'final.v'))}, the final netlist"
         for corner, process in CORNERS.items():
             how[f"{level}/{level}_{corner}.spef"] = (
@@ -71,6 +73,9 @@ def main():
             project = os.path.join(root, "sdc", f"{level}.{mode}.sdc")
             how[f"{level}/{level}.{mode}.sdc"] = (
                 f"the {mode} mode, written by the timer (see Constraints) from {source(project)}")
+    how["trk_top/trk_top.lef"] = (
+        f"copy of {source(os.path.join(top, 'abstract/trk_top.lef'))}, the top's abstract, written by"
+        " ``make abstract-top`` from the routed database (see Top abstract)")
     how["trk_cluster/trk_cluster.lef"] = (
         f"copy of {source(os.path.join(cluster, 'abstract/trk_cluster.lef'))}, the abstract the top was laid out on")
     for corner, process in CORNERS.items():
@@ -112,6 +117,7 @@ def main():
         sdc_warnings += [line for line in lines(log, r"^handoff_sdc: .* check warnings: ") if not line.endswith(":")]
     pins = lines(os.path.join(logs, "pins.log"), r"^handoff_pins: ")
     gds = lines(os.path.join(logs, "gds.log"), r"^handoff_gds: ")
+    top_lef = lines(os.path.join(logs, "top_lef.log"), r"^handoff_top_lef: ")
     flat_lines = []
     for corner in ("slow", "fast"):
         flat_lines += lines(os.path.join(folder, "flat", f"{corner}.summary.txt"), r"^flat_timing: ")
@@ -195,6 +201,17 @@ def main():
     add("Checked with KLayout (``scripts/handoff_gds.py``):")
     add("")
     for line in gds:
+        add(f"- ``{line}``")
+    add("")
+    add("Top abstract")
+    add("------------")
+    add("")
+    add("``trk_top/trk_top.lef`` has the top's die, its signal pins on the layer and rectangle where the router"
+        " placed them, VDD and VSS as pins on the M9 straps where the SoC feeds the block, and an obstruction"
+        " on every layer from M1 to M9 that covers the die less the pins. Read back against the top's final DEF"
+        " (``scripts/handoff_top_lef.py``), with every pin rectangle exact to the DEF's database unit:")
+    add("")
+    for line in top_lef:
         add(f"- ``{line}``")
     add("")
     add("Flat timing")

@@ -162,7 +162,8 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. The SoC feeds each rail
-through one via point every 40 um, in both directions, on the block's M9 straps.
+through one via point every 40 um, in both directions, on the block's M9 straps. The top's
+abstract gives those straps as its VDD and VSS pins, 33 straps a rail.
 ``scripts/power_sources.py`` writes the points from the routed top into the top's sign-off
 settings (``signoff/trk_top.toml``, ``[power]``), and the IR drop analysis holds them at the
 supply voltage.
@@ -251,8 +252,8 @@ runs' reports, and ends with ``make handoff``. With ``RELEASE=1`` both sign-off 
 the release bars. The tools document lists which tool runs each step.
 
 ``make handoff`` writes ``build/handoff`` from the final databases. It lays nothing out again.
-GDS, netlists, SPEF, LEF and Liberty are byte copies, and the SDC files and pin tables are derived
-from the same databases and checked. If the flat timing reports are missing or older than a final
+GDS, netlists, SPEF, LEF and the partition's functional Liberty are byte copies, and the SDC
+files, pin tables and the top's timing models are derived from the same databases and checked. If the flat timing reports are missing or older than a final
 netlist, it runs the flat timing first. It refuses to run if the partition's abstract is older
 than its final netlist or if a flat timing session did not end, and it removes
 ``build/handoff`` whenever it fails, so that no stale view stays behind.
@@ -263,12 +264,23 @@ than its final netlist or if a flat timing session did not end, and it removes
    * - File under ``build/handoff`` (``LEVEL`` is ``trk_cluster`` or ``trk_top``)
      - Contents
    * - ``LEVEL/LEVEL.gds``
-     - final GDS, the top's with the four partitions merged
+     - final GDS, with every cell defined once, the top's with the four partitions merged
+   * - ``trk_top/trk_top.lef``
+     - the top's abstract: die, signal pins as placed, VDD and VSS pins on the M9 straps, and
+       obstructions on M1 to M9
    * - ``trk_cluster/trk_cluster.lef``
      - the partition's abstract, on which the top was laid out
+   * - ``trk_top/trk_top_func_ss.lib``, ``_tt.lib``, ``_ff.lib`` and ``trk_top_shift_ss.lib``,
+       ``_tt.lib``, ``_ff.lib``
+     - the top's timing model at SS, TT and FF in each mode
+   * - ``trk_top/trk_top_MODE_CORNER.reference``
+     - each clock's arrival, early and late, at the register from which the mode's SDC counts its
+       port delays
    * - ``trk_cluster/trk_cluster_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the partition's timing model at SS, TT and FF, written from its functional SDC without the
        driving cells
+   * - ``trk_cluster/trk_cluster_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the partition's shift-mode model at SS, TT and FF, on which the top's shift models rest
    * - ``LEVEL/LEVEL.v``
      - final netlist
    * - ``LEVEL/LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
@@ -298,6 +310,47 @@ shapes, that every pin faces the die centre, and that the top's routed net of ev
 the pin shape where the table puts it. KLayout checks that the partition cells in the top's GDS
 have the partition GDS's shapes, and that the four instances sit where the top's DEF puts them.
 
+Each level's GDS is written from its final DEF by ``flow/merge_gds.py``. The router's wires and
+vias come from the DEF, and each cell master from the first source that draws it, the kit's GDS
+for the standard cells and the partition's GDS at the top. Where a later source draws the same
+cell again, the merge compares the two drawings, skips the copy if they are equal and stops with
+an error if they differ. The hand-off's GDS check counts the shapes that a cell holds twice on
+one layer. Every kit cell must hold exactly the kit's shapes, and 44 kit cells repeat a few
+shapes as the kit draws them (357 in all). Those are listed apart and left as drawn.
+
+The top's abstract (``make abstract-top``) is written from the routed database. The top has no
+supply pins of its own, so the script makes VDD and VSS pins from the M9 straps in its session,
+and it opens each layer's obstruction where a pin lies. No free track over the die is left on
+any layer. The check reads the LEF back against the top's DEF and requires the same die, every
+signal pin on its layer with its rectangle exact to the database unit, one supply pin shape for
+each M9 strap, and an obstruction on each layer from M1 to M9 that covers the die less the pins.
+
+The top's timing models are written by the timer, one mode and one corner a session, from the
+routed top with its SPEF, the partition's views at the same corner and the mode's SDC with
+propagated clocks. The partition's own views are functional, with the scan inputs held at 0, so
+the shift models rest on shift-mode views of the partition that the hand-off writes first. A
+model holds the block's derates in its delays, so the SoC must leave the instance out of its own
+derates. Its input arcs leave the drivers out, because the SoC times its own drivers, and its
+output tables give the delay that the block's 10 fF load gave, with the SoC's load added on top.
+The mode's SDC counts each port delay from the clock's mean arrival at the block's registers, and
+the ``.reference`` file of each model names the register it chose and gives the arrival there.
+
+Each model is read back in a fresh timer session. The model is placed in a wrapper, timed with
+the mode's constraints, and each port's setup and hold slack is compared with flat timing of the
+top and its four partitions at the same mode and corner. A port may differ by at most 3 ps in the
+functional mode and 12 ps in the shift mode, where the scan ports also cross the partition's
+views and the partitions' own approximations add up.
+
+======  =====================================================  ==========================
+Mode    Ports compared at SS / TT / FF                         Largest difference
+======  =====================================================  ==========================
+func    139 / 139 / 139                                        2.3 / 1.4 / 1.6 ps
+shift   164 / 164 / 164                                        6.7 / 9.6 / 9.7 ps
+======  =====================================================  ==========================
+
+The table comes from the models' bring-up run on the build of ``751a0e2``. The release run's
+figures are in its hand-off README.
+
 The ASAP7 extraction rules hold one model only, with no variant per corner. Each level is
 therefore extracted once, and its three SPEF files are byte copies of that one extraction, named
 by corner. The corners differ in their Liberty, not in their wires. The hand-off stops if the
@@ -310,16 +363,15 @@ Known limits
   and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_0``).
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
-* The hand-off carries no abstract and no timing model of ``trk_top`` itself. The partition has
-  both, and the top has its GDS, netlist, SPEF and constraints.
+* The top's abstract carries no antenna data and no obstruction on the cut layers, and only
+  OpenROAD's LEF reader has read it. The timing models have been read only by OpenSTA.
+* The top's models match flat timing within 3 ps in the functional mode and 12 ps in the shift
+  mode. Ten inputs are unconstrained in both (the AXI address bits 1 to 0 and the protection
+  bits), and the 25 scan ports, which the functional constraints hold at 0, have no arcs in that
+  mode.
 * The DRC deck ran on 259 of the top's 1,292 windows, as sign-off draws them, and found no
   marker in the rules it judges. The 313,137 markers of 13 stock rules, which the kit's own blocks
   also break, are not judged (run ``release_1_0``).
-* The top's GDS holds the shapes of every standard cell that both levels use twice, exactly on
-  top of each other. The GDS merge reads the standard-cell library and then the partition's GDS,
-  which carries its own copy of each cell it uses, and a cell of the same name takes the shapes
-  of both copies (186 of the partition's 195 cell masters, 22,249 repeated shapes). DRC and LVS
-  pass on it, and only the file is larger. The merge has not been changed.
 * Hold is thin at FF. Flat timing of the release layouts has +5.7 ps of hold at FF, and each
   level keeps a 10 ps hold margin in its own flow because flat hold reads a few ps worse than
   either level alone.

@@ -159,6 +159,15 @@ main() {
 
   run_sdc_jobs "$work" "write check" || fail "an SDC does not read back as written, see $logs"
 
+  # timing models of the top, and the partition's shift views under them, each checked against flat timing
+  "$root/scripts/handoff_models.sh" "$build" "$logs/models/views" "$logs/models" > "$logs/models.log" 2>&1
+  models_status=$?
+  grep -h '^handoff_models' "$logs/models.log" | sed 's/^/handoff: /'
+  [ $models_status -eq 0 ] || fail "timing models, see $logs/models.log"
+  cp "$logs"/models/views/trk_top_*.{lib,reference} "$work/trk_top/" \
+    && cp "$logs"/models/views/trk_cluster_shift_*.lib "$work/trk_cluster/" \
+    || fail "cannot copy the timing models"
+
   python3 "$root/scripts/handoff_readme.py" "$build" "$work" "$logs" > "$logs/readme.log" 2>&1 \
     || { cat "$logs/readme.log"; fail "cannot write the README"; }
   (cd "$work" && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS) || fail "cannot write SHA256SUMS"

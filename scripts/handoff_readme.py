@@ -83,6 +83,18 @@ def main():
         how[f"trk_cluster/{name}"] = (
             f"copy of {source(os.path.join(cluster, 'abstract', name))}, the timing model at {process}, written by"
             " `make abstract-cluster` in a session of its own from the functional SDC without its driving cells")
+    for corner, process in CORNERS.items():
+        suffix = process.lower()
+        how[f"trk_cluster/trk_cluster_shift_{suffix}.lib"] = (
+            f"the partition's timing model at {process} in the shift mode, written by the timer from its final"
+            " netlist and SPEF for the top's shift models (see Top timing models)")
+        for mode in ("func", "shift"):
+            how[f"trk_top/trk_top_{mode}_{suffix}.lib"] = (
+                f"the top's timing model at {process} in the {mode} mode, written by the timer from the routed top"
+                " with its SPEF and the partition's views (see Top timing models)")
+            how[f"trk_top/trk_top_{mode}_{suffix}.reference"] = (
+                f"the clock arrivals at {process} in the {mode} mode, early and late, at the register from which the"
+                " mode's SDC counts each clock's port delays (see Top timing models)")
     flat = os.path.join(build, "checks/flat")
     reports = {"setup": "the worst setup paths", "hold": "the worst hold paths",
                "ports": "the port budget table: each partition port of each instance against its budget, with its"
@@ -118,6 +130,7 @@ def main():
     pins = lines(os.path.join(logs, "pins.log"), r"^handoff_pins: ")
     gds = lines(os.path.join(logs, "gds.log"), r"^handoff_gds: ")
     top_lef = lines(os.path.join(logs, "top_lef.log"), r"^handoff_top_lef: ")
+    models = lines(os.path.join(logs, "models.log"), r"^handoff_models: ((func|shift) |ok)")
     flat_lines = []
     for corner in ("slow", "fast"):
         flat_lines += lines(os.path.join(folder, "flat", f"{corner}.summary.txt"), r"^flat_timing: ")
@@ -129,8 +142,9 @@ def main():
     add("")
     add(f"Written by ``make handoff`` (``scripts/handoff.sh``) on {datetime.datetime.now():%Y-%m-%d %H:%M}"
         f" at commit ``{commit}``, from the final databases in ``{os.path.abspath(build)}``. Nothing here is"
-        " laid out again: GDS, netlists, SPEF, LEF and Liberty are byte copies (see ``SHA256SUMS``); the SDCs"
-        " and pin tables are derived from the same databases by the checks below. Corners: slow = SS,"
+        " laid out again. GDS, netlists, SPEF, LEF and the partition's functional Liberty are byte copies (see"
+        " ``SHA256SUMS``), and the SDCs, pin tables, the top's timing models and the partition's shift views are"
+        " derived from the same databases and checked below. Corners: slow = SS,"
         " typical = TT, fast = FF of the ASAP7 libraries.")
     add("")
     add("Files")
@@ -212,6 +226,22 @@ def main():
         " (``scripts/handoff_top_lef.py``), with every pin rectangle exact to the DEF's database unit:")
     add("")
     for line in top_lef:
+        add(f"- ``{line}``")
+    add("")
+    add("Top timing models")
+    add("-----------------")
+    add("")
+    add("``trk_top/trk_top_<mode>_<corner>.lib`` were written by the timer (``write_timing_model``), one mode and"
+        " one corner a session, from the routed top with its SPEF, the partition's views at the same corner and"
+        " the mode's SDC with propagated clocks (``scripts/handoff_models.sh``). The functional models use the"
+        " partition's own views, and the shift models the partition's shift views of this folder. Each model"
+        " was read back in a fresh session and its port slack compared with flat timing of the same ports,"
+        " mode and corner. The model's delays hold the block's derates, so the SoC must not derate its"
+        " instance, and its input arcs leave the drivers out. The SDC counts port delays from each clock's"
+        " arrival at one register of the block, and ``trk_top_<mode>_<corner>.reference`` gives that register"
+        " and the arrival, so that the port budgets can be set from the block's clock pins:")
+    add("")
+    for line in models:
         add(f"- ``{line}``")
     add("")
     add("Flat timing")

@@ -344,12 +344,12 @@ views and the partitions' own approximations add up.
 ======  =====================================================  ==========================
 Mode    Ports compared at SS / TT / FF                         Largest difference
 ======  =====================================================  ==========================
-func    139 / 139 / 139                                        2.3 / 1.4 / 1.6 ps
-shift   164 / 164 / 164                                        6.7 / 9.6 / 9.7 ps
+func    136 / 136 / 136                                        2.3 / 1.4 / 1.6 ps
+shift   161 / 161 / 161                                        6.7 / 9.6 / 9.7 ps
 ======  =====================================================  ==========================
 
-The table comes from the models' bring-up run on the build of ``751a0e2``. The release run's
-figures are in its hand-off README.
+The table comes from the release 1.1 build (run ``release_1_1``), and its hand-off README gives
+the same lines.
 
 The ASAP7 extraction rules hold one model only, with no variant per corner. Each level is
 therefore extracted once, and its three SPEF files are byte copies of that one extraction, named
@@ -359,8 +359,9 @@ rules ever hold more than one model, since each corner would then need an extrac
 Known limits
 ------------
 
-* Release 1.0 (commit ``12a516a``) was built from a clean clone by ``make signoff RELEASE=1``,
-  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_0``).
+* Release 1.1 (commit ``9d84c38``) was built from a clean clone by ``make signoff RELEASE=1``,
+  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_1``). Release 1.0
+  is commit ``12a516a``. A release is named by its commit, and the repository carries no tags.
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
 * The top's abstract carries no antenna data and no obstruction on the cut layers, and only
@@ -371,7 +372,7 @@ Known limits
   mode.
 * The DRC deck ran on 259 of the top's 1,292 windows, as sign-off draws them, and found no
   marker in the rules it judges. The 313,137 markers of 13 stock rules, which the kit's own blocks
-  also break, are not judged (run ``release_1_0``).
+  also break, are not judged (run ``release_1_1``).
 * Hold is thin at FF. Flat timing of the release layouts has +5.7 ps of hold at FF, and each
   level keeps a 10 ps hold margin in its own flow because flat hold reads a few ps worse than
   either level alone.
@@ -399,29 +400,29 @@ Known limits
 Figures at hand-off
 -------------------
 
-Every figure comes from the release 1.0 build (run ``release_1_0``): the sign-off figures from
+Every figure comes from the release 1.1 build (run ``release_1_1``): the sign-off figures from
 its two release runs, and the flat timing, scan and IR sums from the own checks of the same
 build. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
 Figure                                          Value                                             Run
 ==============================================  ================================================  ===============================
-partition die                                   122.53 x 183.33 um (22,463 um2)                   ``release_1_0``
-top die                                         333.23 x 377.73 um (125,872 um2)                  ``release_1_0``
-partition slack, every mode and corner          setup +89.7 ps, hold +6.0 ps                      ``release_1_0``
-top slack, every mode and corner                setup +86.6 ps, hold +8.9 ps                      ``release_1_0``
+partition die                                   122.53 x 183.33 um (22,463 um2)                   ``release_1_1``
+top die                                         333.23 x 377.73 um (125,872 um2)                  ``release_1_1``
+partition slack, every mode and corner          setup +89.7 ps, hold +6.0 ps                      ``release_1_1``
+top slack, every mode and corner                setup +86.6 ps, hold +8.9 ps                      ``release_1_1``
 flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     own checks, release build
 flat slack at FF                                setup +435.0 ps, hold +5.7 ps                     same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
                                                 +381.6 ps (SS), least hold +33.6 ps (FF)
 port register skew                              36.7 ps at SS, 28.7 ps at FF, limit 55.6 ps       same
-partition power, workload                       49.8 mW                                           ``release_1_0``
-block power with its four partitions, workload  261.0 mW                                          ``release_1_0``
-partition IR drop (limit 1.0%)                  0.36% VDD, 0.36% VSS                              ``release_1_0``
-top IR drop (limit 2.0%)                        1.43% VDD, 1.29% VSS                              ``release_1_0``
+partition power, workload                       49.8 mW                                           ``release_1_1``
+block power with its four partitions, workload  261.0 mW                                          ``release_1_1``
+partition IR drop (limit 1.0%)                  0.36% VDD, 0.36% VSS                              ``release_1_1``
+top IR drop (limit 2.0%)                        1.43% VDD, 1.29% VSS                              ``release_1_1``
 both levels added (limit 3%)                    1.79% VDD, 1.65% VSS                              own checks (targets)
-feed points                                     81 a rail, 40 um apart both ways                  ``release_1_0``
-DRC markers judged                              0 at both levels                                  ``release_1_0``
+feed points                                     81 a rail, 40 um apart both ways                  ``release_1_1``
+DRC markers judged                              0 at both levels                                  ``release_1_1``
 scan flops and chains                           partition 8 chains, 5,444 flops, and top 12       own checks, release build
                                                 chains, 26,422 flops, with chains 0 to 7
                                                 holding 2,724 and 2,708

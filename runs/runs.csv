@@ -38,3 +38,7 @@ release_1_0,trk_cluster,final,77.9,0.0,11.6,,0,5320.5,35885,12a516a
 release_1_0,trk_top,final,75.1,0.0,9.0,,0,2884.7,17757,12a516a
 release_1_0,trk_cluster,sign-off (release run),89.7,0.0,6.0,,0,5320.5,35885,12a516a
 release_1_0,trk_top,sign-off (release run),86.6,0.0,8.9,,0,2884.7,17757,12a516a
+release_1_1,trk_cluster,final,77.9,0.0,11.6,,0,5320.5,35885,9d84c38
+release_1_1,trk_top,final,75.1,0.0,9.0,,0,2884.7,17757,9d84c38
+release_1_1,trk_cluster,sign-off (release run),89.7,0.0,6.0,,0,5320.5,35885,9d84c38
+release_1_1,trk_top,sign-off (release run),86.6,0.0,8.9,,0,2884.7,17757,9d84c38

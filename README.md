@@ -11,13 +11,16 @@ bridge.
 
 ![routed top level](runs/routed_trk_top.png)
 
-## Release 1.0
+*The routed top of release 1.1 (record `release_1_1`), drawn by `make routed-pictures`.*
 
-Release 1.0 is commit `12a516a` (tag `v1.0`). It was built from a clean clone
-of that commit with an empty build folder by `make signoff RELEASE=1`, which
+## Release 1.1
+
+Release 1.1 is commit `9d84c38` (releases are named by commit, and the
+repository carries no tags). It was built from a clean clone of
+that commit with an empty build folder by `make signoff RELEASE=1`, which
 takes both levels to GDS, runs the whole sign-off of each level with the
 release bars, runs the own checks and writes the hand-off views (record
-`release_1_0`, 2 h 29 min in all).
+`release_1_1`, 2 h 33 min in all).
 
 | Level | Verdict | Checks | Setup | Hold |
 |---|---|---|---|---|
@@ -28,21 +31,33 @@ The three exit criteria are met by the same build. Flat timing of both levels
 together has positive setup and hold at SS and FF, every partition port is
 within its budget in all four placements (one table per corner in the budget
 document), and the epoch strobe reaches all four clusters in the same cycle in
-netlist simulation of the synthesized and the routed netlists. The routed
-netlists, DEF and SPEF of the release are byte-identical to those of the
-closure build. The RTL is frozen at commit `9cf5f3b`.
+netlist simulation of the synthesized and the routed netlists. The RTL is
+frozen at commit `9cf5f3b`.
+
+What changed since release 1.0 (commit `12a516a`):
+
+- The hand-off has views of `trk_top` itself for the SoC: an abstract LEF
+  with its signal pins, VDD and VSS pins on the M9 straps and obstructions on
+  M1 to M9, and Liberty models at SS, TT and FF in the functional and the
+  shift mode. Each view is read back against what it abstracts, the LEF
+  against the top's DEF and each model against flat timing of the same ports.
+- Each level's GDS is merged with every cell defined once. The top's GDS no
+  longer repeats the 21,892 shapes that the former merge doubled, and the
+  hand-off's GDS check fails on any such repeat.
+- The routed pictures number each memory whose name does not fit its box.
+- The layouts are unchanged. The routed netlists, DEF and SPEF of both levels
+  are byte-identical to those of a build of commit `751a0e2`, whose flow and
+  sources are release 1.0's.
 
 The release has known weaknesses, listed in full in the integration notes
 (section "Known limits"). Flat hold at FF is +5.7 ps, positive but under the
 10 ps margin that each level keeps in its own flow. The SRAMs have
 typical-only views, so slack through them, power and IR drop are estimates.
-The top's GDS holds the shapes of every standard cell that both levels use
-twice, exactly on top of each other (DRC and LVS pass on it). Two mutants
-survive, and the testbench README argues each equivalent.
+Two mutants survive, and the testbench README argues each equivalent.
 
 ## Targets and results
 
-Every figure comes from the release build (record `release_1_0`), from the
+Every figure comes from the release build (record `release_1_1`), from the
 sign-off report of the level, the own checks or the testbench as the last
 column says. Figures that touch the SRAMs rest on their typical-only views and
 are estimates.
@@ -71,7 +86,8 @@ are estimates.
 | Routing | no DRC marker | 0 router markers at both levels; 0 judged DRC markers at both levels (the top's deck ran on 259 of 1,292 windows, as sign-off draws them) | sign-off `routing`, `drc` |
 | Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**; top: **SIGNOFF PASS**, both with the release bars | sign-off verdict |
 | Testbench | every run passes | 12 of 12 runs pass. Partition: 99.5% of lines, 99.1% of branches, 96.7% of mutants and 100% of control mutants caught; top: 99.6%, 99.1%, 100% and 95% (the one control survivor is argued equivalent in the testbench README) | sign-off `bench`, `coverage`, `mutants` |
-| Hand-off views | every view built and read back | 35 files (494 MB); each SDC read back in a fresh timer session with the same slack at three corners; pins of all four placements face the die centre | `make handoff` |
+| Hand-off views | every view built and read back | 51 files (488 MB); each SDC read back in a fresh timer session with the same slack at three corners; pins of all four placements face the die centre; the top's LEF equals its DEF in die, pins and layers; its six models within 3 ps (func, 136 ports) and 12 ps (shift, 161 ports) of flat timing, 9.7 ps at worst | `make handoff` |
+| GDS | every cell defined once | 0 repeated shapes beyond the 357 that 44 kit cells draw themselves, in both levels' GDS; top GDS 132.0 MB | `make handoff` (GDS check) |
 
 ## Using the repository
 
@@ -79,9 +95,10 @@ are estimates.
 |---|---|
 | `make ci` | the checks that run on every landing (this is the test command) |
 | `make place-cluster`, `make place-top` | synthesis, floorplan, power grid, scan and placement of a level |
-| `make final-cluster`, `make final-top` | clock tree, routing, GDS, extraction and the partition's views |
+| `make final-cluster`, `make final-top` | clock tree, routing, extraction and the level's GDS, merged with every cell defined once |
+| `make abstract-cluster`, `make abstract-top` | the partition's LEF and Liberty for the top, and the top's LEF for the SoC |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off runs, the own checks and the hand-off views (`RELEASE=1` adds the release bars to the sign-off runs) |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode, flat timing reports and pin tables |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF and Liberty of both levels (the top's models in both modes), netlists, SPEF, stand-alone SDC per mode, flat timing reports and pin tables, each read back |
 | `make own-checks` | flat timing with port budgets and port register skew, epoch, reset and scan netlist simulations, four-state run, reset cone, floorplan and IR targets |
 | `make model` | the replay-protocol models (outside CI) |
 

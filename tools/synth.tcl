@@ -23,6 +23,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # sources
+# Units kept apart for a report by hierarchy (KEEP_UNITS); the sign-off netlist is flat.
+if {[info exists ::env(KEEP_UNITS)]} { set_keep_hierarchy {*}$::env(KEEP_UNITS) }
+
 set files [split [string trim [read [open $file_list]]] "\n"]
 set options {}
 foreach box $blackboxes { lappend options -blackbox $box }
@@ -38,4 +41,4 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
 synthesize -effort medium -stages $out/stages
 write_netlist $out/synth.v
 report_results
-report_cell_usage -flat
+if {[info exists ::env(KEEP_UNITS)]} { report_cell_usage } else { report_cell_usage -flat }

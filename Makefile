@@ -37,7 +37,7 @@ TOP_FLOW = $(call ORFS_RUN,trk_top,$(T)) CLUSTER_DIR=$(abspath $(C))
 CLUSTER_SETTINGS = flow/trk_cluster/config.mk flow/common.mk sdc/trk_cluster.func.sdc sdc/trk_cluster.shift.sdc tools/tools.mk
 TOP_SETTINGS = flow/trk_top/config.mk flow/common.mk sdc/trk_top.func.sdc sdc/trk_top.shift.sdc tools/tools.mk
 
-.PHONY: synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster final-cluster abstract-cluster
+.PHONY: units-cluster synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster final-cluster abstract-cluster
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top ci-flow
 
 # Detailed routing starts only when global route leaves setup within this many ps of zero.
@@ -53,6 +53,18 @@ $(C)/synth.v: $(C)/synth.hash
 	@grep -E '^(cells|worst slack|total negative)' $(C)/synth.log | tee $(C)/synth.rpt
 	@awk '/_ASAP7_75t_/ && $$1 ~ /^[A-Z]/ {n++; if ($$1 ~ /_SL$$/) s++} END {printf "slvt %d of %d cells (%.1f%%)\n", s, n, 100*s/n}' $@ | tee -a $(C)/synth.rpt
 synth-cluster: $(C)/synth.v
+
+# The partition by unit: a second synthesis with the units kept apart, and the tables of cells and
+# flops by unit and of the correlator's flops by stage (the sign-off netlist stays flat).
+CLUSTER_UNITS = trk_engine trk_engine_* trk_correlator trk_corr_pipe trk_host_target trk_band_input trk_meas_port \
+	trk_record_queue trk_update_queue trk_epoch_queue trk_code_gen trk_tap_sum trk_carrier_wipe
+$(C)/units/synth.log: $(C)/synth.v
+	@mkdir -p $(C)/units
+	KEEP_UNITS="$(CLUSTER_UNITS)" MACROS="$(CLUSTER_MACROS)" $(SYNTH_RUN) trk_cluster sdc/trk_cluster.func.sdc \
+		$(C)/units $(C)/files.txt > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+units-cluster: $(C)/units/synth.log
+	python3 scripts/hierarchy_table.py $< $(C)/synth.v
 
 # Layout stages of one level, from the floorplan to GDS: $(call layout_stages,SHORT,PREFIX,LEVEL,DIR).
 # PREFIX_RESULTS, _FLOW and _SETTINGS name the level's flow, PREFIX_FLOORPLAN_NEEDS is built first,

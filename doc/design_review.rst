@@ -139,3 +139,62 @@ together; each reset alone and overlapping; scan shift and capture with resets
 from scan flops; the partition's reset input within the 600 ps port budget. The
 reset input register's fan-out of about 5,400 flops was estimated, not measured,
 at 600 to 700 ps of the 892 ps; placed timing shows it.
+
+Area recovery
+-------------
+
+The cuts of release 1.2 change the correlator's stages and its row handling
+(run record "Area recovery for release 1.2"). Each of the three steps was
+reviewed before it landed, by a reviewer given only the specification and the
+change: first the clock gates, the record builder, the epoch record, the rate
+multiples and the sample read with the wipe-off in U3; then the shared row
+merge, the forwarded job and the write buffers' gates; then the job row read
+from the SRAM's output. Findings that needed no change to the design name the
+reason in the fix column.
+
+=====  ==============================================  ========  ==================================================  ==========================
+Id     Case                                            Severity  Fix                                                 Covered by
+=====  ==============================================  ========  ==================================================  ==========================
+A1     With the wipe-off in U3, it runs in series      medium    None needed: routed timing meets with margin        sign-off ``slack``
+       with the tap adder trees, two of the paths                (partition setup in the release record)
+       that set the clock
+A2     Gate enables come from deep logic (``issue``,   medium    None needed: the gates' enable setup is timed as    sign-off ``slack``
+       ``job_take``, the update match) and lose the              part of every setup check
+       gated branch's insertion delay
+A3     The gated registers could race the data if the  medium    None needed: the cell model passes the clock by a   every ``bench`` run on
+       clock-gate model or the SRAM models updated               continuous assignment and the SRAM models update    the RTL
+       their outputs in another order                            their outputs with nonblocking assignments
+A4     The last sample word of a bank is read in the   low       None needed: the bank is still full in that cycle,  ``bench`` (assertion
+       cycle in which the bank is released                       and the band input's assertion forbids a write to   "band word for a full
+                                                                 a full bank                                         bank")
+A5     The epoch record taken in U1 relies on the      medium    Assertion "epoch record taken while the builder is  ``bench``; fails with the
+       builder being idle, with nothing checking it              busy"                                               builder term removed from
+                                                                                                                     the issue condition
+A6     The assertion of an empty slot behind a dump    low       The term is dropped, so the assertion reads         ``bench``; fails with the
+       had a term that let a violation pass                      ``!(u3_second && u3_valid)``                        empty slot removed
+A7     ``scan_en`` of the new gates could be left      medium    Connected in every instance; the design check       sign-off ``design``,
+       open, which clocks the registers every cycle              fails on an open input                              scan shift simulation
+       in simulation
+A8     A host write to the channel chosen in the same  high      The host waits for the choice of a channel as it    ``host_conflicts``
+       cycle was accepted, where it had been refused             did when the rows were read then, and so do rate
+                                                                 updates
+A9     A host read of a chosen channel's NCO row now   low       Intended: the update goes into the SRAM, and the    ``updates``
+       shows a rate that used to sit only in the                 specification says so (section "Rate updates")
+       prefetch register
+A10    Host accesses in alternate cycles and the       medium    None needed: the bridge has one access in flight    ``updates``,
+       row's re-read could take every NCO cycle and              and sends the next only after the acknowledge has   ``host_conflicts``
+       starve a rate update                                      come back over its register stages, more than
+                                                                 three cycles later
+A11    The job row read relies on the SRAM holding     medium    The specification states it (section "Channel       ``bench``; fails with the
+       its output until its next access, and the                 scheduling"), and an assertion requires the last    row read for the wrong
+       row can wait there for many cycles                        access before a job to be a read of its row         channel
+                                                                 ("job row not on the SRAM's output"). A row left
+                                                                 stale by a missing re-read passes every testbench
+                                                                 run, since no run displaces the row in the last
+                                                                 cycles of a run
+A12    The write-back can wait two cycles when it      low       None needed: the next last issue is 64 cycles       ``channels``
+       meets the accumulator read                                later
+A13    The old and new RTL cannot be proved equal by   low       None: the function is judged by the locked          ``bench``
+       a check that pairs registers, since stages                testbench. No sequential equivalence between the
+       and the prefetch register changed                         two versions was run
+=====  ==============================================  ========  ==================================================  ==========================

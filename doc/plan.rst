@@ -237,12 +237,17 @@ Channel scheduling
 For a full bank the scheduler visits every enabled channel in increasing order.
 For each one it reads the channel's NCO row and accumulator row, runs 64
 updates back to back over that channel's band (one update per cycle) and
-writes both rows back. The next channel's rows are read during the current
-run, so a change of channel costs no cycles. A channel's rows are never read
-while a newer copy is in flight. When the next channel is the one being written
-back (one enabled channel, or the first channel of the next bank), its rows are
-taken from the write-back register. Enables are sampled when a channel's rows
-are read.
+writes both rows back. The next channel is chosen during the current run. Its
+NCO row is read in the last two cycles of that run and taken by U0 from the
+SRAM's output, and its accumulator row is read when its first update reaches
+U3, so U4 takes it from the SRAM's output too. A change of channel therefore
+costs no cycles. This relies on an SRAM holding its read data until its next
+access. If another access displaces the NCO row from the SRAM's output before
+the job starts, the row is read again. A channel's rows are never read while a
+newer copy is in flight. When the next channel is the one
+still running (one enabled channel, or the first channel of the next bank), the
+pipeline carries on from its own state. Enables are sampled when a channel is
+chosen.
 
 Channel NCO row
 ~~~~~~~~~~~~~~~
@@ -368,16 +373,18 @@ Rate updates
 of the queue is carried out as soon as it can be, and never waits for the
 correlator to reach its channel. It goes into every copy of the channel's rows
 that the correlator holds, and into the SRAM row only if the correlator holds
-none (a channel that runs again straight from the write-back register has two
-copies):
+none (a channel that runs again straight after its own run has two copies, in
+the run and in the write-back register):
 
 ======================================================  =====================================================
 Channel of the head update                              Outcome
 ======================================================  =====================================================
 disabled, or its generation bit differs from the        removed without effect
 update's
-rows in the prefetch register                           the rate replaces word 1 or 3 there
-running                                                 the rate is used from the next word that enters the
+chosen as the next job, not yet running                 the rate is written into the NCO row in the SRAM, as
+                                                        below. The job waits while the update is at the head
+                                                        and reads its row again
+running, or chosen again while running                  the rate is used from the next word that enters the
                                                         update pipeline, and is written back with the row
 rows waiting for write-back                             the rate replaces word 1 or 3 in the write-back
                                                         register
@@ -402,8 +409,7 @@ One bit tells the current enable only from the one before. The cluster
 therefore refuses an enable while anything of the enable before the previous
 one can remain. Something of a channel can remain while
 
-* its rows are in the correlator (prefetch register, running, or waiting for
-  write-back),
+* it is chosen as the next job, running, or waiting for write-back,
 * a record of any channel is being built (from the issue of an update that can
   produce a record, whether it does or not) or waits in the record queue,
 * the engine holds a record, from its first ``POP`` until it waits at a ``POP``

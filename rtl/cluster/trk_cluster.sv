@@ -320,6 +320,7 @@ module trk_cluster #(
   ) u_correlator (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .settled            (settled),
     .channel_enable     (channel_enable),
     .channel_generation (channel_generation),

@@ -1,17 +1,20 @@
 // Correlator update pipeline. A run takes one channel's rows and issues 64
 // updates, one per cycle, through five stages: issue and phase steps (U0),
-// per-sample phases and code positions (U1), wipe-off and chip selection (U2),
-// tap sums (U3) and accumulation (U4). The carrier and code phases recur in U0,
-// the chip state one cycle later in U1 and the sums in U4, so a run that
-// follows its own channel simply carries on. Only U0 ever waits: an update
-// that may carry a record is issued when no other one is in flight, the
-// builder is idle and the queue has room for both records, and it is followed
-// by an empty slot in which U3 sums the samples after the dump.
+// per-sample phases, code positions and the sample read (U1), chip selection
+// (U2), wipe-off and tap sums (U3) and accumulation (U4). The carrier and code
+// phases recur in U0, the chip state one cycle later in U1 and the sums in U4,
+// so a run that follows its own channel simply carries on. Only U0 ever waits:
+// an update that may carry a record is issued when no other one is in flight,
+// the builder is idle and the queue has room for both records, and it is
+// followed by an empty slot in which U3 sums the samples after the dump.
+// Registers that load under a condition have a clock gate per group in place
+// of a hold multiplexer.
 module trk_corr_pipe #(
   parameter int TAPS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 settled,
   input  logic [1:0]           tap_spacing,
 
@@ -22,7 +25,7 @@ module trk_corr_pipe #(
   input  logic                 job_generation,
   input  logic                 job_bank,
   input  logic [255:0]         job_row,
-  input  logic [32*TAPS-1:0]   job_acc,
+  input  logic [32*TAPS-1:0]   acc_row,
   output logic                 job_take,
   output logic                 job_acc_taken,
 
@@ -30,7 +33,12 @@ module trk_corr_pipe #(
   output logic                 run_active,
   output logic [5:0]           run_channel,
   output logic                 run_bank,
-  output logic [255:0]         run_row,
+  output logic                 run_near_end,
+
+  // accumulator row of a job, read while its first update is in U3
+  output logic                 acc_read,
+  output logic                 acc_read_next,
+  output logic [5:0]           acc_channel,
 
   // write-back
   output logic                 wb_busy,
@@ -80,6 +88,9 @@ module trk_corr_pipe #(
 
   // state of the later stages seen at issue
   logic        u1_valid;
+  logic [5:0]  u1_slot;
+  logic [1:0]  u1_band;
+  logic        u1_bank;
   logic [3:0]  u1_advance;
   logic [15:0] to_end;
   logic        u1_may_record;
@@ -125,17 +136,22 @@ module trk_corr_pipe #(
   logic [31:0] u0_phase;
   logic [31:0] u0_fraction;
   logic [31:0] u0_omega;
-  logic [32:0] u0_omega3;
   logic [31:0] u0_rho;
-  logic [32:0] u0_rho3;
   logic [15:0] u0_length;
   logic [13:0] u0_g1_mask;
   logic [13:0] u0_g2_mask;
   logic [13:0] u0_g2_init;
+  logic [15:0] u0_index;
+  logic [15:0] u0_window;
+  logic [13:0] u0_g1;
+  logic [13:0] u0_g2;
 
   logic        u0_last;
+  logic        job_load;
   logic [31:0] next_phase;
   logic [35:0] fraction_sum;
+  logic [15:0] omega3_low;
+  logic [15:0] rho3_low;
   logic [16:0] phase_low [1:3];
   logic [16:0] code_low [1:3];
   logic [1:0]  epoch_hit_entry;
@@ -144,12 +160,15 @@ module trk_corr_pipe #(
 
   assign u0_last = u0_slot == 6'd63;
   assign job_take = job_ready && (!u0_valid || (u0_last && issue));
+  assign job_load = job_take && !job_forward;
   assign run_active = u0_valid;
   assign update_issued = issue;
 
-  assign sample_read = issue;
-  assign sample_bank = run_bank;
-  assign sample_address = {u0_slot, u0_band};
+  // The sample word is read in U1 and is on the SRAM's output in U2, where U3
+  // registers it.
+  assign sample_read = u1_valid;
+  assign sample_bank = u1_bank;
+  assign sample_address = {u1_slot, u1_band};
 
   // phase steps of this update and the next
   assign next_phase = u0_phase + {u0_omega[27:0], 4'd0};
@@ -160,10 +179,12 @@ module trk_corr_pipe #(
   // per-sample carries; a full-width add in each stage did not fit the cycle.
   assign phase_low[1] = {1'b0, u0_phase[15:0]} + {1'b0, u0_omega[15:0]};
   assign phase_low[2] = {1'b0, u0_phase[15:0]} + {1'b0, u0_omega[14:0], 1'b0};
-  assign phase_low[3] = {1'b0, u0_phase[15:0]} + {1'b0, u0_omega3[15:0]};
+  assign omega3_low = u0_omega[15:0] + {u0_omega[14:0], 1'b0};
+  assign rho3_low = u0_rho[15:0] + {u0_rho[14:0], 1'b0};
+  assign phase_low[3] = {1'b0, u0_phase[15:0]} + {1'b0, omega3_low};
   assign code_low[1] = {1'b0, u0_fraction[15:0]} + {1'b0, u0_rho[15:0]};
   assign code_low[2] = {1'b0, u0_fraction[15:0]} + {1'b0, u0_rho[14:0], 1'b0};
-  assign code_low[3] = {1'b0, u0_fraction[15:0]} + {1'b0, u0_rho3[15:0]};
+  assign code_low[3] = {1'b0, u0_fraction[15:0]} + {1'b0, rho3_low};
 
   // epoch sample in this word
   always_comb begin
@@ -177,15 +198,15 @@ module trk_corr_pipe #(
   // A dump needs the prompt chip to pass L, at most eight chips on. The chip
   // state in U1 is one update behind, or current after an empty slot, and the
   // first update of a new run is judged from its row.
-  logic [15:0] job_to_end;
+  logic [15:0] u0_to_end;
   logic [4:0]  reach;
 
-  assign job_to_end = job_length - job_index;
+  assign u0_to_end = u0_length - u0_index;
   assign reach = u1_valid ? 5'(u1_advance) + 5'd8 : 5'd8;
 
   always_comb begin
     if (u0_slot == 6'd0 && !u0_forward)
-      may_dump = job_to_end <= 16'd8;
+      may_dump = u0_to_end <= 16'd8;
     else
       may_dump = to_end <= {11'd0, reach};
   end
@@ -215,11 +236,20 @@ module trk_corr_pipe #(
   end
 
   // a forwarded run keeps the phases where the last run left them
-  always_ff @(posedge clk) begin
-    if (job_take && !job_forward) begin
+  logic phase_clk;
+
+  trk_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (job_load || issue),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (job_load) begin
       u0_phase <= job_phase;
       u0_fraction <= job_fraction;
-    end else if (issue) begin
+    end else begin
       u0_phase <= next_phase;
       u0_fraction <= fraction_sum[31:0];
     end
@@ -234,42 +264,68 @@ module trk_corr_pipe #(
   assign rate_carrier = rate_run && !rate_code && !job_take;
   assign rate_code_step = rate_run && rate_code && !job_take;
 
-  always_ff @(posedge clk) begin
-    if (job_take) begin
-      u0_omega <= job_omega;
-      u0_omega3 <= {1'b0, job_omega} + {job_omega, 1'b0};
-    end else if (rate_carrier) begin
-      u0_omega <= rate_value;
-      u0_omega3 <= {1'b0, rate_value} + {rate_value, 1'b0};
-    end
+  logic omega_clk;
+  logic rho_clk;
+  logic job_clk;
+  logic code_clk;
+
+  // A forwarded run keeps its rates, which take every update until it starts.
+  trk_clock_gate u_omega_gate (
+    .clk       (clk),
+    .enable    (job_load || rate_carrier),
+    .scan_en   (scan_en),
+    .gated_clk (omega_clk)
+  );
+
+  always_ff @(posedge omega_clk)
+    u0_omega <= job_load ? job_omega : rate_value;
+
+  trk_clock_gate u_rho_gate (
+    .clk       (clk),
+    .enable    (job_load || rate_code_step),
+    .scan_en   (scan_en),
+    .gated_clk (rho_clk)
+  );
+
+  always_ff @(posedge rho_clk)
+    u0_rho <= job_load ? job_rho : rate_value;
+
+  trk_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (job_take),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    u0_forward <= job_forward;
+    run_channel <= job_channel;
+    u0_generation <= job_generation;
+    run_bank <= job_bank;
   end
 
-  always_ff @(posedge clk) begin
-    if (job_take) begin
-      u0_rho <= job_rho;
-      u0_rho3 <= {1'b0, job_rho} + {job_rho, 1'b0};
-    end else if (rate_code_step) begin
-      u0_rho <= rate_value;
-      u0_rho3 <= {1'b0, rate_value} + {rate_value, 1'b0};
-    end
+  // The row is on the SRAM's output only in the cycle the job is taken, so
+  // the chip state for the first update is kept here.
+  trk_clock_gate u_code_gate (
+    .clk       (clk),
+    .enable    (job_load),
+    .scan_en   (scan_en),
+    .gated_clk (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    u0_band <= job_band;
+    u0_length <= job_length;
+    u0_g1_mask <= job_g1_mask;
+    u0_g2_mask <= job_g2_mask;
+    u0_g2_init <= job_g2_init;
+    u0_index <= job_index;
+    u0_window <= job_window;
+    u0_g1 <= job_g1;
+    u0_g2 <= job_g2;
   end
 
-  always_ff @(posedge clk) begin
-    if (job_take) begin
-      u0_forward <= job_forward;
-      run_channel <= job_channel;
-      u0_generation <= job_generation;
-      run_bank <= job_bank;
-      u0_band <= job_band;
-      u0_length <= job_length;
-      u0_g1_mask <= job_g1_mask;
-      u0_g2_mask <= job_g2_mask;
-      u0_g2_init <= job_g2_init;
-    end
-  end
-
-  assign run_row = {4'd0, u0_g2_init, u0_g2_mask, 4'd0, u0_g1_mask, 14'd0, u0_band, 14'd0, 16'd0,
-                    u0_length, 16'd0, u0_rho, 32'd0, u0_omega, 32'd0};
+  assign run_near_end = u0_valid && u0_slot[5:1] == 5'b11111;
 
   // ---------------------------------------------------------------- U1
   logic        u1_first;
@@ -335,6 +391,9 @@ module trk_corr_pipe #(
   always_ff @(posedge clk) begin
     u1_first <= u0_slot == 6'd0;
     u1_last <= u0_last;
+    u1_slot <= u0_slot;
+    u1_band <= u0_band;
+    u1_bank <= run_bank;
     u1_forward <= u0_forward;
     u1_channel <= run_channel;
     u1_generation <= u0_generation;
@@ -346,9 +405,9 @@ module trk_corr_pipe #(
     u1_phase_low <= phase_low;
     u1_code_low <= code_low;
     u1_omega <= u0_omega;
-    u1_omega3 <= u0_omega3;
+    u1_omega3 <= {1'b0, u0_omega} + {u0_omega, 1'b0};
     u1_rho <= u0_rho;
-    u1_rho3 <= u0_rho3;
+    u1_rho3 <= {1'b0, u0_rho} + {u0_rho, 1'b0};
     u1_length <= u0_length;
     u1_g1_mask <= u0_g1_mask;
     u1_g2_mask <= u0_g2_mask;
@@ -356,10 +415,10 @@ module trk_corr_pipe #(
   end
 
   // the generator runs twelve chips ahead of the chip index
-  assign load_period = {1'b0, job_index} + 17'd12;
-  assign load_period_wrapped = load_period - {1'b0, job_length};
+  assign load_period = {1'b0, u0_index} + 17'd12;
+  assign load_period_wrapped = load_period - {1'b0, u0_length};
   assign load_generator_chip = load_period_wrapped[16] ? load_period[15:0] : load_period_wrapped[15:0];
-  assign load_to_wrap = job_length - 16'd1 - load_generator_chip;
+  assign load_to_wrap = u0_length - 16'd1 - load_generator_chip;
 
   trk_code_gen u_code_gen (
     .advance         (u1_advance),
@@ -381,15 +440,24 @@ module trk_corr_pipe #(
     .next_g2         (next_g2)
   );
 
-  always_ff @(posedge clk) begin
+  logic chip_clk;
+
+  trk_clock_gate u_chip_gate (
+    .clk       (clk),
+    .enable    ((issue && u0_slot == 6'd0 && !u0_forward) || u1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
     if (issue && u0_slot == 6'd0 && !u0_forward) begin
-      chip_index <= job_index;
-      to_end <= job_to_end;
+      chip_index <= u0_index;
+      to_end <= u0_to_end;
       to_wrap <= load_to_wrap;
-      window <= job_window;
-      g1 <= job_g1;
-      g2 <= job_g2;
-    end else if (u1_valid) begin
+      window <= u0_window;
+      g1 <= u0_g1;
+      g2 <= u0_g2;
+    end else begin
       chip_index <= next_chip_index;
       to_end <= next_to_end;
       to_wrap <= next_to_wrap;
@@ -447,6 +515,36 @@ module trk_corr_pipe #(
   assign epoch_code = {4'd0, u1_fraction} + {1'd0, rho_step[u1_epoch_offset[1:0]]} +
                       code_offset[u1_epoch_offset[3:2]];
 
+  // Only one update that may carry a record is in flight, and the builder is
+  // idle when it is issued, so the epoch record's state is taken here. The
+  // chip index is finished when the record is built.
+  logic        epoch_clk;
+  logic [31:0] epoch_record_phase;
+  logic [31:0] epoch_record_code;
+  logic [3:0]  epoch_record_carry;
+  logic [15:0] epoch_record_index;
+  logic [15:0] epoch_record_length;
+
+  trk_clock_gate u_epoch_gate (
+    .clk       (clk),
+    .enable    (u1_valid && u1_epoch),
+    .scan_en   (scan_en),
+    .gated_clk (epoch_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (settled)
+      assert (!(u1_valid && u1_epoch && builder_busy)) else $error("epoch record taken while the builder is busy");
+  end
+
+  always_ff @(posedge epoch_clk) begin
+    epoch_record_phase <= epoch_phase;
+    epoch_record_code <= epoch_code[31:0];
+    epoch_record_carry <= epoch_code[35:32];
+    epoch_record_index <= chip_index;
+    epoch_record_length <= u1_length;
+  end
+
   // chips left in the period; a word spans at most eight
   assign dump_threshold = (to_end > 16'd8) ? 4'd9 : to_end[3:0];
 
@@ -463,27 +561,13 @@ module trk_corr_pipe #(
   logic        u2_epoch;
   logic [2:0]  u2_octant [16];
   logic [5:0]  u2_quarter_chip [16];
-  logic [63:0] u2_sample;
   logic [15:0] u2_window;
   logic [3:0]  u2_dump_threshold;
   logic        u2_dump_at_end;
-  logic [15:0] u2_chip_index;
-  logic [15:0] u2_length;
-  logic [31:0] u2_epoch_phase;
-  logic [35:0] u2_epoch_code;
 
-  logic [4:0]  wiped_i [16];
-  logic [4:0]  wiped_q [16];
   logic [15:0] tap_chip [TAPS];
   logic [15:0] before_dump;
   logic [5:0]  tap_reach [TAPS];
-  logic [16:0] epoch_index_sum;
-  logic [16:0] epoch_index_wrapped;
-  logic [15:0] epoch_chip;
-
-  logic [31:0] epoch_record_phase;
-  logic [31:0] epoch_record_code;
-  logic [15:0] epoch_record_chip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -495,7 +579,6 @@ module trk_corr_pipe #(
     end
   end
 
-  // read data is valid in U1 only, so it is taken here every cycle
   always_ff @(posedge clk) begin
     u2_first <= u1_first;
     u2_last <= u1_last;
@@ -505,24 +588,9 @@ module trk_corr_pipe #(
     u2_epoch <= u1_epoch;
     u2_octant <= octant;
     u2_quarter_chip <= quarter_chip;
-    u2_sample <= sample_data;
     u2_window <= window;
     u2_dump_threshold <= dump_threshold;
     u2_dump_at_end <= dump_at_end;
-    u2_chip_index <= chip_index;
-    u2_length <= u1_length;
-    u2_epoch_phase <= epoch_phase;
-    u2_epoch_code <= epoch_code;
-  end
-
-  for (genvar t = 0; t < 16; t++) begin : g_wipe
-    trk_carrier_wipe u_wipe (
-      .sample_i (u2_sample[4*t+3:4*t+2]),
-      .sample_q (u2_sample[4*t+1:4*t]),
-      .octant   (u2_octant[t]),
-      .wiped_i  (wiped_i[t]),
-      .wiped_q  (wiped_q[t])
-    );
   end
 
   // Tap k reads window bit floor((q + (k - MID) s) / 4) + 4, which is
@@ -553,19 +621,6 @@ module trk_corr_pipe #(
       before_dump[t] = {1'b0, u2_quarter_chip[t][5:2]} < {1'b0, u2_dump_threshold};
   end
 
-  assign epoch_index_sum = {1'b0, u2_chip_index} + {13'd0, u2_epoch_code[35:32]};
-  assign epoch_index_wrapped = epoch_index_sum - {1'b0, u2_length};
-  assign epoch_chip = epoch_index_wrapped[16] ? epoch_index_sum[15:0] : epoch_index_wrapped[15:0];
-
-  // only one update that may carry a record is in flight
-  always_ff @(posedge clk) begin
-    if (u2_valid && u2_epoch) begin
-      epoch_record_phase <= u2_epoch_phase;
-      epoch_record_code <= u2_epoch_code[31:0];
-      epoch_record_chip <= epoch_chip;
-    end
-  end
-
   // ---------------------------------------------------------------- U3
   logic        u3_valid;
   logic        u3_second;
@@ -576,8 +631,8 @@ module trk_corr_pipe #(
   logic        u3_generation;
   logic        u3_epoch;
   logic        u3_dump;
-  logic [4:0]  u3_wiped_i [16];
-  logic [4:0]  u3_wiped_q [16];
+  logic [63:0] u3_sample;
+  logic [2:0]  u3_octant [16];
   logic [15:0] u3_tap_chip [TAPS];
   logic [15:0] u3_before;
   logic [15:0] u3_select;
@@ -602,36 +657,60 @@ module trk_corr_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (u2_valid) begin
-      u3_first <= u2_first;
-      u3_last <= u2_last;
-      u3_forward <= u2_forward;
-      u3_channel <= u2_channel;
-      u3_generation <= u2_generation;
-      u3_epoch <= u2_epoch;
-      u3_dump <= !before_dump[15] || u2_dump_at_end;
-      u3_wiped_i <= wiped_i;
-      u3_wiped_q <= wiped_q;
-      u3_tap_chip <= tap_chip;
-      u3_before <= before_dump;
-    end
+  logic u3_clk;
+
+  trk_clock_gate u_u3_gate (
+    .clk       (clk),
+    .enable    (u2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (u3_clk)
+  );
+
+  always_ff @(posedge u3_clk) begin
+    u3_first <= u2_first;
+    u3_last <= u2_last;
+    u3_forward <= u2_forward;
+    u3_channel <= u2_channel;
+    u3_generation <= u2_generation;
+    u3_epoch <= u2_epoch;
+    u3_dump <= !before_dump[15] || u2_dump_at_end;
+    u3_sample <= sample_data;
+    u3_octant <= u2_octant;
+    u3_tap_chip <= tap_chip;
+    u3_before <= before_dump;
+  end
+
+  // carrier wipe-off, for both passes
+  logic [4:0] wiped_i [16];
+  logic [4:0] wiped_q [16];
+
+  for (genvar t = 0; t < 16; t++) begin : g_wipe
+    trk_carrier_wipe u_wipe (
+      .sample_i (u3_sample[4*t+3:4*t+2]),
+      .sample_q (u3_sample[4*t+1:4*t]),
+      .octant   (u3_octant[t]),
+      .wiped_i  (wiped_i[t]),
+      .wiped_q  (wiped_q[t])
+    );
   end
 
   assign u3_active = u3_valid || u3_second;
+  assign acc_read = u3_valid && u3_first && !u3_forward;
+  assign acc_read_next = u2_valid && u2_first && !u2_forward;
+  assign acc_channel = u3_channel;
   assign u3_final = u3_second || !u3_dump;
   assign u3_select = u3_second ? ~u3_before : u3_before;
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     trk_tap_sum u_sum_i (
-      .value  (u3_wiped_i),
+      .value  (wiped_i),
       .chip   (u3_tap_chip[k]),
       .select (u3_select),
       .sum    (sum_i[k])
     );
 
     trk_tap_sum u_sum_q (
-      .value  (u3_wiped_q),
+      .value  (wiped_q),
       .chip   (u3_tap_chip[k]),
       .select (u3_select),
       .sum    (sum_q[k])
@@ -641,7 +720,7 @@ module trk_corr_pipe #(
   // the slot behind an update that may dump is always empty
   always_ff @(posedge clk) begin
     if (settled)
-      assert (!(u3_second && u2_valid && u3_valid)) else $error("no empty slot behind a dump");
+      assert (!(u3_second && u3_valid)) else $error("no empty slot behind a dump");
   end
 
   // ---------------------------------------------------------------- U4
@@ -692,8 +771,8 @@ module trk_corr_pipe #(
       logic [15:0] base_i;
       logic [15:0] base_q;
       if (u4_first && !u4_forward) begin
-        base_i = job_acc[32*k+16 +: 16];
-        base_q = job_acc[32*k +: 16];
+        base_i = acc_row[32*k+16 +: 16];
+        base_q = acc_row[32*k +: 16];
       end else begin
         base_i = acc_i[k];
         base_q = acc_q[k];
@@ -705,11 +784,18 @@ module trk_corr_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (u4_valid) begin
-      acc_i <= next_acc_i;
-      acc_q <= next_acc_q;
-    end
+  logic acc_clk;
+
+  trk_clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (u4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_i <= next_acc_i;
+    acc_q <= next_acc_q;
   end
 
   assign job_acc_taken = u4_valid && u4_first && !u4_forward;
@@ -748,47 +834,82 @@ module trk_corr_pipe #(
   end
 
   // the rate of an update that arrives with the last issue goes straight here
-  always_ff @(posedge clk) begin
+  logic wb_omega_clk;
+  logic wb_rho_clk;
+  logic wb_row_clk;
+  logic wb_chip_clk;
+  logic wb_acc_clk;
+
+  trk_clock_gate u_wb_omega_gate (
+    .clk       (clk),
+    .enable    ((issue && u0_last) || (rate_wb && !rate_code)),
+    .scan_en   (scan_en),
+    .gated_clk (wb_omega_clk)
+  );
+
+  always_ff @(posedge wb_omega_clk) begin
     if (issue && u0_last)
       wb_omega <= rate_run && !rate_code ? rate_value : u0_omega;
-    else if (rate_wb && !rate_code)
+    else
       wb_omega <= rate_value;
   end
 
-  always_ff @(posedge clk) begin
+  trk_clock_gate u_wb_rho_gate (
+    .clk       (clk),
+    .enable    ((issue && u0_last) || (rate_wb && rate_code)),
+    .scan_en   (scan_en),
+    .gated_clk (wb_rho_clk)
+  );
+
+  always_ff @(posedge wb_rho_clk) begin
     if (issue && u0_last)
       wb_rho <= rate_run && rate_code ? rate_value : u0_rho;
-    else if (rate_wb && rate_code)
+    else
       wb_rho <= rate_value;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && u0_last) begin
-      wb_channel <= run_channel;
-      wb_phase <= next_phase;
-      wb_fraction <= fraction_sum[31:0];
-      wb_length <= u0_length;
-      wb_band <= u0_band;
-      wb_g1_mask <= u0_g1_mask;
-      wb_g2_mask <= u0_g2_mask;
-      wb_g2_init <= u0_g2_init;
-    end
+  trk_clock_gate u_wb_row_gate (
+    .clk       (clk),
+    .enable    (issue && u0_last),
+    .scan_en   (scan_en),
+    .gated_clk (wb_row_clk)
+  );
+
+  always_ff @(posedge wb_row_clk) begin
+    wb_channel <= run_channel;
+    wb_phase <= next_phase;
+    wb_fraction <= fraction_sum[31:0];
+    wb_length <= u0_length;
+    wb_band <= u0_band;
+    wb_g1_mask <= u0_g1_mask;
+    wb_g2_mask <= u0_g2_mask;
+    wb_g2_init <= u0_g2_init;
   end
 
-  always_ff @(posedge clk) begin
-    if (u1_valid && u1_last) begin
-      wb_index <= next_chip_index;
-      wb_window <= next_window;
-      wb_g1 <= next_g1;
-      wb_g2 <= next_g2;
-    end
+  trk_clock_gate u_wb_chip_gate (
+    .clk       (clk),
+    .enable    (u1_valid && u1_last),
+    .scan_en   (scan_en),
+    .gated_clk (wb_chip_clk)
+  );
+
+  always_ff @(posedge wb_chip_clk) begin
+    wb_index <= next_chip_index;
+    wb_window <= next_window;
+    wb_g1 <= next_g1;
+    wb_g2 <= next_g2;
   end
 
-  always_ff @(posedge clk) begin
-    if (u4_valid && u4_last) begin
-      wb_acc_i <= next_acc_i;
-      wb_acc_q <= next_acc_q;
-    end
+  trk_clock_gate u_wb_acc_gate (
+    .clk       (clk),
+    .enable    (u4_valid && u4_last),
+    .scan_en   (scan_en),
+    .gated_clk (wb_acc_clk)
+  );
+
+  always_ff @(posedge wb_acc_clk) begin
+    wb_acc_i <= next_acc_i;
+    wb_acc_q <= next_acc_q;
   end
 
   assign wb_nco_row = {4'd0, wb_g2_init, wb_g2_mask, 4'd0, wb_g1_mask, wb_g2, wb_band, wb_g1, wb_window,
@@ -813,7 +934,11 @@ module trk_corr_pipe #(
   logic        dump_pending;
   logic        epoch_pending;
   logic [2:0]  builder_word;
-  logic [31:0] builder_tap [8];
+  logic [31:0] builder_tap [TAPS];
+  logic        builder_clk;
+  logic [16:0] epoch_index_sum;
+  logic [16:0] epoch_index_wrapped;
+  logic [15:0] epoch_record_chip;
   logic        record_end;
   logic [31:0] dump_header;
   logic [31:0] epoch_header;
@@ -830,12 +955,18 @@ module trk_corr_pipe #(
   assign dump_header = {4'd1, 3'd0, builder_generation, 2'd0, builder_channel, 8'd0, 8'(TAPS)};
   assign epoch_header = {4'd2, 3'd0, builder_generation, 2'd0, builder_channel, 8'd0, 8'd3};
 
+  // chip index at the epoch sample, modulo L
+  assign epoch_index_sum = {1'b0, epoch_record_index} + {13'd0, epoch_record_carry};
+  assign epoch_index_wrapped = epoch_index_sum - {1'b0, epoch_record_length};
+  assign epoch_record_chip = epoch_index_wrapped[16] ? epoch_index_sum[15:0] : epoch_index_wrapped[15:0];
+
   always_comb begin
     if (dump_pending) begin
-      if (builder_word == 3'd0)
-        record_data = dump_header;
-      else
-        record_data = builder_tap[builder_word - 3'd1];
+      record_data = dump_header;
+      for (int k = 0; k < TAPS; k++) begin
+        if (builder_word == 3'(k + 1))
+          record_data = builder_tap[k];
+      end
     end else begin
       case (builder_word[1:0])
         2'd0: record_data = epoch_header;
@@ -871,10 +1002,18 @@ module trk_corr_pipe #(
       builder_channel <= u4_channel;
       builder_generation <= u4_generation;
     end
-    if (u4_valid && u4_dump) begin
-      for (int k = 0; k < 8; k++)
-        builder_tap[k] <= k < TAPS ? {total_i[k % TAPS], total_q[k % TAPS]} : 32'd0;
-    end
+  end
+
+  trk_clock_gate u_builder_gate (
+    .clk       (clk),
+    .enable    (u4_valid && u4_dump),
+    .scan_en   (scan_en),
+    .gated_clk (builder_clk)
+  );
+
+  always_ff @(posedge builder_clk) begin
+    for (int k = 0; k < TAPS; k++)
+      builder_tap[k] <= {total_i[k], total_q[k]};
   end
 
 endmodule

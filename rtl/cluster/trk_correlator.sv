@@ -1,19 +1,21 @@
 // Correlator control. A full sample bank is walked channel by channel in
-// increasing order; each enabled channel's NCO and accumulator rows are read
-// into the prefetch register while the previous run is still going, and the
-// run pipeline takes the job when its current run ends. A channel that is
-// still in the pipeline is never read: if it is the running channel the job is
-// forwarded (the pipeline carries on from its own state), otherwise the walk
-// waits for its write-back. The rate update at the head of the update queue
-// goes straight to whichever copy of its channel's row we hold (prefetch, run,
-// write-back or SRAM), so it never waits for the walk. The host reaches the
-// two row SRAMs in the cycles the correlator leaves free, and a host write to
-// a channel whose rows we hold is refused rather than held.
+// increasing order. Each enabled channel is chosen as the next job while the
+// previous run is still going, and its NCO row is read in the last cycles of
+// that run, so that U0 takes it from the SRAM's output. Its accumulator row is
+// read while its first update is in U3. A channel that is still in the
+// pipeline is never read: if it is the running channel the job is forwarded
+// (the pipeline carries on from its own state), otherwise the walk waits for
+// its write-back. The rate update at the head of the update queue goes
+// straight to whichever copy of its channel's row we hold (run, write-back or
+// SRAM), so it never waits for the walk. The host reaches the two row SRAMs in
+// the cycles the correlator leaves free, and a host write to a channel whose
+// rows we hold is refused rather than held.
 module trk_correlator #(
   parameter int TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        settled,
 
   input  logic [63:0] channel_enable,
@@ -79,6 +81,7 @@ module trk_correlator #(
   trk_update_queue u_update_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (upd_valid),
     .push_code    (upd_code),
     .push_channel (upd_channel),
@@ -106,6 +109,7 @@ module trk_correlator #(
   trk_record_queue u_record_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .settled    (settled),
     .push       (record_push),
     .push_first (record_first),
@@ -129,6 +133,7 @@ module trk_correlator #(
   trk_epoch_queue u_epoch_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .settled       (settled),
     .push          (epoch_valid),
     .push_sample   (epoch_sample),
@@ -152,15 +157,18 @@ module trk_correlator #(
   logic [5:0]           prefetch_channel;
   logic                 prefetch_generation;
   logic                 prefetch_bank;
-  logic [255:0]         prefetch_row;
-  logic [32*TAPS-1:0]   prefetch_acc;
+  logic [255:0]         nco_rdata;
+  logic [255:0]         acc_rdata;
+  logic                 run_near_end;
+  logic                 acc_read;
+  logic                 acc_read_next;
+  logic [5:0]           acc_channel;
   logic                 job_ready;
   logic                 job_take;
   logic                 job_acc_taken;
   logic                 run_active;
   logic [5:0]           run_channel;
   logic                 run_bank;
-  logic [255:0]         run_row;
   logic                 wb_busy;
   logic                 wb_ready;
   logic [5:0]           wb_channel;
@@ -176,6 +184,7 @@ module trk_correlator #(
   ) u_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .settled        (settled),
     .tap_spacing    (tap_spacing),
     .job_ready      (job_ready),
@@ -183,14 +192,17 @@ module trk_correlator #(
     .job_channel    (prefetch_channel),
     .job_generation (prefetch_generation),
     .job_bank       (prefetch_bank),
-    .job_row        (prefetch_row),
-    .job_acc        (prefetch_acc),
+    .job_row        (nco_rdata),
+    .acc_row        (acc_rdata[32*TAPS-1:0]),
     .job_take       (job_take),
     .job_acc_taken  (job_acc_taken),
     .run_active     (run_active),
     .run_channel    (run_channel),
     .run_bank       (run_bank),
-    .run_row        (run_row),
+    .run_near_end   (run_near_end),
+    .acc_read       (acc_read),
+    .acc_read_next  (acc_read_next),
+    .acc_channel    (acc_channel),
     .wb_busy        (wb_busy),
     .wb_ready       (wb_ready),
     .wb_channel     (wb_channel),
@@ -323,7 +335,7 @@ module trk_correlator #(
   logic         nco_port_free;
   logic [5:0]   head_index;
   logic         head_live;
-  logic         head_in_prefetch;
+  logic         run_held;
   logic         head_in_run;
   logic         head_in_wb;
   logic         head_moving;
@@ -331,37 +343,35 @@ module trk_correlator #(
   logic         drop_update;
   logic         apply_update;
   logic         update_read;
-  logic [255:0] nco_rdata;
-  logic [255:0] acc_rdata;
-  logic [255:0] update_merged;
 
   assign head_index = head_channel[5:0];
   assign head_live = channel_enable[head_index] && head_channel[6] == channel_generation[head_index];
   assign head_free = head_valid && !update_writing;
 
-  assign head_in_prefetch = prefetch_valid && prefetch_channel == head_index;
-  assign head_in_run = run_active && run_channel == head_index;
+  // U0 keeps a forwarded channel's rates until its job starts
+  assign run_held = run_active || (prefetch_valid && prefetch_forward);
+  assign head_in_run = run_held && run_channel == head_index;
   assign head_in_wb = wb_busy && wb_channel == head_index;
 
-  // A row on its way into the prefetch register or out to the SRAM has no
-  // copy we can change this cycle. Each case lasts one cycle.
+  // An update waits the cycle after a channel is chosen, as it did when the
+  // rows were read then, and the cycle a row goes out to the SRAM. Each case
+  // lasts one cycle.
   assign head_moving = (prefetch_pending && prefetch_channel == head_index) ||
                        (forward_go && candidate_channel == head_index) ||
                        (wb_go && head_in_wb);
 
   // Every copy the correlator holds takes the rate at once. A forwarded
-  // channel has one in the prefetch register and one in the run.
+  // channel has one in the run and one in the write-back register.
   assign drop_update = head_free && !head_live;
-  assign apply_update = head_free && head_live && !head_moving &&
-                        (head_in_prefetch || head_in_run || head_in_wb);
+  assign apply_update = head_free && head_live && !head_moving && (head_in_run || head_in_wb);
   assign update_run = apply_update && head_in_run;
   assign update_wb = apply_update && head_in_wb;
 
   // Otherwise the NCO row is read now and written back next cycle. A host
   // access goes first, because the host expects its answer within 8 cycles.
   // It comes at most once per acknowledge, so the update is never held long.
-  assign update_read = head_free && head_live && !head_moving &&
-                       !head_in_prefetch && !head_in_run && !head_in_wb && nco_port_free && !host_go;
+  assign update_read = head_free && head_live && !head_moving && !head_in_run && !head_in_wb && nco_port_free &&
+                       !host_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -370,18 +380,18 @@ module trk_correlator #(
       update_writing <= update_read;
   end
 
-  always_comb begin
-    update_merged = nco_rdata;
-    if (head_code)
-      update_merged[127:96] = head_rate;
-    else
-      update_merged[63:32] = head_rate;
-  end
-
   assign head_pop = drop_update || apply_update || update_writing;
 
-  // the job waits a cycle for an update to its own prefetched row
-  assign job_ready = prefetch_valid && !(apply_update && head_in_prefetch);
+  // A job waits while an update to its own channel is at the head: a forwarded
+  // one for the cycle the run takes the rate, another until the rate is in the
+  // SRAM and the row has been read again.
+  logic       row_ready;
+  logic       nco_ce;
+  logic       nco_we;
+  logic [5:0] nco_addr;
+
+  assign job_ready = prefetch_valid && (prefetch_forward ? !(apply_update && head_in_run) :
+                                        row_ready && !(head_valid && head_index == prefetch_channel));
 
   // ---------------------------------------------------------------- prefetch
   always_ff @(posedge clk) begin
@@ -411,27 +421,52 @@ module trk_correlator #(
     end
   end
 
+  // job row read
+  //
+  // The NCO row of a job that is not forwarded is read once U0 is idle or two
+  // updates from the end of its run, and again whenever another access has
+  // taken the SRAM's output since. The read goes ahead of the host and of rate
+  // updates, which wait a cycle. The hold of a chosen channel now protects no
+  // data, and is kept so that the walk and the refusals keep their timing.
+  logic       row_read;
+  logic [5:0] row_read_channel;
+
+  assign row_read = (!run_active || run_near_end) && !wb_go && !host_blocks && !update_writing &&
+                    (prefetch_go || ((prefetch_pending || prefetch_valid) && !prefetch_forward && !row_ready));
+  assign row_read_channel = prefetch_go ? candidate_channel : prefetch_channel;
+
   always_ff @(posedge clk) begin
-    if (prefetch_pending) begin
-      prefetch_row <= nco_rdata;
-      prefetch_acc <= acc_rdata[32*TAPS-1:0];
-    end else if (forward_go) begin
-      prefetch_row <= run_row;
-    end else if (apply_update && head_in_prefetch) begin
-      if (head_code)
-        prefetch_row[127:96] <= head_rate;
-      else
-        prefetch_row[63:32] <= head_rate;
+    if (!rst_n)
+      row_ready <= 1'b0;
+    else
+      row_ready <= row_read || (row_ready && !nco_ce && !job_take);
+  end
+
+  // A job that is not forwarded must find its own row on the SRAM's output,
+  // so the last access to the SRAM was a read of that row.
+  logic       nco_read_last;
+  logic [5:0] nco_addr_last;
+
+  always_ff @(posedge clk) begin
+    if (nco_ce) begin
+      nco_read_last <= !nco_we;
+      nco_addr_last <= nco_addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settled)
+      assert (!(job_take && !prefetch_forward && !(nco_read_last && nco_addr_last == prefetch_channel)))
+        else $error("job row not on the SRAM's output");
   end
 
   // ---------------------------------------------------------------- earlier enables
   logic record_held;
 
-  // Rows are held from the prefetch read to the write-back. The walk takes its
-  // candidate from the enables of the cycle before, so a channel disabled by a
-  // host write can still be read in the next cycle. It shows up here a cycle
-  // later, before the host's next write can arrive.
+  // Rows are held from the choice of the job to the write-back. The walk takes
+  // its candidate from the enables of the cycle before, so a channel disabled
+  // by a host write can still be chosen in the next cycle. It shows up here a
+  // cycle later, before the host's next write can arrive.
   always_comb begin
     for (int channel = 0; channel < 64; channel++)
       rows_held[channel] = ((prefetch_pending || prefetch_valid) && prefetch_channel == 6'(channel)) ||
@@ -470,10 +505,10 @@ module trk_correlator #(
   logic [5:0]   host_channel;
   logic [2:0]   host_word;
   logic [255:0] host_row;
-  logic [255:0] host_merged;
-  logic         nco_ce;
-  logic         nco_we;
-  logic [5:0]   nco_addr;
+  logic [2:0]   merge_word;
+  logic [31:0]  merge_value;
+  logic [255:0] nco_merged;
+  logic [255:0] acc_merged;
   logic [255:0] nco_wdata;
   logic         acc_ce;
   logic         acc_we;
@@ -482,8 +517,8 @@ module trk_correlator #(
 
   // the second cycle of a read-modify-write belongs to the host or the update
   assign host_blocks = host_state == HOST_WRITE;
-  assign wb_go = wb_ready && !host_blocks && !update_writing;
-  assign nco_port_free = !wb_go && !prefetch_go && !host_blocks && !update_writing;
+  assign wb_go = wb_ready && !host_blocks && !update_writing && !acc_read;
+  assign nco_port_free = !wb_go && !prefetch_go && !row_read && !host_blocks && !update_writing;
 
   assign host_in_flight = ((prefetch_pending || prefetch_valid) && prefetch_channel == row_channel) ||
                           (run_active && run_channel == row_channel) ||
@@ -491,8 +526,10 @@ module trk_correlator #(
   // A write to a channel whose rows we hold would be lost at write-back, and
   // waiting for it could take a whole run, so it is refused at once.
   assign host_refuse = row_request && host_state == HOST_IDLE && row_write && host_in_flight;
-  assign host_go = row_request && host_state == HOST_IDLE && !wb_go && !prefetch_go && !update_writing &&
-                   !host_refuse;
+  // The accumulator row of a job is read in the cycle its first update is in
+  // U3, so the host does not start an access of that SRAM then or a cycle before.
+  assign host_go = row_request && host_state == HOST_IDLE && !wb_go && !prefetch_go && !row_read &&
+                   !update_writing && !host_refuse && !(row_accumulator && (acc_read || acc_read_next));
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -518,48 +555,52 @@ module trk_correlator #(
   assign host_row = host_accumulator ? acc_rdata : nco_rdata;
   assign row_rdata = host_state == HOST_READ ? host_row[32*host_word +: 32] : 32'd0;
 
-  // Merged word by word: a part-select at a variable offset on the left was
-  // mistranslated on its way from synthesis to the simulator.
-  always_comb begin
-    for (int word = 0; word < 8; word++)
-      host_merged[32*word +: 32] = host_word == 3'(word) ? row_wdata : host_row[32*word +: 32];
-  end
-
-  assign nco_ce = wb_go || prefetch_go || update_read || update_writing || (host_go && !row_accumulator) ||
-                  (host_blocks && !host_accumulator);
-  assign nco_we = wb_go || update_writing || (host_blocks && !host_accumulator);
-  assign acc_ce = wb_go || prefetch_go || (host_go && row_accumulator) || (host_blocks && host_accumulator);
-  assign acc_we = wb_go || (host_blocks && host_accumulator);
+  // Host writes and rate updates share the NCO row's merge, because the two
+  // never write in the same cycle. Merged word by word: a part-select at a
+  // variable offset on the left was mistranslated on its way from synthesis to
+  // the simulator.
+  assign merge_word = host_blocks ? host_word : (head_code ? 3'd3 : 3'd1);
+  assign merge_value = host_blocks ? row_wdata : head_rate;
 
   always_comb begin
-    if (wb_go) begin
-      nco_addr = wb_channel;
-      acc_addr = wb_channel;
-    end else if (prefetch_go) begin
-      nco_addr = candidate_channel;
-      acc_addr = candidate_channel;
-    end else if (host_blocks) begin
-      nco_addr = host_channel;
-      acc_addr = host_channel;
-    end else if (update_read || update_writing) begin
-      nco_addr = head_index;
-      acc_addr = head_index;
-    end else begin
-      nco_addr = row_channel;
-      acc_addr = row_channel;
+    for (int word = 0; word < 8; word++) begin
+      nco_merged[32*word +: 32] = merge_word == 3'(word) ? merge_value : nco_rdata[32*word +: 32];
+      acc_merged[32*word +: 32] = host_word == 3'(word) ? row_wdata : acc_rdata[32*word +: 32];
     end
   end
 
+  assign nco_ce = wb_go || row_read || update_read || update_writing || (host_go && !row_accumulator) ||
+                  (host_blocks && !host_accumulator);
+  assign nco_we = wb_go || update_writing || (host_blocks && !host_accumulator);
+  assign acc_ce = wb_go || acc_read || (host_go && row_accumulator) || (host_blocks && host_accumulator);
+  assign acc_we = wb_go || (host_blocks && host_accumulator);
+
   always_comb begin
-    if (host_blocks)
-      nco_wdata = host_merged;
-    else if (update_writing)
-      nco_wdata = update_merged;
+    if (wb_go)
+      nco_addr = wb_channel;
+    else if (row_read)
+      nco_addr = row_read_channel;
+    else if (host_blocks)
+      nco_addr = host_channel;
+    else if (update_read || update_writing)
+      nco_addr = head_index;
     else
-      nco_wdata = wb_nco_row;
+      nco_addr = row_channel;
   end
 
-  assign acc_wdata = host_blocks ? host_merged : wb_acc_row;
+  always_comb begin
+    if (wb_go)
+      acc_addr = wb_channel;
+    else if (acc_read)
+      acc_addr = acc_channel;
+    else if (host_blocks)
+      acc_addr = host_channel;
+    else
+      acc_addr = row_channel;
+  end
+
+  assign nco_wdata = (host_blocks || update_writing) ? nco_merged : wb_nco_row;
+  assign acc_wdata = host_blocks ? acc_merged : wb_acc_row;
 
   trk_sram_64x256 u_nco_sram (
     .clk   (clk),

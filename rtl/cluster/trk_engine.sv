@@ -499,6 +499,7 @@ module trk_engine (
   trk_engine_lsu u_lsu (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .decode_go     (go && is_access),
     .decode_store  (is_store),
     .decode_addr   (access_addr[11:3]),

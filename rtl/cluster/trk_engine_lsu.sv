@@ -6,6 +6,7 @@
 module trk_engine_lsu (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // decode
   input  logic             decode_go,
   input  logic             decode_store,
@@ -112,11 +113,18 @@ module trk_engine_lsu (
         valid_reg <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
-      if (store_here[bank]) begin
-        word_reg <= execute_word;
-        data_reg <= merged;
-      end
+    logic buffer_clk;
+
+    trk_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (store_here[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word_reg <= execute_word;
+      data_reg <= merged;
     end
 
     assign buffer_valid[bank] = valid_reg;

@@ -2,6 +2,7 @@
 module trk_epoch_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        settled,
   input  logic        push,
   input  logic [35:0] push_sample,
@@ -69,9 +70,22 @@ module trk_epoch_queue (
   // the newest epoch is dropped while both entries are kept
   assign dropped = push && !write_entry;
 
-  always_ff @(posedge clk) begin
-    if (write_entry)
-      entry[free_entry] <= push_sample;
+  // entries, a clock gate each
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic        gated_clk;
+    logic [35:0] sample_time;
+
+    trk_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_entry && free_entry == 1'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      sample_time <= push_sample;
+
+    assign entry[index] = sample_time;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module trk_record_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        settled,
   input  logic        push,
   input  logic        push_first,
@@ -28,9 +29,22 @@ module trk_record_queue (
   assign head_data = entry[read_pointer];
   assign do_pop = pop && head_valid;
 
-  always_ff @(posedge clk) begin
-    if (do_push)
-      entry[write_pointer] <= push_data;
+  // words, a clock gate each
+  for (genvar index = 0; index < 16; index++) begin : g_entry
+    logic        gated_clk;
+    logic [31:0] stored;
+
+    trk_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (do_push && write_pointer == 4'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      stored <= push_data;
+
+    assign entry[index] = stored;
   end
 
   always_ff @(posedge clk) begin

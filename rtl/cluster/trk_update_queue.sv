@@ -2,6 +2,7 @@
 module trk_update_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic        push_code,
   input  logic [6:0]  push_channel,
@@ -27,9 +28,22 @@ module trk_update_queue (
   assign do_pop = pop && head_valid;
   assign {head_code, head_channel, head_rate} = entry[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (do_push)
-      entry[write_pointer] <= {push_code, push_channel, push_rate};
+  // entries, a clock gate each
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic        gated_clk;
+    logic [39:0] stored;
+
+    trk_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (do_push && write_pointer == 2'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk)
+      stored <= {push_code, push_channel, push_rate};
+
+    assign entry[index] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -55,8 +55,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_done.tcl
 
 # clock tree
 # Hold inside a partition reads a few ps worse in flat timing than alone, so both levels keep
-# 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# at least 10 ps.
+export HOLD_SLACK_MARGIN ?= 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

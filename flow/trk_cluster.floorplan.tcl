@@ -24,8 +24,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 # Scan replacement after the floorplan swaps each DFFHQN for the wider SDFH of its drive, and
-# the clock tree and repair add about 5% more, so the core is sized for the cells as they will be
-# at the end of placement.
+# the clock tree, the clock gates' branches and repair add about 13% more, so the core is sized
+# for the cells as they will be at the end of routing.
 set scan_growth 0.0
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -35,8 +35,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set extra_width [expr {[ord::dbu_to_microns [$scan_master getWidth]] - [ord::dbu_to_microns [$master getWidth]]}]
   set scan_growth [expr {$scan_growth + $extra_width * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set cell_area [expr {($cell_area + $scan_growth) * 1.05}]
-puts "floorplan: cells [format %.0f $cell_area] um2 with [format %.0f $scan_growth] um2 of scan flops and 5% for repair"
+set cell_area [expr {($cell_area + $scan_growth) * 1.13}]
+puts "floorplan: cells [format %.0f $cell_area] um2 with [format %.0f $scan_growth] um2 of scan flops and 13% for repair"
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area / $aspect)}]
 set core_height [expr {$core_width * $aspect}]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Targets that sign-off does not measure: partition utilization, channels between partitions,
-SLVT share per level and the static IR drop of both levels added per rail."""
+"""Targets that sign-off does not measure: partition utilization, outline and die of both levels,
+channels between partitions, SLVT share per level and the static IR drop of both levels added
+per rail."""
 import json
 import os
 import re
@@ -10,7 +11,12 @@ BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 
 UTILIZATION_TARGET = 56.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
+# outlines of release 1.2 (integration notes, section "Figures at hand-off")
+PARTITION_DIE_MAX_UM2 = 21770
+TOP_DIE_MAX_UM2 = 122510
+ASPECT_TARGET = 1.5
+ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 32.0
 IR_TOTAL_MAX_PCT = 3.0
@@ -115,6 +121,15 @@ used = sum(masters[master][0] * masters[master][1] for _, master, *_ in componen
 utilization = 100 * used / core_area
 result(f"trk_cluster utilization {utilization:.1f}% of {core_area:.0f} um2, target {UTILIZATION_TARGET:.0f} +-{UTILIZATION_TOLERANCE:.0f}",
        abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE)
+
+# outlines: a portrait partition of about 1.5:1, and die areas at most those of the release
+width, height = die[2] - die[0], die[3] - die[1]
+result(f"trk_cluster outline {width:.2f} x {height:.2f} um, aspect {height / width:.3f}, target "
+       f"{ASPECT_TARGET:.1f} +-{ASPECT_TOLERANCE:.2f}", abs(height / width - ASPECT_TARGET) <= ASPECT_TOLERANCE)
+for level, limit in (("trk_cluster", PARTITION_DIE_MAX_UM2), ("trk_top", TOP_DIE_MAX_UM2)):
+    box = levels[level][2]
+    area = (box[2] - box[0]) * (box[3] - box[1])
+    result(f"{level} die {area:,.0f} um2, at most {limit:,.0f}", area <= limit)
 
 # channels between partitions that face each other across a gap
 path, stage, die, components = levels["trk_top"]

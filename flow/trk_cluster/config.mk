@@ -34,6 +34,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/trk_cluster.pins.tcl
 export IO_PLACER_V = M5
 
 # clock tree and global route
+# Hold repair aims at 16 ps, since the partition's hold at FF read 6 ps at sign-off and 5.7 ps
+# in flat timing with 10.
+export HOLD_SLACK_MARGIN = 16
 # Repair after the tree and after global routing aims at 50 ps of setup slack. Without a margin
 # the correlator's tap adder trees ended routing at +37 ps, because repair stops at zero on
 # estimated parasitics.

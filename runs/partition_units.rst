@@ -23,7 +23,7 @@ their own. The area includes the SRAMs of the unit.
 Instance                         Unit                                                                        Cells   Flops  Clock gates  Area (um2)
 ===============================  ==========================================================================  ======  =====  ===========  ==========
 ``u_engine``                     engine, with register file, MAC, load/store, fetch, decode and host access  8,497   1,320  15           3,953.4   
-``u_correlator``                 correlator: control, row SRAM access and prefetch                           3,136   393    0            3,437.2   
+``u_correlator``                 correlator control and row SRAM access                                      3,136   393    0            3,437.2   
 ``u_correlator.u_pipe``          update pipeline U0 to U4, write-back and record builder                     14,305  2,137  0            1,925.5   
 ``u_correlator.u_record_queue``  record queue, 16 words                                                      1,927   526    0            281.4     
 ``u_correlator.u_update_queue``  update queue, 4 entries                                                     619     167    0            90.3      

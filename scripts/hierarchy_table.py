@@ -16,7 +16,7 @@ from collections import OrderedDict, defaultdict
 # units of the table, by instance path below trk_cluster, with the module each one holds
 UNITS = [
     ("u_engine", "engine, with register file, MAC, load/store, fetch, decode and host access"),
-    ("u_correlator", "correlator: control, row SRAM access and prefetch"),
+    ("u_correlator", "correlator control and row SRAM access"),
     ("u_correlator.u_pipe", "update pipeline U0 to U4, write-back and record builder"),
     ("u_correlator.u_record_queue", "record queue, 16 words"),
     ("u_correlator.u_update_queue", "update queue, 4 entries"),

@@ -10,7 +10,7 @@ gds = "build/trk_top/final.gds"
 
 # SoC feed points: one per rail every 40 um on the M9 straps (scripts/power_sources.py on the routed top)
 [power]
-sources.VDD = [["M9", 8.540, 27.540], ["M9", 8.540, 67.540], ["M9", 8.540, 107.540], ["M9", 8.540, 147.540], ["M9", 8.540, 187.540], ["M9", 8.540, 227.540], ["M9", 8.540, 267.540], ["M9", 8.540, 307.540], ["M9", 8.540, 347.540], ["M9", 48.540, 27.540], ["M9", 48.540, 67.540], ["M9", 48.540, 107.540], ["M9", 48.540, 147.540], ["M9", 48.540, 187.540], ["M9", 48.540, 227.540], ["M9", 48.540, 267.540], ["M9", 48.540, 307.540], ["M9", 48.540, 347.540], ["M9", 88.540, 27.540], ["M9", 88.540, 67.540], ["M9", 88.540, 107.540], ["M9", 88.540, 147.540], ["M9", 88.540, 187.540], ["M9", 88.540, 227.540], ["M9", 88.540, 267.540], ["M9", 88.540, 307.540], ["M9", 88.540, 347.540], ["M9", 128.540, 27.540], ["M9", 128.540, 67.540], ["M9", 128.540, 107.540], ["M9", 128.540, 147.540], ["M9", 128.540, 187.540], ["M9", 128.540, 227.540], ["M9", 128.540, 267.540], ["M9", 128.540, 307.540], ["M9", 128.540, 347.540], ["M9", 168.540, 27.540], ["M9", 168.540, 67.540], ["M9", 168.540, 107.540], ["M9", 168.540, 147.540], ["M9", 168.540, 187.540], ["M9", 168.540, 227.540], ["M9", 168.540, 267.540], ["M9", 168.540, 307.540], ["M9", 168.540, 347.540], ["M9", 208.540, 27.540], ["M9", 208.540, 67.540], ["M9", 208.540, 107.540], ["M9", 208.540, 147.540], ["M9", 208.540, 187.540], ["M9", 208.540, 227.540], ["M9", 208.540, 267.540], ["M9", 208.540, 307.540], ["M9", 208.540, 347.540], ["M9", 248.540, 27.540], ["M9", 248.540, 67.540], ["M9", 248.540, 107.540], ["M9", 248.540, 147.540], ["M9", 248.540, 187.540], ["M9", 248.540, 227.540], ["M9", 248.540, 267.540], ["M9", 248.540, 307.540], ["M9", 248.540, 347.540], ["M9", 288.540, 27.540], ["M9", 288.540, 67.540], ["M9", 288.540, 107.540], ["M9", 288.540, 147.540], ["M9", 288.540, 187.540], ["M9", 288.540, 227.540], ["M9", 288.540, 267.540], ["M9", 288.540, 307.540], ["M9", 288.540, 347.540], ["M9", 328.540, 27.540], ["M9", 328.540, 67.540], ["M9", 328.540, 107.540], ["M9", 328.540, 147.540], ["M9", 328.540, 187.540], ["M9", 328.540, 227.540], ["M9", 328.540, 267.540], ["M9", 328.540, 307.540], ["M9", 328.540, 347.540]]
+sources.VDD = [["M9", 8.540, 27.540], ["M9", 8.540, 67.540], ["M9", 8.540, 107.540], ["M9", 8.540, 147.540], ["M9", 8.540, 187.540], ["M9", 8.540, 227.540], ["M9", 8.540, 267.540], ["M9", 8.540, 307.540], ["M9", 8.540, 347.540], ["M9", 48.540, 27.540], ["M9", 48.540, 67.540], ["M9", 48.540, 107.540], ["M9", 48.540, 147.540], ["M9", 48.540, 187.540], ["M9", 48.540, 227.540], ["M9", 48.540, 267.540], ["M9", 48.540, 307.540], ["M9", 48.540, 347.540], ["M9", 88.540, 27.540], ["M9", 88.540, 67.540], ["M9", 88.540, 107.540], ["M9", 88.540, 147.540], ["M9", 88.540, 187.540], ["M9", 88.540, 227.540], ["M9", 88.540, 267.540], ["M9", 88.540, 307.540], ["M9", 88.540, 347.540], ["M9", 128.540, 27.540], ["M9", 128.540, 67.540], ["M9", 128.540, 107.540], ["M9", 128.540, 147.540], ["M9", 128.540, 187.540], ["M9", 128.540, 227.540], ["M9", 128.540, 267.540], ["M9", 128.540, 307.540], ["M9", 128.540, 347.540], ["M9", 168.540, 27.540], ["M9", 168.540, 67.540], ["M9", 168.540, 107.540], ["M9", 168.540, 147.540], ["M9", 168.540, 187.540], ["M9", 168.540, 227.540], ["M9", 168.540, 267.540], ["M9", 168.540, 307.540], ["M9", 168.540, 347.540], ["M9", 208.540, 27.540], ["M9", 208.540, 67.540], ["M9", 208.540, 107.540], ["M9", 208.540, 147.540], ["M9", 208.540, 187.540], ["M9", 208.540, 227.540], ["M9", 208.540, 267.540], ["M9", 208.540, 307.540], ["M9", 208.540, 347.540], ["M9", 248.540, 27.540], ["M9", 248.540, 67.540], ["M9", 248.540, 107.540], ["M9", 248.540, 147.540], ["M9", 248.540, 187.540], ["M9", 248.540, 227.540], ["M9", 248.540, 267.540], ["M9", 248.540, 307.540], ["M9", 248.540, 347.540], ["M9", 288.540, 27.540], ["M9", 288.540, 67.540], ["M9", 288.540, 107.540], ["M9", 288.540, 147.540], ["M9", 288.540, 187.540], ["M9", 288.540, 227.540], ["M9", 288.540, 267.540], ["M9", 288.540, 307.540], ["M9", 288.540, 347.540]]
 sources.VSS = [["M9", 5.540, 24.540], ["M9", 5.540, 64.540], ["M9", 5.540, 104.540], ["M9", 5.540, 144.540], ["M9", 5.540, 184.540], ["M9", 5.540, 224.540], ["M9", 5.540, 264.540], ["M9", 5.540, 304.540], ["M9", 5.540, 344.540], ["M9", 45.540, 24.540], ["M9", 45.540, 64.540], ["M9", 45.540, 104.540], ["M9", 45.540, 144.540], ["M9", 45.540, 184.540], ["M9", 45.540, 224.540], ["M9", 45.540, 264.540], ["M9", 45.540, 304.540], ["M9", 45.540, 344.540], ["M9", 85.540, 24.540], ["M9", 85.540, 64.540], ["M9", 85.540, 104.540], ["M9", 85.540, 144.540], ["M9", 85.540, 184.540], ["M9", 85.540, 224.540], ["M9", 85.540, 264.540], ["M9", 85.540, 304.540], ["M9", 85.540, 344.540], ["M9", 125.540, 24.540], ["M9", 125.540, 64.540], ["M9", 125.540, 104.540], ["M9", 125.540, 144.540], ["M9", 125.540, 184.540], ["M9", 125.540, 224.540], ["M9", 125.540, 264.540], ["M9", 125.540, 304.540], ["M9", 125.540, 344.540], ["M9", 165.540, 24.540], ["M9", 165.540, 64.540], ["M9", 165.540, 104.540], ["M9", 165.540, 144.540], ["M9", 165.540, 184.540], ["M9", 165.540, 224.540], ["M9", 165.540, 264.540], ["M9", 165.540, 304.540], ["M9", 165.540, 344.540], ["M9", 205.540, 24.540], ["M9", 205.540, 64.540], ["M9", 205.540, 104.540], ["M9", 205.540, 144.540], ["M9", 205.540, 184.540], ["M9", 205.540, 224.540], ["M9", 205.540, 264.540], ["M9", 205.540, 304.540], ["M9", 205.540, 344.540], ["M9", 245.540, 24.540], ["M9", 245.540, 64.540], ["M9", 245.540, 104.540], ["M9", 245.540, 144.540], ["M9", 245.540, 184.540], ["M9", 245.540, 224.540], ["M9", 245.540, 264.540], ["M9", 245.540, 304.540], ["M9", 245.540, 344.540], ["M9", 285.540, 24.540], ["M9", 285.540, 64.540], ["M9", 285.540, 104.540], ["M9", 285.540, 144.540], ["M9", 285.540, 184.540], ["M9", 285.540, 224.540], ["M9", 285.540, 264.540], ["M9", 285.540, 304.540], ["M9", 285.540, 344.540], ["M9", 325.540, 24.540], ["M9", 325.540, 64.540], ["M9", 325.540, 104.540], ["M9", 325.540, 144.540], ["M9", 325.540, 184.540], ["M9", 325.540, 224.540], ["M9", 325.540, 264.540], ["M9", 325.540, 304.540], ["M9", 325.540, 344.540]]
 
 [[mode]]

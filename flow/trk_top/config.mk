@@ -33,6 +33,10 @@ export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/trk_top.pins.tcl
 export IO_PLACER_V = M5 M7
 
+# clock tree
+# Hold repair aims at 16 ps, since flat timing at FF read 9.2 ps on the AXI inputs with 10.
+export HOLD_SLACK_MARGIN = 16
+
 # routing
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1

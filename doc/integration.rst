@@ -163,7 +163,8 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. The SoC feeds each rail
 through one via point every 40 um, in both directions, on the block's M9 straps. The top's
-abstract gives those straps as its VDD and VSS pins, 33 straps a rail.
+abstract gives those straps as its VDD and VSS pins, 32 VDD and 33 VSS straps. The VDD strap
+nearest the east edge falls outside the die, so VDD has 72 feed points and VSS 81.
 ``scripts/power_sources.py`` writes the points from the routed top into the top's sign-off
 settings (``signoff/trk_top.toml``, ``[power]``), and the IR drop analysis holds them at the
 supply voltage.
@@ -191,8 +192,8 @@ sections "Layers" and "Power".
 
 The plan estimates each partition at about 33 mW (23 mW of SRAM and 10 mW of logic) and the
 top's own logic and SRAMs at about 47 mW, about 180 mW for the block. The sign-off workload runs
-read higher, about 50 mW per partition, which is the figure the top's grid was sized for. Their
-figures are in the final table.
+read higher. The top's grid was sized for about 50 mW per partition, and release 1.2 draws about
+46 mW. Their figures are in the final table.
 
 SRAMs
 -----
@@ -316,7 +317,7 @@ for the standard cells and the partition's GDS at the top. Where a later source 
 cell again, the merge compares the two drawings, skips the copy if they are equal and stops with
 an error if they differ. The hand-off's GDS check counts the shapes that a cell holds twice on
 one layer. Every kit cell must hold exactly the kit's shapes, and 44 kit cells repeat a few
-shapes as the kit draws them (357 in all). Those are listed apart and left as drawn.
+shapes as the kit draws them (358 in release 1.2). Those are listed apart and left as drawn.
 
 The top's abstract (``make abstract-top``) is written from the routed database. The top has no
 supply pins of its own, so the script makes VDD and VSS pins from the M9 straps in its session,
@@ -344,11 +345,11 @@ views and the partitions' own approximations add up.
 ======  =====================================================  ==========================
 Mode    Ports compared at SS / TT / FF                         Largest difference
 ======  =====================================================  ==========================
-func    136 / 136 / 136                                        2.3 / 1.4 / 1.6 ps
-shift   161 / 161 / 161                                        6.7 / 9.6 / 9.7 ps
+func    136 / 136 / 136                                        1.7 / 1.4 / 1.6 ps
+shift   161 / 161 / 161                                        6.9 / 4.2 / 6.7 ps
 ======  =====================================================  ==========================
 
-The table comes from the release 1.1 build (run ``release_1_1``), and its hand-off README gives
+The table comes from the release 1.2 build (run ``release_1_2``), and its hand-off README gives
 the same lines.
 
 The ASAP7 extraction rules hold one model only, with no variant per corner. Each level is
@@ -359,9 +360,10 @@ rules ever hold more than one model, since each corner would then need an extrac
 Known limits
 ------------
 
-* Release 1.1 (commit ``9d84c38``) was built from a clean clone by ``make signoff RELEASE=1``,
-  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_1``). Release 1.0
-  is commit ``12a516a``. A release is named by its commit, and the repository carries no tags.
+* Release 1.2 (commit ``3564097``) was built from a clean clone by ``make signoff RELEASE=1``,
+  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_2``). Release 1.1
+  is commit ``9d84c38`` and release 1.0 is commit ``12a516a``. A release is named by its commit,
+  and the repository carries no tags.
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
 * The top's abstract carries no antenna data and no obstruction on the cut layers, and only
@@ -370,12 +372,17 @@ Known limits
   mode. Ten inputs are unconstrained in both (the AXI address bits 1 to 0 and the protection
   bits), and the 25 scan ports, which the functional constraints hold at 0, have no arcs in that
   mode.
-* The DRC deck ran on 259 of the top's 1,292 windows, as sign-off draws them, and found no
-  marker in the rules it judges. The 313,137 markers of 13 stock rules, which the kit's own blocks
-  also break, are not judged (run ``release_1_1``).
-* Hold is thin at FF. Flat timing of the release layouts has +5.7 ps of hold at FF, and each
-  level keeps a 10 ps hold margin in its own flow because flat hold reads a few ps worse than
-  either level alone.
+* The DRC deck ran on 251 of the top's 1,254 windows, as sign-off draws them, and found no
+  marker in the rules it judges. The 300,759 markers of 15 stock rules, which the kit's own blocks
+  also break, are not judged (run ``release_1_2``).
+* Hold is thin at FF at the top. Flat timing of the release layouts has +11.4 ps of hold at FF,
+  on the top's AXI inputs, after both levels' hold repair aimed at 16 ps. The top's own sign-off
+  has +3.9 ps in the shift mode at FF, from ``scan_in[10]`` to the first flop of its chain,
+  for which the flow's shift-mode repair after the clock tree aimed at 16 ps on estimated wires, and
+  +8.4 ps in the functional mode. The partition alone has +8.8 ps.
+* The correlator takes a job's rows from the SRAMs' outputs, which relies on an SRAM holding its
+  read data until its next access (plan, section "Channel scheduling"). The SRAMs' own views say
+  nothing about it, and no testbench run displaces a job's row before the job starts.
 * The scan shift check runs on zero-delay cell models. It shows the chains' order and
   connections, and the hold timing of shift is left to sign-off's ``shift`` mode. The netlist
   epoch check and the four-state run drive no AXI reads and no cluster traffic, and the reset cone
@@ -387,9 +394,13 @@ Known limits
   list is in the testbench README, section "Limits". Among them, the release of the top's core
   logic is bounded only from below in the sign-off runs, and the channel marks are tested only
   with a waiting dump record.
-* Two mutants survive, and the testbench README shows that neither can change an output: a
-  Booth digit decode term in the partition's multiplier, and the condition under which the AXI
-  half of the bridge clears its held write data.
+* Four mutants survive. The testbench README shows that two cannot change an output: a Booth
+  digit decode term in the partition's multiplier, and the condition under which the AXI half of
+  the bridge clears its held write data. The other two were drawn at the top for the first time in
+  release 1.2, in logic that did not change, and neither is argued equivalent: the epoch queue's test
+  for an epoch behind a starting bank in ``u_cluster0``, and the engine's blocking of slot 2 during
+  a host access to a loop-filter bank in ``u_cluster3``. The testbench is locked, so they stand in
+  ``signoff/pending`` without a better test.
 * A write that waits on the AXI ports through a core reset has its data taken during the reset,
   once the write ahead of it has been answered, while its address handshake waits for the
   release. An access that the bridge has taken but not yet passed to the core half when a core
@@ -400,30 +411,31 @@ Known limits
 Figures at hand-off
 -------------------
 
-Every figure comes from the release 1.1 build (run ``release_1_1``): the sign-off figures from
+Every figure comes from the release 1.2 build (run ``release_1_2``): the sign-off figures from
 its two release runs, and the flat timing, scan and IR sums from the own checks of the same
 build. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
 Figure                                          Value                                             Run
 ==============================================  ================================================  ===============================
-partition die                                   122.53 x 183.33 um (22,463 um2)                   ``release_1_1``
-top die                                         333.23 x 377.73 um (125,872 um2)                  ``release_1_1``
-partition slack, every mode and corner          setup +89.7 ps, hold +6.0 ps                      ``release_1_1``
-top slack, every mode and corner                setup +86.6 ps, hold +8.9 ps                      ``release_1_1``
-flat slack at SS                                setup +75.5 ps, hold +16.2 ps                     own checks, release build
-flat slack at FF                                setup +435.0 ps, hold +5.7 ps                     same
+partition die                                   120.69 x 180.36 um (21,768 um2)                   ``release_1_2``
+top die                                         329.51 x 371.79 um (122,508 um2)                  ``release_1_2``
+partition slack, every mode and corner          setup +80.8 ps, hold +8.8 ps                      ``release_1_2``
+top slack, every mode and corner                setup +170.2 ps, hold +3.9 ps (shift mode at      ``release_1_2``
+                                                FF, +8.4 ps in the functional mode)
+flat slack at SS                                setup +71.5 ps, hold +27.9 ps                     own checks, release build
+flat slack at FF                                setup +421.1 ps, hold +11.4 ps                    same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
-                                                +381.6 ps (SS), least hold +33.6 ps (FF)
-port register skew                              36.7 ps at SS, 28.7 ps at FF, limit 55.6 ps       same
-partition power, workload                       49.8 mW                                           ``release_1_1``
-block power with its four partitions, workload  261.0 mW                                          ``release_1_1``
-partition IR drop (limit 1.0%)                  0.36% VDD, 0.36% VSS                              ``release_1_1``
-top IR drop (limit 2.0%)                        1.43% VDD, 1.29% VSS                              ``release_1_1``
-both levels added (limit 3%)                    1.79% VDD, 1.65% VSS                              own checks (targets)
-feed points                                     81 a rail, 40 um apart both ways                  ``release_1_1``
-DRC markers judged                              0 at both levels                                  ``release_1_1``
-scan flops and chains                           partition 8 chains, 5,444 flops, and top 12       own checks, release build
-                                                chains, 26,422 flops, with chains 0 to 7
-                                                holding 2,724 and 2,708
+                                                +349.4 ps (SS), least hold +49.2 ps (FF)
+port register skew                              29.1 ps at SS, 19.5 ps at FF, limit 55.6 ps       same
+partition power, workload                       46.2 mW                                           ``release_1_2``
+block power with its four partitions, workload  246.4 mW                                          ``release_1_2``
+partition IR drop (limit 1.0%)                  0.33% VDD, 0.34% VSS                              ``release_1_2``
+top IR drop (limit 2.0%)                        1.25% VDD, 1.28% VSS                              ``release_1_2``
+both levels added (limit 3%)                    1.58% VDD, 1.62% VSS                              own checks (targets)
+feed points                                     72 on VDD and 81 on VSS, 40 um apart both ways    ``release_1_2``
+DRC markers judged                              0 at both levels                                  ``release_1_2``
+scan flops and chains                           partition 8 chains, 4,785 flops, and top 12       own checks, release build
+                                                chains, 23,786 flops, with chains 0 to 7
+                                                holding 2,396 and 2,368
 ==============================================  ================================================  ===============================

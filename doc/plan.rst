@@ -15,9 +15,11 @@ clocking and budgets that follow from them.
 
 The RTL was frozen at commit ``a59798f`` and changed after the first full pass
 for the reset distribution (review findings C1 and C2) and the weaknesses W1
-and V3. It is frozen again at commit ``9cf5f3b``. A later change to the RTL
-needs a reason from a sign-off report, a review finding or a failing test, and
-its commit names that reason.
+and V3. It was frozen again at commit ``9cf5f3b``, then changed for release
+1.2 to recover the partition's area (review findings A1 to A13), because the
+partition synthesized 20% over its estimate of 26,000 cells. It is frozen again
+at commit ``d2febbd``. A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and its commit names that reason.
 
 Engine
 ------
@@ -210,7 +212,8 @@ into TAPS complex taps. TAPS is a parameter of the partition, from 3 to 7. It
 moves the partition's size more than anything else, and is set to 3, which
 brings the partition nearest its estimate of 26,000 cells. The first synthesis
 of the whole partition gave these counts (run record "Sizing the partition by
-its tap count"):
+its tap count"). The cuts of release 1.2 took the count at ``TAPS = 3`` from
+31,284 to 26,619 cells (run record "Area recovery for release 1.2").
 
 =====  ======
 TAPS   Cells
@@ -472,22 +475,30 @@ Sizes
 -----
 
 The cluster's area follows from the 56% utilization that the requirements set,
-counted as cells, taps and macros over the core area.
+counted as cells, taps and macros over the core area. The first estimate took
+26,000 cells at about 0.13 um2 with 10% for scan, tree and repair. The sizes
+below are corrected from the partition of release 1.2 (run record "Area
+recovery for release 1.2"), whose 26,619 synthesized cells average 0.156 um2
+with their scan flops, and to which routing adds 15% for the clock tree, the
+clock gates' branches and repair.
 
 =================================================================  ==========
 Item                                                               um2
 =================================================================  ==========
 macros: 1 x 256x128 (16.72 x 84.0) + 4 x 256x64 (16.72 x 42.0) +   7,326
 2 x 64x256 (33.25 x 46.8)
-cells: 26,000 at about 0.13 um2, plus 10% for scan, tree and       3,700
-repair
-core at 56%                                                        19,700
+cells: 26,619 at 0.156 um2 with scan flops, plus 15% for tree,     4,778
+clock gates and repair
+taps                                                               83
+core at 56%                                                        21,760
 =================================================================  ==========
 
-At 1.5:1 in portrait that is about 115 x 172 um. The die is two cluster
-columns and an 87 um spine wide (2 x 115 + 87 = 317 um) and two cluster rows
-and a 10 um channel high (2 x 172 + 10 = 354 um), 0.112 mm2. The outline is
-set from the routed partition at RTL freeze.
+At 1.5:1 in portrait that is about 120 x 180 um. The floorplan derives the
+outline from the netlist in the same way and gives a core of 119.61 x 179.28
+um (56.8%) and a die of 120.69 x 180.36 um. The top's core is two cluster
+columns and the 87 um spine wide (2 x 120.69 + 87.05 = 328.43 um) and two
+cluster rows and a channel of under 10 um high (370.71 um), which gives a die of
+329.51 x 371.79 um (0.1225 mm2).
 
 Floorplan
 ---------
@@ -523,7 +534,7 @@ on M7 only. M8 and M9 carry the top's grid, joined to the partitions' and the
 spine's M6 straps by M7 straps.
 
 The SoC feeds each rail through one via point every 40 um on M9. Each
-partition draws about 50 mW over 22,400 um2 (2.2 W/mm2), and the 3% static drop
+partition draws about 46 mW over 21,800 um2 (2.1 W/mm2), and the 3% static drop
 per rail is shared as 1.0% inside the partition and 2.0% at the top. At the
 top the current spreads from the feed points along M9 and M8 and comes down to
 the partitions' M6 pins through M7, so those three layers set the top's drop.
@@ -571,9 +582,10 @@ Power
 The SRAM estimates are 3 mW per 256x64 or 64x256 and 5 mW per 256x128 or 9 mW
 per 256x256, which gives 23 mW of SRAM in each cluster and 42 mW at the top.
 With about 10 mW of logic per cluster and 5 mW at the top, the die takes about
-180 mW. That was the planning figure. Sign-off's workload run measures about
-50 mW per partition at TT, so the logic draws about 27 mW a cluster, and the
-top's power grid is sized for that (section "Layers"). The 3% static drop allowed per rail is shared as 1.0% inside a
+180 mW. That was the planning figure. Sign-off's workload run measured about
+50 mW per partition at TT in release 1.1, for which the top's power grid is
+sized (section "Layers"), and about 46 mW in release 1.2, so the logic draws
+about 23 mW a cluster. The 3% static drop allowed per rail is shared as 1.0% inside a
 partition and 2.0% at the top, because the two levels' drops add. SLVT cells
 stay at or below 32% of each level's cells.
 

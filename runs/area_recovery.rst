@@ -109,9 +109,9 @@ Clock gates inferred by synthesis (``set_clock_gating`` with the ICG cell
 freed) on the release 1.1 RTL gave 28,187 cells with 414 gates over 3,237
 bits, and a worst estimated slack of -154 ps. Its gates tie the test enable to
 a constant, so scan shift would need every gate rewired after synthesis, and
-414 gated branches would have to be balanced by the tree builder. The gates in
-the RTL cover nearly the same bits with 54 gates, each behind the clock-gate
-wrapper with ``scan_en`` on its test enable.
+414 gated branches would have to be balanced by the tree builder. The 39 gates
+added in the RTL (54 with the register file's 15) each sit behind the
+clock-gate wrapper with ``scan_en`` on its test enable.
 
 Not cut
 -------

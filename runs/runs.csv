@@ -45,3 +45,7 @@ release_1_1,trk_top,sign-off (release run),86.6,0.0,8.9,,0,2884.7,17757,9d84c38
 area_recovery_step1,trk_cluster,final,75.2,0.0,13.8,,0,4906.4,33383,-
 area_recovery_step2,trk_cluster,final,79.7,0.0,13.7,,0,4864.7,32802,-
 area_recovery_step3,trk_cluster,final,71.0,0.0,10.3,,0,4777.6,32752,c0d1471
+release_1_2,trk_cluster,final,71.0,0.0,10.3,,0,4777.6,32752,3564097
+release_1_2,trk_top,final,161.8,0.0,11.8,,0,2938.5,18436,3564097
+release_1_2,trk_cluster,sign-off (release run),80.8,0.0,8.8,,0,4777.6,32752,3564097
+release_1_2,trk_top,sign-off (release run),170.2,0.0,3.9,,0,2938.5,18436,3564097

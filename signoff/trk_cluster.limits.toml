@@ -32,8 +32,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
 # partition outline at 56% utilization of cells, taps and SRAMs over the core
-# (routed die 122.36 x 183.06 um = 22,400 um2 at the frozen RTL), with room
-# for a few rows of growth
+# (routed die 120.69 x 180.36 um = 21,768 um2 after the area recovery), with
+# room for a few rows of growth
 [[goal]]
 figure = "die_area_um2"
-max = 22600
+max = 21900

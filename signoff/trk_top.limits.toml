@@ -89,7 +89,7 @@ figure = "bench_updates_per_cycle"
 min = 0.95
 
 # die of four 56% partitions in a 2x2 around the spine with 10 um channels
-# (routed die 332.86 x 377.19 um = 125,550 um2 at the frozen RTL)
+# (routed die 329.51 x 371.79 um = 122,508 um2 after the area recovery)
 [[goal]]
 figure = "die_area_um2"
-max = 126500
+max = 123000

@@ -26,5 +26,8 @@ comma = ,
 # job file for one level: $(call EQ_JOB,TOP,CLOCKS,MACROS)
 EQ_JOB = sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$1|" -e "s|@CLOCKS@|$2|" tools/equivalence.yaml
 
+# job file for two synthesized netlists of one level, golden.v and candidate.v: $(call EQ_REVISION_JOB,TOP,CLOCKS,MACROS)
+EQ_REVISION_JOB = $(subst tools/equivalence.yaml,tools/equivalence_revision.yaml,$(EQ_JOB))
+
 # four-state simulation of a file list: $(FOUR_STATE_SIM) -f FILES.f --top TOP --seed N
 FOUR_STATE_SIM = poppy sim

@@ -66,6 +66,25 @@ $(C)/units/synth.log: $(C)/synth.v
 units-cluster: $(C)/units/synth.log
 	python3 scripts/hierarchy_table.py $< $(C)/synth.v
 
+# The partition's netlist against that of an earlier revision (REV), both synthesized by today's
+# script, for RTL changes that must keep the function. The equivalence checker pairs no registers,
+# so moved or renamed ones are matched by their logic.
+REV ?= 3564097
+R = $(C)/revision
+.PHONY: equiv-revision-cluster
+equiv-revision-cluster: $(C)/synth.v
+	rm -rf $(R) && mkdir -p $(R)/src $(R)/eq/net
+	git archive $(REV) rtl designs | tar -x -C $(R)/src
+	python3 -c "import json; print('\n'.join(json.load(open('$(R)/src/designs/trk_cluster.json'))['files']))" \
+		| sed 's|^|$(abspath $(R))/src/|' > $(R)/files.txt
+	MACROS="$(CLUSTER_MACROS)" $(SYNTH_RUN) trk_cluster sdc/trk_cluster.func.sdc $(R) $(R)/files.txt > $(R)/synth.log 2>&1 \
+		|| { tail -20 $(R)/synth.log; exit 1; }
+	cp $(R)/synth.v $(R)/eq/net/golden.v
+	cp $(C)/synth.v $(R)/eq/net/candidate.v
+	@$(call EQ_REVISION_JOB,trk_cluster,core_clk,$(CLUSTER_MACROS)) > $(R)/eq/job.yaml
+	cd $$(realpath $(R)/eq) && $(EQ_RUN) job.yaml > equivalence.log 2>&1 || { tail -5 equivalence.log; exit 1; }
+	@tail -1 $(R)/eq/equivalence.log
+
 # Layout stages of one level, from the floorplan to GDS: $(call layout_stages,SHORT,PREFIX,LEVEL,DIR).
 # PREFIX_RESULTS, _FLOW and _SETTINGS name the level's flow, PREFIX_FLOORPLAN_NEEDS is built first,
 # PREFIX_FLOORPLAN_INPUTS and _GRT_INPUTS join those stages' stamps, and PREFIX_LEFS and

@@ -2,6 +2,7 @@
  "top": "trk_top",
  "files": [
   "rtl/common/trk_clock_gate.sv",
+  "rtl/common/trk_gated_register.sv",
   "rtl/common/trk_reset_sync.sv",
   "rtl/common/trk_sram_256x128.sv",
   "rtl/common/trk_sram_256x256.sv",

@@ -17,9 +17,7 @@ module trk_engine_regfile (
   for (genvar index = 1; index < 16; index++) begin : g_register
     logic [2:0]  hit;
     logic        enable;
-    logic        gated_clk;
     logic [31:0] next_value;
-    logic [31:0] stored;
 
     for (genvar port = 0; port < 3; port++) begin : g_hit
       assign hit[port] = write_enable[port] && write_addr[port] == index;
@@ -36,17 +34,13 @@ module trk_engine_regfile (
         next_value = write_data[2];
     end
 
-    trk_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (enable),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+    trk_gated_register #(.WIDTH(32)) u_register (
+      .clk     (clk),
+      .enable  (enable),
+      .scan_en (scan_en),
+      .d       (next_value),
+      .q       (value[index])
     );
-
-    always_ff @(posedge gated_clk)
-      stored <= next_value;
-
-    assign value[index] = stored;
   end
 
   // read ports

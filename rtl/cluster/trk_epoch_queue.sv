@@ -72,20 +72,13 @@ module trk_epoch_queue (
 
   // entries, a clock gate each
   for (genvar index = 0; index < 2; index++) begin : g_entry
-    logic        gated_clk;
-    logic [35:0] sample_time;
-
-    trk_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write_entry && free_entry == 1'(index)),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+    trk_gated_register #(.WIDTH(36)) u_entry (
+      .clk     (clk),
+      .enable  (write_entry && free_entry == 1'(index)),
+      .scan_en (scan_en),
+      .d       (push_sample),
+      .q       (entry[index])
     );
-
-    always_ff @(posedge gated_clk)
-      sample_time <= push_sample;
-
-    assign entry[index] = sample_time;
   end
 
   always_ff @(posedge clk) begin

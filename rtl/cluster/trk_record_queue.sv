@@ -31,20 +31,13 @@ module trk_record_queue (
 
   // words, a clock gate each
   for (genvar index = 0; index < 16; index++) begin : g_entry
-    logic        gated_clk;
-    logic [31:0] stored;
-
-    trk_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (do_push && write_pointer == 4'(index)),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+    trk_gated_register #(.WIDTH(32)) u_entry (
+      .clk     (clk),
+      .enable  (do_push && write_pointer == 4'(index)),
+      .scan_en (scan_en),
+      .d       (push_data),
+      .q       (entry[index])
     );
-
-    always_ff @(posedge gated_clk)
-      stored <= push_data;
-
-    assign entry[index] = stored;
   end
 
   always_ff @(posedge clk) begin

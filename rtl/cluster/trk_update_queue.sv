@@ -30,20 +30,13 @@ module trk_update_queue (
 
   // entries, a clock gate each
   for (genvar index = 0; index < 4; index++) begin : g_entry
-    logic        gated_clk;
-    logic [39:0] stored;
-
-    trk_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (do_push && write_pointer == 2'(index)),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+    trk_gated_register #(.WIDTH(40)) u_entry (
+      .clk     (clk),
+      .enable  (do_push && write_pointer == 2'(index)),
+      .scan_en (scan_en),
+      .d       ({push_code, push_channel, push_rate}),
+      .q       (entry[index])
     );
-
-    always_ff @(posedge gated_clk)
-      stored <= {push_code, push_channel, push_rate};
-
-    assign entry[index] = stored;
   end
 
   always_ff @(posedge clk) begin

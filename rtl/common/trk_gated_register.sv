@@ -1,0 +1,27 @@
+// Register on its own clock gate, loaded when enable is high
+module trk_gated_register #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic             gated_clk;
+  logic [WIDTH-1:0] stored;
+
+  trk_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk)
+    stored <= d;
+
+  assign q = stored;
+
+endmodule

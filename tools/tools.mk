@@ -12,6 +12,11 @@ ORFS_RUN = env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL make --no-print-direct
 	DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk BUILD_DIR=$(abspath $2) \
 	OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS)
 
+# Options of the router's own repair for the timing repair on extracted routes (flow/eco.tcl): only
+# ends that miss the hold aim get buffers (by default nearly met ones are padded too, which
+# took 1,392 buffers where 42 served), and no cell is moved or the die placed again.
+export ECO_REPAIR_ARGS = -hold_missed_only -skip_cell_moves -skip_placing_again
+
 # equivalence reference: $(call REF_RUN,MACROS) --top TOP -o OUT FILES; the scan outputs are taken off, as the
 # netlist compared with it has them gated by scan_en
 REF_RUN = gatesyn ref --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \

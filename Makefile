@@ -37,8 +37,8 @@ TOP_FLOW = $(call ORFS_RUN,trk_top,$(T)) CLUSTER_DIR=$(abspath $(C))
 CLUSTER_SETTINGS = flow/trk_cluster/config.mk flow/common.mk sdc/trk_cluster.func.sdc sdc/trk_cluster.shift.sdc tools/tools.mk
 TOP_SETTINGS = flow/trk_top/config.mk flow/common.mk sdc/trk_top.func.sdc sdc/trk_top.shift.sdc tools/tools.mk
 
-.PHONY: units-cluster synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster final-cluster abstract-cluster
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top abstract-top ci-flow
+.PHONY: units-cluster synth-cluster floorplan-cluster place-cluster cts-cluster grt-cluster route-cluster eco-cluster final-cluster abstract-cluster
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top abstract-top ci-flow
 
 # Detailed routing starts only when global route leaves setup within this many ps of zero.
 ROUTE_WNS_FLOOR ?= -20
@@ -139,11 +139,21 @@ $$($(2)_RESULTS)/5_route.odb: $$($(4))/route.hash
 	@{ grep -E 'DRT-0199' $$($(4))/route.log | tail -1; grep -E '^Total (wire length =|number of vias)' $$($(4))/route.log; } | tee $$($(4))/route.rpt
 route-$(1): $$($(2)_RESULTS)/5_route.odb
 
-# final report and the sign-off files
-$$($(4))/final.hash: $$($(2)_RESULTS)/5_route.odb FORCE
+# timing repair on the extracted routes, with a database of its own
+$$($(4))/eco.hash: $$($(2)_RESULTS)/5_route.odb FORCE
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/eco.tcl flow/extract.tcl)
+$$($(2)_RESULTS)/5_4_eco.odb: $$($(4))/eco.hash
+	$$($(2)_FLOW) RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco run > $$($(4))/eco.log 2>&1 \
+		|| { tail -30 $$($(4))/eco.log; exit 1; }
+	@grep -E '^eco: (before|after|[a-z]+ [0-9]+ (cells|nets)|[0-9]+ nets)' $$($(4))/eco.log | tee $$($(4))/eco.rpt
+eco-$(1): $$($(2)_RESULTS)/5_4_eco.odb
+
+# final report and the sign-off files, from the repaired database
+$$($(4))/final.hash: $$($(2)_RESULTS)/5_4_eco.odb FORCE
 	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
 $$($(4))/final.def: $$($(4))/final.hash
-	$$($(2)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $$($(4))/final.log 2>&1 || { tail -30 $$($(4))/final.log; exit 1; }
+	cp $$($(2)_RESULTS)/5_4_eco.odb $$($(2)_RESULTS)/6_1_fill.odb
+	$$($(2)_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report > $$($(4))/final.log 2>&1 || { tail -30 $$($(4))/final.log; exit 1; }
 	@grep -E '^figure' $$($(4))/final.log | tee $$($(4))/final.rpt
 	cp $$($(2)_RESULTS)/6_final.def $$($(4))/final.def
 	cp $$($(2)_RESULTS)/6_final.v $$($(4))/final.v

@@ -66,6 +66,12 @@ export MIN_ROUTING_LAYER = M2
 # Plain fillers only, since decaps placed after routing can break spacing to the wires.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
+# timing repair on the routed level, on parasitics extracted as at sign-off (flow/eco.tcl); hold
+# aims 6 ps above the 10 ps that sign-off wants, because hold inside the partition reads 4 to 6 ps
+# worse in flat timing than alone
+export ECO_HOLD_MARGIN ?= 16
+export ECO_SETUP_MARGIN ?= 50
+
 # final report and views
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_done.tcl

@@ -150,7 +150,7 @@ eco-$(1): $$($(2)_RESULTS)/5_4_eco.odb
 
 # final report and the sign-off files, from the repaired database
 $$($(4))/final.hash: $$($(2)_RESULTS)/5_4_eco.odb FORCE
-	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/report.tcl)
+	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/extract.tcl flow/report.tcl)
 $$($(4))/final.def: $$($(4))/final.hash
 	cp $$($(2)_RESULTS)/5_4_eco.odb $$($(2)_RESULTS)/6_1_fill.odb
 	$$($(2)_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report > $$($(4))/final.log 2>&1 || { tail -30 $$($(4))/final.log; exit 1; }

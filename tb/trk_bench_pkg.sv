@@ -860,14 +860,17 @@ package trk_bench_pkg;
 
       // cluster address map
       /*verilator unroll_disable*/
-      foreach (refused[i]) begin
-        int w;
-        w = refused[i];
-        axi_read(cl(2, w), data, resp);
-        if (resp != SLVERR || data !== 0)
-          fail($sformatf("read of cluster word %h answered %0d with %h", w, resp, data));
-        axi_write(cl(2, w), 32'h1, resp);
-        if (resp != SLVERR) fail($sformatf("write to cluster word %h answered %0d", w, resp));
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        foreach (refused[i]) begin
+          int w;
+          w = refused[i];
+          axi_read(cl(k, w), data, resp);
+          if (resp != SLVERR || data !== 0)
+            fail($sformatf("read of cluster %0d word %h answered %0d with %h", k, w, resp, data));
+          axi_write(cl(k, w), 32'h1, resp);
+          if (resp != SLVERR) fail($sformatf("write to cluster %0d word %h answered %0d", k, w, resp));
+        end
       end
 
       // broadcast
@@ -941,7 +944,56 @@ package trk_bench_pkg;
       join
       expect_read(cl(0, START_PC), 32'h21, "START_PC after the concurrent write");
 
+      every_cluster_engine(spin, raise);
       epoch_past();
+    endtask
+
+    // Firmware refused while running, and both interrupt sources, in every
+    // cluster. Each cluster's interrupt is cleared in turn, so irq must stay
+    // high until the last one.
+    task automatic every_cluster_engine(trk_image spin, trk_image raise);
+      logic [31:0] data;
+      int resp;
+      load_image(BROADCAST, spin);
+      start_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        axi_read(cl(k, 'h1), data, resp);
+        if (resp != SLVERR) fail($sformatf("cluster %0d firmware read while running answered %0d", k, resp));
+        axi_write(cl(k, 'h1), 32'h5555_6666, resp);
+        if (resp != SLVERR) fail($sformatf("cluster %0d firmware write while running answered %0d", k, resp));
+      end
+      halt_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, 'h1), spin.host_word(1), $sformatf("cluster %0d firmware kept the refused write out", k));
+
+      load_image(BROADCAST, raise);
+      cwr(BROADCAST, C_IRQ_STATUS, 3);
+      cwr(BROADCAST, C_IRQ_ENABLE, 3);
+      wr(IRQ_ENABLE, 32'hF00);
+      start_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_ebreak(k);
+        expect_read(cl(k, C_IRQ_STATUS), 3, $sformatf("cluster %0d EBREAK and IRQ instruction", k), 32'h7);
+      end
+      expect_read(IRQ_STATUS, 32'hF00, "every cluster's irq in the top IRQ_STATUS", 32'hFF1);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        core_wait(8);
+        if (vif.irq !== 1'b1) fail($sformatf("irq low with clusters %0d to 3 interrupting", k));
+        cwr(k, C_IRQ_STATUS, 1);
+        expect_read(cl(k, C_IRQ_STATUS), 2, $sformatf("cluster %0d IRQ_STATUS after clearing bit 0", k), 32'h7);
+        cwr(k, C_IRQ_STATUS, 2);
+        expect_read(cl(k, C_IRQ_STATUS), 0, $sformatf("cluster %0d IRQ_STATUS after clearing bit 1", k), 32'h7);
+        expect_read(IRQ_STATUS, 32'hF00 & (32'hF00 << (k + 1)),
+                    $sformatf("top IRQ_STATUS with clusters 0 to %0d cleared", k), 32'hFF1);
+      end
+      core_wait(8);
+      if (vif.irq !== 1'b0) fail("irq high once every cluster's interrupt is cleared");
+      wr(IRQ_ENABLE, 0);
+      cwr(BROADCAST, C_IRQ_ENABLE, 0);
     endtask
 
     // A past EPOCH_NEXT
@@ -1241,6 +1293,215 @@ package trk_bench_pkg;
         check_rows(k, "records");
       end
       scene_check(4, 1'b1, shift);
+
+      records_stop(shift);
+    endtask
+
+    // bank 5 held at its last epoch
+    // Bank 4 runs with every channel off. Bank 5 has an epoch in slot 62 and
+    // runs four quiet channels, which never dump, and EDGE_CHANNEL. The
+    // engines are parked before the bank starts, so the first epoch records
+    // fill the record queue and the correlator stops at slot 62 of a later
+    // channel. The next job's row has been read by then and waits on the NCO
+    // SRAM's output, where host reads of channel rows and host writes to a
+    // disabled channel displace it, so the job must read its row again
+    // (A11). A second epoch, in row 10 of bank 6, arrives while bank 5 is
+    // held and takes the queue's second entry against sample buffer 0, where
+    // the third epoch above took it against buffer 1.
+    localparam int STOP_BANK = 5;
+    localparam int STOP_SLOT = 62;
+    localparam int STOP_SPARE = 60;
+    localparam int STOP_ROUNDS = 4;
+    localparam int SKIP_BANK = STOP_BANK + 2;
+
+    task automatic records_stop(inout int shift);
+      int order[$] = '{44, 45, 46, 47, EDGE_CHANNEL};
+      longint stop_epoch = 16 * (64 * STOP_BANK + STOP_SLOT) + 5;
+      longint late_epoch = 16 * (64 * (STOP_BANK + 1) + 10) + 9;
+      bit [63:0] en = '0;
+      int fit;
+      logic [31:0] data;
+      logic [31:0] stopped[4];
+      logic [31:0] restarted[4];
+      int drops[4];
+      bit [31:0] spare[4][STOP_ROUNDS];
+      bit [255:0] row;
+
+      // A record-capable update is issued only while the queue has room for
+      // a dump and an epoch record, so `fit` epoch records go in first
+      fit = (16 - (taps + 1) - 4) / 4 + 1;
+      if (fit + 1 >= order.size()) begin
+        fail($sformatf("records stop: %0d channels, the queue holds %0d epoch records before the stop", order.size(),
+                       fit));
+        return;
+      end
+      /*verilator unroll_disable*/
+      foreach (order[i]) en[order[i]] = 1'b1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        int c = order[i];
+        write_row(BROADCAST, NCO_BASE, c, quiet_row(c, c % 4));
+        write_row(BROADCAST, ACC_BASE, c, '0);
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) scene_nco[k][c] = quiet_row(c, c % 4);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        scene_enable[k][STOP_BANK - 1] = '0;
+        /*verilator unroll_disable*/
+        for (int b = STOP_BANK; b < SCENE_BANKS; b++) scene_enable[k][b] = en;
+      end
+
+      // bank 4 starts with nothing enabled, then bank 5's enables and epoch
+      wait_row(64 * STOP_BANK + 2);
+      set_enables(BROADCAST, en);
+      wr(TB_CTRL, 0);
+      wr(EPOCH_NEXT_LO, 32'(stop_epoch));
+      wr(TB_CTRL, 1);
+      scene_add_epoch(36'(stop_epoch), '{STOP_BANK, STOP_BANK, STOP_BANK, STOP_BANK});
+      meas_background = 1'b1;
+
+      // An engine parked at the gate while it waits at POP would still take
+      // one more record, so it is halted and restarted inside the gate.
+      wait_quiet();
+      halt_engine(BROADCAST);
+      stall_firmware(BROADCAST, 32'h8000_0000);
+      start_engine(BROADCAST, fw_forward().here());
+      cwr(BROADCAST, CYCLES, 0);
+      rd(TB_ROW, data);
+      if (data < 64 * STOP_BANK + 2 || data > 64 * (STOP_BANK + 1) - 8)
+        fail($sformatf("records stop: bank 5 set up by row %0d, outside bank 5", data));
+
+      // the second epoch, once the first is issued
+      poll_at_least(EPOCH_COUNT, 4, 40000, "epoch in slot 62 of bank 5", data);
+      wr(TB_CTRL, 0);
+      wr(EPOCH_NEXT_LO, 32'(late_epoch));
+      wr(TB_CTRL, 1);
+      scene_add_epoch(36'(late_epoch), '{STOP_BANK, STOP_BANK, STOP_BANK, STOP_BANK});
+
+      // stopped in slot 62 of channel order[fit], with the queue full
+      wait_row(64 * (STOP_BANK + 1) + 4);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, UPDATES, stopped[k]);
+        crd(k, QUEUES, data);
+        if (stopped[k] != 64 * fit + STOP_SLOT || data[4:0] != 4 * fit)
+          fail($sformatf("records stop: cluster %0d at UPDATES %0d with %0d queued words, expected %0d and %0d", k,
+                         stopped[k], data[4:0], 64 * fit + STOP_SLOT, 4 * fit));
+      end
+
+      // host accesses to the NCO SRAM while the next job's row waits
+      /*verilator unroll_disable*/
+      for (int round = 0; round < STOP_ROUNDS; round++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          int c = order[(round + k) % order.size()];
+          expect_read(cl(k, NCO_BASE + 8 * c + 7), scene_nco[k][c][255:224],
+                      $sformatf("records stop: cluster %0d channel %0d word 7 beside a waiting job", k, c));
+          spare[k][round] = 32'h0600_0000 + 32'h0001_0000 * k + 32'(round);
+          cwr(k, NCO_BASE + 8 * STOP_SPARE + round, spare[k][round]);
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, UPDATES, data);
+        if (data != stopped[k])
+          fail($sformatf("records stop: cluster %0d moved from UPDATES %0d to %0d during the host accesses", k,
+                         stopped[k], data));
+      end
+
+      // two pending, bank 5 still held
+      poll_at_least(EPOCH_COUNT, 5, 40000, "epoch in bank 6 while bank 5 is held", data);
+      wr(TB_CTRL, 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        expect_read(cl(k, STATUS), 32'h8, $sformatf("cluster %0d still in bank 5 at the bank-6 epoch", k), 32'h8);
+        expect_read(cl(k, C_IRQ_STATUS), 32'h0, $sformatf("cluster %0d epoch drop flag with two pending", k), 32'h4);
+      end
+
+      // Bank 6 fills the second buffer and the credits run out, so bank 7
+      // never reaches the clusters. Every cluster is restarted while it
+      // still holds both banks, then released.
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        bit ok;
+        poll(BW_CREDITS0 + 4 * k, 32'hFF, 32'h0, 40000, $sformatf("cluster %0d uses its last credit", k), ok);
+      end
+      while (rows_done(vif.sample_edges) < 64 * (STOP_BANK + 2) + 4) @(posedge vif.sample_clk);
+      wait_mid_row();
+      wr(BW_CTRL, 32'hF);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        rd(BW_EXPECTED0 + 4 * k, restarted[k]);
+        rd(BW_LAG0 + 4 * k, data);
+        if (data[31] || data[30:0] > 1) fail($sformatf("cluster %0d after its restart: BW_LAG %h", k, data));
+      end
+      release_firmware(BROADCAST);
+
+      // An epoch in bank 7, once banks 5 and 6 are done, so that it lies
+      // behind the first bank after the resync
+      wait_row(64 * (STOP_BANK + 2) + 24);
+      wait_quiet();
+      rd(TB_ROW, data);
+      if (data > 64 * (STOP_BANK + 3) - 8) fail($sformatf("records restart: banks 5 and 6 done by row %0d", data));
+      replay_epoch(16 * (longint'(data) + 3) + 1, 6, '{SKIP_BANK, SKIP_BANK, SKIP_BANK, SKIP_BANK});
+
+      // RESYNC at the boundary of bank 8, so each cluster drops every row
+      // from its restart up to it. The count is read at the end, because
+      // four clusters take longer to read than a row.
+      while (rows_done(vif.sample_edges) < 64 * (SKIP_BANK + 1)) @(posedge vif.sample_clk);
+      wait_mid_row();
+      cwr(BROADCAST, RESYNC, 1);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) drops[k] = 4 * (64 * (SKIP_BANK + 1) - int'(restarted[k]));
+
+      // Two epochs issued once bank 8 has started must fit in the queue,
+      // which a bank-7 epoch left behind by that start would not let them do.
+      // Bank 9 then runs with every channel off, so the records end with
+      // bank 8.
+      wait_row(64 * (SKIP_BANK + 1) + 3);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, STATUS), 32'h0, $sformatf("cluster %0d took the resync", k), 32'h4);
+      wait_row(64 * (SKIP_BANK + 2) + 1);
+      replay_epoch(16 * (64 * (SKIP_BANK + 2) + 4) + 3, 7, '{SKIP_BANK + 2, SKIP_BANK + 2, SKIP_BANK + 2,
+                                                            SKIP_BANK + 2});
+      replay_epoch(16 * (64 * (SKIP_BANK + 2) + 8) + 7, 8, '{SKIP_BANK + 2, SKIP_BANK + 2, SKIP_BANK + 2,
+                                                            SKIP_BANK + 2});
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, C_IRQ_STATUS), 32'h0, $sformatf("cluster %0d epoch drop flag after bank 8 started", k),
+                    32'h4);
+      set_enables(BROADCAST, '0);
+      rd(TB_ROW, data);
+      if (data > 64 * (SKIP_BANK + 3) - 8) fail($sformatf("records restart: channels still on at row %0d", data));
+
+      // then every record of the run and the rows
+      wait_quiet();
+      drain_all();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        scene_enable[k][SKIP_BANK + 2] = '0;
+        wait_mid_row();
+        check_rows(k, "records after the restart", drops[k]);
+        scene_skip(k, SKIP_BANK, SKIP_BANK + 1);
+        /*verilator unroll_disable*/
+        for (int round = 0; round < STOP_ROUNDS; round++)
+          expect_read(cl(k, NCO_BASE + 8 * STOP_SPARE + round), spare[k][round],
+                      $sformatf("records stop: cluster %0d disabled channel %0d word %0d", k, STOP_SPARE, round));
+      end
+      scene_check(SKIP_BANK + 2, 1'b1, shift);
+      scene_expect(SKIP_BANK + 2, shift < 0 ? 2 : shift);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        foreach (order[i]) begin
+          read_row(k, NCO_BASE, order[i], row);
+          if (row != scene_final_nco[k][order[i]])
+            fail($sformatf("records stop: cluster %0d channel %0d NCO row %h, the model gives %h", k, order[i], row,
+                           scene_final_nco[k][order[i]]));
+        end
+      end
     endtask
 
     // channels
@@ -1512,7 +1773,7 @@ package trk_bench_pkg;
       wr(EPOCH_NEXT_LO, 32'(sample_time));
       wr(TB_CTRL, 1);
       scene_add_epoch(36'(sample_time), bank);
-      poll_at_least(EPOCH_COUNT, 32'(count), 40000, $sformatf("epoch %0d of the lost cluster", count), data);
+      poll_at_least(EPOCH_COUNT, 32'(count), 40000, $sformatf("epoch %0d, written with epochs off", count), data);
       wr(TB_CTRL, 0);
       if (vif.timemark_count != count) fail($sformatf("%0d timemark pulses after epoch %0d", vif.timemark_count, count));
     endtask
@@ -1546,10 +1807,10 @@ package trk_bench_pkg;
 
     // updates
     // A rate update lands in the channel's rows within a few cycles of
-    // reaching the head of the queue. The update programs run while the
-    // correlator is idle between banks, so every update is a
-    // read-modify-write of the SRAM row and the NCO rows, which do not
-    // depend on the samples, are compared exactly with the model.
+    // reaching the head of the queue. The update programs run in every
+    // cluster while the correlators are idle between banks, so every update
+    // is a read-modify-write of the SRAM row and the NCO rows, which do not
+    // depend on the samples, are compared exactly with the one model.
     function automatic trk_image update_program(int ch[$], bit gen[$], bit code[$], bit [31:0] rate[$]);
       trk_image img = new("updates");
       if (ch.size() > 7) fail($sformatf("update program with %0d updates, at most 7 fit the registers", ch.size()));
@@ -1589,16 +1850,20 @@ package trk_bench_pkg;
     task automatic check_update_rows(string when);
       bit [255:0] row;
       /*verilator unroll_disable*/
-      foreach (update_chans[i]) begin
-        int c = update_chans[i];
-        read_row(0, NCO_BASE, c, row);
-        if (row != update_model.nco[c])
-          fail($sformatf("%s: channel %0d NCO row %h, the model gives %h", when, c, row, update_model.nco[c]));
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        foreach (update_chans[i]) begin
+          int c = update_chans[i];
+          read_row(k, NCO_BASE, c, row);
+          if (row != update_model.nco[c])
+            fail($sformatf("%s: cluster %0d channel %0d NCO row %h, the model gives %h", when, k, c, row,
+                           update_model.nco[c]));
+        end
       end
     endtask
 
-    // Runs an update program on cluster 0 between two banks. The queue must
-    // be empty and every update in the rows by the time EBREAK is seen.
+    // Runs an update program on every cluster between two banks. The queues
+    // must be empty and every update in the rows by the time EBREAK is seen.
     task automatic issue_updates(rate_update_t list[$], string what);
       int ch[$];
       bit gen[$];
@@ -1613,10 +1878,11 @@ package trk_bench_pkg;
         code.push_back(list[i].code);
         rate.push_back(list[i].rate);
       end
-      load_image(0, update_program(ch, gen, code, rate));
+      load_image(BROADCAST, update_program(ch, gen, code, rate));
       rd(TB_ROW, start_row);
-      start_engine(0);
-      wait_ebreak(0, 2000);
+      start_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) wait_ebreak(k, 2000);
       rd(TB_ROW, end_row);
 
       // Bank processing for two channels ends within two rows of its start
@@ -1625,7 +1891,9 @@ package trk_bench_pkg;
 
       /*verilator unroll_disable*/
       foreach (list[i]) update_model.rate_update(list[i]);
-      expect_read(cl(0, QUEUES), 32'h0, {what, ": update queue empty at EBREAK"}, 32'h700);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, QUEUES), 32'h0, $sformatf("%s: cluster %0d update queue empty at EBREAK", what, k), 32'h700);
       check_update_rows({what, ", before the next bank"});
     endtask
 
@@ -1641,14 +1909,17 @@ package trk_bench_pkg;
       foreach (update_chans[i]) begin
         int c = update_chans[i];
         update_model.nco[c] = quiet_row(c, i);
-        write_row(0, NCO_BASE, c, update_model.nco[c]);
-        write_row(0, ACC_BASE, c, '0);
+        write_row(BROADCAST, NCO_BASE, c, update_model.nco[c]);
+        write_row(BROADCAST, ACC_BASE, c, '0);
       end
       update_model.set_enables(64'h220);
-      set_enables(0, 64'h220);
-      crd(0, CHAN_GEN0, gen);
-      if (gen[5] != update_model.generation[5] || gen[9] != update_model.generation[9])
-        fail($sformatf("CHAN_GEN0 %h after the first enable", gen));
+      set_enables(BROADCAST, 64'h220);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, CHAN_GEN0, gen);
+        if (gen[5] != update_model.generation[5] || gen[9] != update_model.generation[9])
+          fail($sformatf("cluster %0d CHAN_GEN0 %h after the first enable", k, gen));
+      end
       release_sample_reset();
       update_bank(bank);
       check_update_rows("bank 0");
@@ -1656,7 +1927,7 @@ package trk_bench_pkg;
       // updates between banks, then a channel disabled after its update
       issue_updates('{'{1'b0, 6'd5, gen[5], 32'h0123_4567}, '{1'b0, 6'd9, gen[9], 32'h0002_3456},
                       '{1'b1, 6'd9, gen[9], 32'h0000_0400}}, "three updates");
-      set_enables(0, 64'h200);
+      set_enables(BROADCAST, 64'h200);
       update_model.set_enables(64'h200);
       update_bank(bank);
       check_update_rows("channel 5 disabled after its update");
@@ -1669,62 +1940,69 @@ package trk_bench_pkg;
       check_update_rows("queue behind a disabled channel, one bank later");
 
       // stale generation after re-enabling
-      set_enables(0, 64'h220);
+      set_enables(BROADCAST, 64'h220);
       update_model.set_enables(64'h220);
-      crd(0, CHAN_GEN0, data);
-      if (data[5] == gen[5]) fail("generation bit of channel 5 did not toggle on re-enable");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        crd(k, CHAN_GEN0, data);
+        if (data[5] == gen[5])
+          fail($sformatf("cluster %0d: generation bit of channel 5 did not toggle on re-enable", k));
+      end
       issue_updates('{'{1'b0, 6'd5, gen[5], 32'h0777_0000}, '{1'b0, 6'd5, !gen[5], 32'h0004_0404}},
                     "stale generation after re-enable");
       update_bank(bank);
       check_update_rows("stale generation after re-enable, one bank later");
-      expect_read(cl(0, NCO_BASE + 8 * 5 + 1), 32'h0004_0404, "channel 5 carrier rate from the current generation");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, NCO_BASE + 8 * 5 + 1), 32'h0004_0404,
+                    $sformatf("cluster %0d channel 5 carrier rate from the current generation", k));
 
       run_dump_storm();
     endtask
 
     // channel enable marks
-    // Cluster 1 tracks one channel with a 64-chip code at one chip per word,
-    // so it dumps once per bank, in the first word of its run. The gated
-    // forwarder holds that record in the record queue between banks while
-    // the host disables and enables the channel. The first re-enable is
-    // taken and marks the channel, the second is refused until the engine
-    // has taken the record and waits at its next POP. A write that only
-    // clears enables is always taken.
-    localparam int MARK_CLUSTER = 1;
+    // Every cluster tracks one channel with a 64-chip code at one chip per
+    // word, so it dumps once per bank, in the first word of its run. The
+    // gated forwarder holds that record in the record queue between banks
+    // while the host disables and enables the channel in each cluster in
+    // turn. The first re-enable is taken and marks the channel, the second
+    // is refused until the engine has taken the record and waits at its next
+    // POP. A write that only clears enables is always taken.
     localparam int MARK_CHANNEL = 20;
     localparam int MARK_OTHER = 21;
     localparam int MARK_HIGH = 33;
 
-    trk_correlator mark_model;
+    trk_correlator mark_model[4];
 
-    // One enable write, checked against the model's answer and state
-    task automatic mark_write(int word, logic [31:0] value, bit remains, string what);
-      bit [63:0] en = mark_model.enable;
+    // One enable write to cluster k, checked against the model's answer and state
+    task automatic mark_write(int k, int word, logic [31:0] value, bit remains, string what);
+      bit [63:0] en = mark_model[k].enable;
       bit refused;
       int resp;
       logic [31:0] data;
       if (word == CHAN_EN0) en[31:0] = value;
       else en[63:32] = value;
-      refused = mark_model.write_enables(en, remains);
-      axi_write(cl(MARK_CLUSTER, word), value, resp);
+      refused = mark_model[k].write_enables(en, remains);
+      axi_write(cl(k, word), value, resp);
       if (resp != (refused ? SLVERR : OKAY))
-        fail($sformatf("%s: enable write of %h answered %0d, expected %0d", what, value, resp, refused ? SLVERR : OKAY));
-      crd(MARK_CLUSTER, word, data);
-      if (data != (word == CHAN_EN0 ? mark_model.enable[31:0] : mark_model.enable[63:32]))
-        fail($sformatf("%s: enables %h, expected %h", what, data,
-                       word == CHAN_EN0 ? mark_model.enable[31:0] : mark_model.enable[63:32]));
-      crd(MARK_CLUSTER, word + 2, data);
-      if (data != (word == CHAN_EN0 ? mark_model.generation[31:0] : mark_model.generation[63:32]))
-        fail($sformatf("%s: generation bits %h, expected %h", what, data,
-                       word == CHAN_EN0 ? mark_model.generation[31:0] : mark_model.generation[63:32]));
+        fail($sformatf("cluster %0d, %s: enable write of %h answered %0d, expected %0d", k, what, value, resp,
+                       refused ? SLVERR : OKAY));
+      crd(k, word, data);
+      if (data != (word == CHAN_EN0 ? mark_model[k].enable[31:0] : mark_model[k].enable[63:32]))
+        fail($sformatf("cluster %0d, %s: enables %h, expected %h", k, what, data,
+                       word == CHAN_EN0 ? mark_model[k].enable[31:0] : mark_model[k].enable[63:32]));
+      crd(k, word + 2, data);
+      if (data != (word == CHAN_EN0 ? mark_model[k].generation[31:0] : mark_model[k].generation[63:32]))
+        fail($sformatf("cluster %0d, %s: generation bits %h, expected %h", k, what, data,
+                       word == CHAN_EN0 ? mark_model[k].generation[31:0] : mark_model[k].generation[63:32]));
     endtask
 
     // Records of the marked channel from its two banks, with the generation
     // bit that each bank ran under
-    function automatic void mark_expect(int shift, bit [255:0] nco, int first_bank, bit generation[2], int record_taps,
-                                        int spacing, ref bit [63:0] words[$]);
+    function automatic void mark_expect(int k, int shift, bit [255:0] nco, int first_bank, bit generation[2],
+                                        int record_taps, int spacing, ref bit [63:0] words[$]);
       trk_correlator cor = new(record_taps);
-      trk_engine eng = new(MARK_CLUSTER);
+      trk_engine eng = new(k);
       bit [255:0] rows[$];
       cor.dump_at_word_end = 1'b1;
       cor.tap_spacing = spacing;
@@ -1770,41 +2048,47 @@ package trk_bench_pkg;
       logic [31:0] start_row;
       int bank;
       int resp;
-      int refusals = 0;
-      int shift = -1;
+      int refusals;
+      int shift;
       longint released;
       bit [63:0] words[$];
-      bit generation[2];
-      int record_words = 0;
-      int first_word;
-      logic [31:0] spacing;
+      bit generation[4][2];
+      int record_words[4];
+      int first_word[4];
+      logic [31:0] spacing[4];
       bit [63:0] sent[$];
-      mark_model = new(taps);
-      halt_engine(MARK_CLUSTER);
-      crd(MARK_CLUSTER, TAP_SPACING, spacing);
+      halt_engine(BROADCAST);
       /*verilator unroll_disable*/
-      for (int half = 0; half < 2; half++) begin
-        crd(MARK_CLUSTER, CHAN_EN0 + half, data);
-        mark_model.enable[32 * half +: 32] = data;
-        crd(MARK_CLUSTER, CHAN_GEN0 + half, data);
-        mark_model.generation[32 * half +: 32] = data;
+      for (int k = 0; k < 4; k++) begin
+        mark_model[k] = new(taps);
+        crd(k, TAP_SPACING, spacing[k]);
+        /*verilator unroll_disable*/
+        for (int half = 0; half < 2; half++) begin
+          crd(k, CHAN_EN0 + half, data);
+          mark_model[k].enable[32 * half +: 32] = data;
+          crd(k, CHAN_GEN0 + half, data);
+          mark_model[k].generation[32 * half +: 32] = data;
+        end
+        first_word[k] = cluster_words[k].size();
       end
-      first_word = cluster_words[MARK_CLUSTER].size();
-      load_image(MARK_CLUSTER, gated(fw_forward()));
-      cwr(MARK_CLUSTER, GATE_WORD, 32'h8000_0000);
-      write_row(MARK_CLUSTER, NCO_BASE, MARK_CHANNEL, nco);
-      write_row(MARK_CLUSTER, ACC_BASE, MARK_CHANNEL, '0);
-      write_row(MARK_CLUSTER, NCO_BASE, MARK_HIGH, quiet_row(MARK_HIGH, 1));
-      write_row(MARK_CLUSTER, ACC_BASE, MARK_HIGH, '0);
-      start_engine(MARK_CLUSTER);
+      load_image(BROADCAST, gated(fw_forward()));
+      cwr(BROADCAST, GATE_WORD, 32'h8000_0000);
+      write_row(BROADCAST, NCO_BASE, MARK_CHANNEL, nco);
+      write_row(BROADCAST, ACC_BASE, MARK_CHANNEL, '0);
+      write_row(BROADCAST, NCO_BASE, MARK_HIGH, quiet_row(MARK_HIGH, 1));
+      write_row(BROADCAST, ACC_BASE, MARK_HIGH, '0);
+      start_engine(BROADCAST);
       meas_background = 1'b1;
 
       // first enable with nothing left over: taken, not marked
       rd(TB_ROW, data);
       if (data % 64 > 48) wait_row(64 * (data / 64 + 1) + 2);
       rd(TB_ROW, start_row);
-      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b0, "first enable");
-      generation[0] = mark_model.generation[MARK_CHANNEL];
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        mark_write(k, CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b0, "first enable");
+        generation[k][0] = mark_model[k].generation[MARK_CHANNEL];
+      end
       rd(TB_ROW, data);
       bank = int'(start_row / 64);
       if (data / 64 != start_row / 64 || data % 64 > 60)
@@ -1814,86 +2098,108 @@ package trk_bench_pkg;
       // The bank's one dump record waits in the queue. Nothing has told the
       // bench TAPS yet in this run, so the record's length gives it.
       wait_row(64 * (bank + 1) + 4);
-      wait_quiet_bank(MARK_CLUSTER);
-      crd(MARK_CLUSTER, QUEUES, data);
-      record_words = int'(data[4:0]);
-      if (record_words < 4 || record_words > 8)
-        fail($sformatf("%0d words in the record queue after one bank, expected one dump record", record_words));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        wait_quiet_bank(k);
+        crd(k, QUEUES, data);
+        record_words[k] = int'(data[4:0]);
+        if (record_words[k] < 4 || record_words[k] > 8)
+          fail($sformatf("cluster %0d: %0d words in the record queue after one bank, expected one dump record", k,
+                         record_words[k]));
+      end
 
-      // disable and enable once: taken, and the channel is marked
-      mark_write(CHAN_EN0, 32'h0, 1'b1, "disable with a record waiting");
-      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "first re-enable with a record waiting");
-      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "write that keeps the marked channel enabled");
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        // disable and enable once: taken, and the channel is marked
+        mark_write(k, CHAN_EN0, 32'h0, 1'b1, "disable with a record waiting");
+        mark_write(k, CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "first re-enable with a record waiting");
+        mark_write(k, CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "write that keeps the marked channel enabled");
 
-      // disable and enable again: refused as a whole while the record waits
-      mark_write(CHAN_EN0, 32'h0, 1'b1, "second disable with a record waiting");
-      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "second re-enable with a record waiting");
-      mark_write(CHAN_EN0, (32'd1 << MARK_CHANNEL) | (32'd1 << MARK_OTHER), 1'b1,
-                 "second re-enable beside an unmarked channel");
+        // disable and enable again: refused as a whole while the record waits
+        mark_write(k, CHAN_EN0, 32'h0, 1'b1, "second disable with a record waiting");
+        mark_write(k, CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "second re-enable with a record waiting");
+        mark_write(k, CHAN_EN0, (32'd1 << MARK_CHANNEL) | (32'd1 << MARK_OTHER), 1'b1,
+                   "second re-enable beside an unmarked channel");
 
-      // the other register: a new channel is taken and marked, a clear is taken
-      mark_write(CHAN_EN1, 32'd1 << (MARK_HIGH - 32), 1'b1, "enable of an unmarked channel with a record waiting");
-      mark_write(CHAN_EN1, 32'h0, 1'b1, "disable of a marked channel");
-      mark_write(CHAN_EN1, 32'd1 << (MARK_HIGH - 32), 1'b1, "re-enable of the channel marked in CHAN_EN1");
-      mark_write(CHAN_EN0, 32'h0, 1'b1, "clear with both channels marked");
+        // the other register: a new channel is taken and marked, a clear is taken
+        mark_write(k, CHAN_EN1, 32'd1 << (MARK_HIGH - 32), 1'b1, "enable of an unmarked channel with a record waiting");
+        mark_write(k, CHAN_EN1, 32'h0, 1'b1, "disable of a marked channel");
+        mark_write(k, CHAN_EN1, 32'd1 << (MARK_HIGH - 32), 1'b1, "re-enable of the channel marked in CHAN_EN1");
+        mark_write(k, CHAN_EN0, 32'h0, 1'b1, "clear with both channels marked");
+      end
 
       // still refused while the engine holds back
       core_wait(400);
-      mark_write(CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "re-enable 400 cycles later, record still waiting");
-      expect_read(cl(MARK_CLUSTER, QUEUES), 32'(record_words), "record still waiting", 32'h1F);
-
-      // the engine takes the record and waits at the next POP
-      release_firmware(MARK_CLUSTER);
-      released = vif.core_cycles;
-      forever begin
-        axi_write(cl(MARK_CLUSTER, CHAN_EN0), 32'd1 << MARK_CHANNEL, resp);
-        if (resp != SLVERR || vif.core_cycles - released > 4000) break;
-        refusals++;
-        core_wait(20);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        mark_write(k, CHAN_EN0, 32'd1 << MARK_CHANNEL, 1'b1, "re-enable 400 cycles later, record still waiting");
+        expect_read(cl(k, QUEUES), 32'(record_words[k]), $sformatf("cluster %0d record still waiting", k), 32'h1F);
       end
-      note($sformatf("re-enable of channel %0d taken %0d cycles after the firmware resumed, %0d refusals",
-                     MARK_CHANNEL, vif.core_cycles - released, refusals));
-      if (resp != OKAY) fail($sformatf("re-enable after the record was taken answered %0d", resp));
-      mark_model.settle();
-      void'(mark_model.write_enables(64'd1 << MARK_CHANNEL, 1'b0));
-      generation[1] = mark_model.generation[MARK_CHANNEL];
-      expect_read(cl(MARK_CLUSTER, CHAN_EN0), mark_model.enable[31:0], "enables after the marks cleared");
-      expect_read(cl(MARK_CLUSTER, CHAN_GEN0), mark_model.generation[31:0], "generation bits after the marks cleared");
+
+      // the engines take the record and wait at the next POP
+      release_firmware(BROADCAST);
+      released = vif.core_cycles;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        refusals = 0;
+        forever begin
+          axi_write(cl(k, CHAN_EN0), 32'd1 << MARK_CHANNEL, resp);
+          if (resp != SLVERR || vif.core_cycles - released > 4000) break;
+          refusals++;
+          core_wait(20);
+        end
+        note($sformatf("cluster %0d: re-enable of channel %0d taken %0d cycles after the firmware resumed, %0d refused",
+                       k, MARK_CHANNEL, vif.core_cycles - released, refusals));
+        if (resp != OKAY) fail($sformatf("cluster %0d: re-enable after the record was taken answered %0d", k, resp));
+        mark_model[k].settle();
+        void'(mark_model[k].write_enables(64'd1 << MARK_CHANNEL, 1'b0));
+        generation[k][1] = mark_model[k].generation[MARK_CHANNEL];
+        expect_read(cl(k, CHAN_EN0), mark_model[k].enable[31:0],
+                    $sformatf("cluster %0d enables after the marks cleared", k));
+        expect_read(cl(k, CHAN_GEN0), mark_model[k].generation[31:0],
+                    $sformatf("cluster %0d generation bits after the marks cleared", k));
+      end
       rd(TB_ROW, data);
       if (data >= 64 * (bank + 2) - 2)
-        fail($sformatf("re-enable taken at row %0d, too close to the next bank", data));
+        fail($sformatf("re-enables taken by row %0d, too close to the next bank", data));
 
       // the next bank's record, then compare both with the model
       wait_row(64 * (bank + 2) + 4);
       wait_quiet();
-      mark_write(CHAN_EN0, 32'h0, 1'b1, "disable at the end");
-      halt_engine(MARK_CLUSTER);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) mark_write(k, CHAN_EN0, 32'h0, 1'b1, "disable at the end");
+      halt_engine(BROADCAST);
       meas_reader_stop();
       meas_drain();
       parser.flush();
       /*verilator unroll_disable*/
       foreach (parser.errors[i]) fail(parser.errors[i]);
       parser.errors.delete();
-      sent = cluster_words[MARK_CLUSTER][first_word:$];
       /*verilator unroll_disable*/
-      for (int t = 0; t <= 8 && shift < 0; t++) begin
-        bit same;
-        mark_expect(t, nco, bank, generation, record_words - 1, int'(spacing), words);
-        same = words.size() == sent.size();
+      for (int k = 0; k < 4; k++) begin
+        sent = cluster_words[k][first_word[k]:$];
+        shift = -1;
         /*verilator unroll_disable*/
-        for (int i = 0; i < words.size() && same; i++) same = words[i] == sent[i];
-        if (same) shift = t;
-      end
-      if (shift < 0) begin
-        mark_expect(2, nco, bank, generation, record_words - 1, int'(spacing), words);
-        fail($sformatf("cluster %0d sent %0d words for the marked channel, the model gives %0d", MARK_CLUSTER,
-                       sent.size(), words.size()));
-        /*verilator unroll_disable*/
-        for (int i = 0; i < words.size() && i < sent.size(); i++)
-          if (words[i] != sent[i])
-            fail($sformatf("word %0d of the marked channel is %h, the model gives %h", i, sent[i], words[i]));
-      end else begin
-        note($sformatf("records of the marked channel match the model: %0d words", words.size()));
+        for (int t = 0; t <= 8 && shift < 0; t++) begin
+          bit same;
+          mark_expect(k, t, nco, bank, generation[k], record_words[k] - 1, int'(spacing[k]), words);
+          same = words.size() == sent.size();
+          /*verilator unroll_disable*/
+          for (int i = 0; i < words.size() && same; i++) same = words[i] == sent[i];
+          if (same) shift = t;
+        end
+        if (shift < 0) begin
+          mark_expect(k, 2, nco, bank, generation[k], record_words[k] - 1, int'(spacing[k]), words);
+          fail($sformatf("cluster %0d sent %0d words for the marked channel, the model gives %0d", k, sent.size(),
+                         words.size()));
+          /*verilator unroll_disable*/
+          for (int i = 0; i < words.size() && i < sent.size(); i++)
+            if (words[i] != sent[i])
+              fail($sformatf("cluster %0d word %0d of the marked channel is %h, the model gives %h", k, i, sent[i],
+                             words[i]));
+        end else begin
+          note($sformatf("cluster %0d: records of the marked channel match the model: %0d words", k, words.size()));
+        end
       end
     endtask
 
@@ -2320,6 +2626,8 @@ package trk_bench_pkg;
       read_row(1, NCO_BASE, 12, row);
       if (row[255:128] != row_before[255:128]) fail("refused write changed the NCO row");
       expect_read(cl(1, ACC_BASE + 8 * 12 + 2), 32'h0, "refused write changed the accumulator row");
+      enabled_row_writes(0, 12, "before the first bank");
+      enabled_row_writes(2, HELD_CHANNEL, "before the first bank");
 
       // R5 while the correlator runs: refused writes and static words read back
       wait_row(64 + 2);
@@ -2410,6 +2718,7 @@ package trk_bench_pkg;
         first_scene_bank = row_now / 64;
       end
       set_enables(3, 64'd1 << 20);
+      enabled_row_writes(3, 20, "before its first bank");
       /*verilator unroll_disable*/
       for (int b = 0; b < SCENE_BANKS; b++) scene_enable[3][b] = (b < first_scene_bank) ? '0 : 64'd1 << 20;
       wait_row(64 * first_scene_bank + 60);
@@ -2431,6 +2740,137 @@ package trk_bench_pkg;
       scene_check(first_scene_bank + 3, 1'b1, shift);
 
       spare_channel_writes();
+      shared_bank();
+    endtask
+
+    // host and slot 2 on one loop-filter bank, in every cluster
+    // Every bundle of the loop uses slot 2, on bank 0 and bank 1 in turn:
+    // loads of constant words, stores that a load of the same word finds in
+    // the write buffer, and a second store while that buffer is full. The
+    // host reads and writes words of the bank that the engine is using at
+    // that moment, so most of its accesses meet a load or store there and
+    // slot 2 must wait for them. The stores do not depend on the iteration,
+    // so the engine's words are known from the model at any time, and the
+    // host's words must hold what it wrote.
+    localparam int SHARE_ROUNDS = 8;
+    localparam int SHARE_WORD = 'h80;
+
+    function automatic trk_image share_program();
+      trk_image img = new("shared_bank");
+      int top;
+      img.put(bundle(ADDI(1, 0, 'h200)));
+      img.put(bundle(ADDI(2, 0, -2048 + 'h204)));
+      img.put(bundle(ADDI(6, 0, 'h208)));
+      img.put(bundle(ADDI(7, 0, -2048 + 'h208)));
+      img.put(bundle(ADDI(8, 0, -2048 + 'h218)));
+      img.put(bundle(ADDI(3, 0, 0)));
+      img.put(bundle(ADDI(9, 0, 0)));
+      img.put(bundle(ADDI(10, 0, 0)));
+      img.put(bundle(ADDI(12, 0, 0)));
+      img.put(bundle(ADDI(13, 0, 0)));
+      top = img.here();
+      img.put(bundle(NOP0, NOP1, NOP2, LOOP1(top + 8, 4095)));
+      img.put(bundle(NOP0, NOP1, NOP2, LOOP0(top + 8, 4095)));
+      img.put(bundle(ADD(4, 3, 9), NOP1, LW(3, 1)));
+      img.put(bundle(XOR(5, 3, 9), NOP1, LW(9, 2)));
+      img.put(bundle(NOP0, NOP1, SW(6, 4)));
+      img.put(bundle(NOP0, NOP1, LW(10, 6)));
+      img.put(bundle(NOP0, NOP1, SW(7, 5)));
+      img.put(bundle(NOP0, NOP1, LW(13, 7)));
+      img.put(bundle(XOR(12, 10, 13), NOP1, SW(8, 12)));
+      img.put(bundle(JAL(0, 0)));
+      return img;
+    endfunction
+
+    task automatic shared_bank();
+      trk_image img = share_program();
+      trk_engine m[4];
+      logic [31:0] data;
+
+      // words 0x40 to 0x43 of both banks: constants, the engine's stores
+      // beside host halves, host words, and bank 1's third store
+      halt_engine(BROADCAST);
+      load_image(BROADCAST, img);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        bit [31:0] init[16];
+        m[k] = new(k);
+        m[k].load(img);
+        init = '{32'h1357_9BDF ^ 32'(k), 32'hC0C0_0001 | (32'(k) << 8), 0, 0, 0, 0, 0, 0,
+                 32'hC1C1_0000 | 32'(k), 32'h2468_ACE0 + 32'(k), 0, 0, 0, 0, 0, 32'h0A0A_0000 + 32'(k)};
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 16; i++) begin
+          int a = LF_BASE + 512 * (i / 8) + SHARE_WORD + i % 8;
+          cwr(k, a, init[i]);
+          m[k].lf_write(a, init[i]);
+        end
+        m[k].start(0);
+        void'(m[k].run(600));
+      end
+      start_engine(BROADCAST);
+      core_wait(100);
+
+      // the host on the bank of the moment
+      /*verilator unroll_disable*/
+      for (int round = 0; round < SHARE_ROUNDS; round++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 4; k++) begin
+          int base = LF_BASE + 512 * (round % 2) + SHARE_WORD;
+          int own = base + 4 + (round / 2) % 2;
+          bit [31:0] half = 32'h4800_0000 + 32'h0001_0000 * k + 32'(round);
+          string what = $sformatf("shared bank: cluster %0d round %0d", k, round);
+          expect_read(cl(k, base), m[k].lf_read(base), {what, ", constant low half"});
+          expect_read(cl(k, base + 1), m[k].lf_read(base + 1), {what, ", constant high half"});
+          cwr(k, base + 3, half);
+          m[k].lf_write(base + 3, half);
+          expect_read(cl(k, base + 3), half, {what, ", host half of a word the engine stores"});
+          expect_read(cl(k, base + 2), m[k].lf_read(base + 2), {what, ", engine half beside it"});
+          cwr(k, own, ~half);
+          m[k].lf_write(own, ~half);
+          expect_read(cl(k, own), ~half, {what, ", host word"});
+          if (round % 2 == 1) expect_read(cl(k, base + 6), m[k].lf_read(base + 6), {what, ", third store"});
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        expect_read(cl(k, STATUS), 32'h0, $sformatf("shared bank: cluster %0d engine still in its loop", k), 32'h1);
+
+      // every half after the halt
+      halt_engine(BROADCAST);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 16; i++) begin
+          int a = LF_BASE + 512 * (i / 8) + SHARE_WORD + i % 8;
+          crd(k, a, data);
+          if (data !== m[k].lf_read(a))
+            fail($sformatf("shared bank: cluster %0d loop-filter word %h is %h after the halt, expected %h", k, a, data,
+                           m[k].lf_read(a)));
+        end
+      end
+    endtask
+
+    // R5 in the other clusters: both rows of an enabled channel refuse a
+    // write and keep their words. The correlator has not run the channel
+    // yet, so its accumulator row is still 0.
+    task automatic enabled_row_writes(int k, int c, string when);
+      bit [255:0] kept;
+      bit [255:0] row;
+      int resp;
+      read_row(k, NCO_BASE, c, kept);
+      axi_write(cl(k, NCO_BASE + 8 * c + 7), ~kept[255:224], resp);
+      if (resp != SLVERR)
+        fail($sformatf("cluster %0d: write to enabled channel %0d's NCO row %s answered %0d", k, c, when, resp));
+      axi_write(cl(k, ACC_BASE + 8 * c + 2), 32'h1234_5678, resp);
+      if (resp != SLVERR)
+        fail($sformatf("cluster %0d: write to enabled channel %0d's accumulator row %s answered %0d", k, c, when,
+                       resp));
+      read_row(k, NCO_BASE, c, row);
+      if (row != kept)
+        fail($sformatf("cluster %0d: refused write changed channel %0d's NCO row to %h from %h", k, c, row, kept));
+      read_row(k, ACC_BASE, c, row);
+      if (row != '0)
+        fail($sformatf("cluster %0d: refused write changed channel %0d's accumulator row to %h", k, c, row));
     endtask
 
     // A disabled channel beside 63 running ones
@@ -3206,6 +3646,34 @@ package trk_bench_pkg;
         note($sformatf("%0d records of clusters 0, 2 and 3 after the abort", others));
       end
       check_pusher_words("pushers around the abort", seq, next_seq);
+
+      // S3 in every cluster at once
+      parser = new();
+      load_image(BROADCAST, fw_open_record());
+      start_engine(BROADCAST);
+      core_wait(100);
+      halt_engine(BROADCAST);
+      core_wait(200);
+      meas_drain();
+      parser.flush();
+      /*verilator unroll_disable*/
+      foreach (parser.errors[i]) fail(parser.errors[i]);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        int found = 0;
+        /*verilator unroll_disable*/
+        foreach (parser.records[i]) begin
+          trk_meas_record r = parser.records[i];
+          if (r.cluster != k) continue;
+          found++;
+          if (r.kind != 5 || !r.aborted || r.words.size() != 1 || r.words[0] != meas_first(k, 5, 56'h0000_0000_0123))
+            fail($sformatf("cluster %0d halted with a record open: record of type %0d, %0d words, first %h, %s", k,
+                           r.kind, r.words.size(), r.words[0], r.aborted ? "aborted" : "not aborted"));
+        end
+        if (found != 1) fail($sformatf("cluster %0d halted with a record open: %0d records in the FIFO", k, found));
+        cluster_words[k].delete();
+      end
+      expect_read(MEAS_COUNT, 0, "FIFO empty after the four aborts");
     endtask
 
     // workload

@@ -185,13 +185,13 @@ A10    Host accesses in alternate cycles and the       medium    None needed: th
        row's re-read could take every NCO cycle and              and sends the next only after the acknowledge has   ``host_conflicts``
        starve a rate update                                      come back over its register stages, more than
                                                                  three cycles later
-A11    The job row read relies on the SRAM holding     medium    The specification states it (section "Channel       ``bench``; fails with the
-       its output until its next access, and the                 scheduling"), and an assertion requires the last    row read for the wrong
-       row can wait there for many cycles                        access before a job to be a read of its row         channel
-                                                                 ("job row not on the SRAM's output"). A row left
-                                                                 stale by a missing re-read passes every testbench
-                                                                 run, since no run displaces the row in the last
-                                                                 cycles of a run
+A11    The job row read relies on the SRAM holding     medium    The specification states it (section "Channel       ``records``; fails with the
+       its output until its next access, and the                 scheduling"), and an assertion requires the last    re-read removed, at the
+       row can wait there for many cycles                        access before a job to be a read of its row         assertion and in the
+                                                                 ("job row not on the SRAM's output"). Since         records of all four
+                                                                 release 1.3 ``records`` holds a job whose row       clusters
+                                                                 waits on the SRAM's output while the host reads
+                                                                 and writes the SRAM
 A12    The write-back can wait two cycles when it      low       None needed: the next last issue is 64 cycles       ``channels``
        meets the accumulator read                                later
 A13    The old and new RTL cannot be proved equal by   low       None: the function is judged by the locked          ``bench``

@@ -49,3 +49,9 @@ release_1_2,trk_cluster,final,71.0,0.0,10.3,,0,4777.6,32752,3564097
 release_1_2,trk_top,final,161.8,0.0,11.8,,0,2938.5,18436,3564097
 release_1_2,trk_cluster,sign-off (release run),80.8,0.0,8.8,,0,4777.6,32752,3564097
 release_1_2,trk_top,sign-off (release run),170.2,0.0,3.9,,0,2938.5,18436,3564097
+eco_trial_1_2,trk_cluster,timing repair on routed,80.4,0.0,16.1,,0,,32819,4ec7b12
+eco_trial_1_2,trk_top,timing repair on routed,169.9,0.0,16.1,,0,,18490,4ec7b12
+release_1_3,trk_cluster,timing repair on routed,80.4,0.0,16.1,,0,,32819,42e720a
+release_1_3,trk_cluster,final,80.4,0.0,15.7,,0,4782.5,32819,42e720a
+release_1_3,trk_top,timing repair on routed,74.7,0.0,16.1,,0,,18312,42e720a
+release_1_3,trk_top,final,74.7,0.0,16.1,,0,2917.9,18312,42e720a

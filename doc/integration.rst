@@ -345,11 +345,11 @@ views and the partitions' own approximations add up.
 ======  =====================================================  ==========================
 Mode    Ports compared at SS / TT / FF                         Largest difference
 ======  =====================================================  ==========================
-func    136 / 136 / 136                                        1.7 / 1.4 / 1.6 ps
-shift   161 / 161 / 161                                        6.9 / 4.2 / 6.7 ps
+func    136 / 136 / 136                                        1.9 / 2.0 / 2.2 ps
+shift   161 / 161 / 161                                        7.9 / 7.4 / 8.5 ps
 ======  =====================================================  ==========================
 
-The table comes from the release 1.2 build (run ``release_1_2``), and its hand-off README gives
+The table comes from the release 1.3 build (run ``release_1_3``), and its hand-off README gives
 the same lines.
 
 The ASAP7 extraction rules hold one model only, with no variant per corner. Each level is
@@ -360,12 +360,15 @@ rules ever hold more than one model, since each corner would then need an extrac
 Known limits
 ------------
 
-* Release 1.2 (commit ``3564097``) was built from a clean clone by ``make signoff RELEASE=1``,
-  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_2``). Release 1.1
-  is commit ``9d84c38`` and release 1.0 is commit ``12a516a``. A release is named by its commit,
-  and the repository carries no tags.
+* Release 1.3 (commit ``42e720a``) was built from a clean clone by ``make signoff RELEASE=1``,
+  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_3``). Release 1.2
+  is commit ``3564097``, release 1.1 is commit ``9d84c38`` and release 1.0 is commit ``12a516a``.
+  A release is named by its commit, and the repository carries no tags.
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
+  The final SPEF and the timing repair on the routed level use OpenROAD's extraction, as sign-off
+  does, because the router's own gave about 1 fF more a net. Each SPEF carries the date of its
+  extraction, so two builds' SPEF files differ in that line alone.
 * The top's abstract carries no antenna data and no obstruction on the cut layers, and only
   OpenROAD's LEF reader has read it. The timing models have been read only by OpenSTA.
 * The top's models match flat timing within 3 ps in the functional mode and 12 ps in the shift
@@ -373,16 +376,18 @@ Known limits
   bits), and the 25 scan ports, which the functional constraints hold at 0, have no arcs in that
   mode.
 * The DRC deck ran on 251 of the top's 1,254 windows, as sign-off draws them, and found no
-  marker in the rules it judges. The 300,759 markers of 15 stock rules, which the kit's own blocks
-  also break, are not judged (run ``release_1_2``).
-* Hold is thin at FF at the top. Flat timing of the release layouts has +11.4 ps of hold at FF,
-  on the top's AXI inputs, after both levels' hold repair aimed at 16 ps. The top's own sign-off
-  has +3.9 ps in the shift mode at FF, from ``scan_in[10]`` to the first flop of its chain,
-  for which the flow's shift-mode repair after the clock tree aimed at 16 ps on estimated wires, and
-  +8.4 ps in the functional mode. The partition alone has +8.8 ps.
+  marker in the rules it judges. The 300,584 markers of 15 stock rules, which the kit's own blocks
+  also break, are not judged (run ``release_1_3``).
+* Hold at FF is +15.9 ps in the partition and +16.1 ps at the top in both modes, and +16.1 ps in
+  flat timing, after the timing repair on the routed levels aimed at 16 ps on extracted wires.
+* The top's setup at SS is +75.1 ps, from +170.2 ps in release 1.2. The top was laid out again on
+  the partition's new views, and its worst path, from the bridge's AXI half into its core half,
+  now passes 18 hold buffers, because the core clock reaches the core half about 250 ps after the
+  AXI clock reaches the AXI half.
 * The correlator takes a job's rows from the SRAMs' outputs, which relies on an SRAM holding its
   read data until its next access (plan, section "Channel scheduling"). The SRAMs' own views say
-  nothing about it, and no testbench run displaces a job's row before the job starts.
+  nothing about it. The testbench displaces a waiting job's row only while the job waits for room
+  in the record queue, not in the one-cycle gaps of a run at full speed.
 * The scan shift check runs on zero-delay cell models. It shows the chains' order and
   connections, and the hold timing of shift is left to sign-off's ``shift`` mode. The netlist
   epoch check and the four-state run drive no AXI reads and no cluster traffic, and the reset cone
@@ -394,13 +399,10 @@ Known limits
   list is in the testbench README, section "Limits". Among them, the release of the top's core
   logic is bounded only from below in the sign-off runs, and the channel marks are tested only
   with a waiting dump record.
-* Four mutants survive. The testbench README shows that two cannot change an output: a Booth
-  digit decode term in the partition's multiplier, and the condition under which the AXI half of
-  the bridge clears its held write data. The other two were drawn at the top for the first time in
-  release 1.2, in logic that did not change, and neither is argued equivalent: the epoch queue's test
-  for an epoch behind a starting bank in ``u_cluster0``, and the engine's blocking of slot 2 during
-  a host access to a loop-filter bank in ``u_cluster3``. The testbench is locked, so they stand in
-  ``signoff/pending`` without a better test.
+* Three mutants survive, and the testbench README argues that none can change an output: a Booth
+  digit decode term in the partition's multiplier, bit 22 of the record queue's entry 0 (which
+  holds only record headers while ``TAPS`` is 3), and the condition under which the AXI half of
+  the bridge clears its held write data. The arguments are written, not proved.
 * A write that waits on the AXI ports through a core reset has its data taken during the reset,
   once the write ahead of it has been answered, while its address handshake waits for the
   release. An access that the bridge has taken but not yet passed to the core half when a core
@@ -411,30 +413,30 @@ Known limits
 Figures at hand-off
 -------------------
 
-Every figure comes from the release 1.2 build (run ``release_1_2``): the sign-off figures from
+Every figure comes from the release 1.3 build (run ``release_1_3``): the sign-off figures from
 its two release runs, and the flat timing, scan and IR sums from the own checks of the same
 build. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
 Figure                                          Value                                             Run
 ==============================================  ================================================  ===============================
-partition die                                   120.69 x 180.36 um (21,768 um2)                   ``release_1_2``
-top die                                         329.51 x 371.79 um (122,508 um2)                  ``release_1_2``
-partition slack, every mode and corner          setup +80.8 ps, hold +8.8 ps                      ``release_1_2``
-top slack, every mode and corner                setup +170.2 ps, hold +3.9 ps (shift mode at      ``release_1_2``
-                                                FF, +8.4 ps in the functional mode)
-flat slack at SS                                setup +71.5 ps, hold +27.9 ps                     own checks, release build
-flat slack at FF                                setup +421.1 ps, hold +11.4 ps                    same
+partition die                                   120.69 x 180.36 um (21,768 um2)                   ``release_1_3``
+top die                                         329.51 x 371.79 um (122,508 um2)                  ``release_1_3``
+partition slack, every mode and corner          setup +80.8 ps, hold +15.9 ps                     ``release_1_3``
+top slack, every mode and corner                setup +75.1 ps, hold +16.1 ps (both modes at      ``release_1_3``
+                                                FF)
+flat slack at SS                                setup +75.1 ps, hold +38.4 ps                     own checks, release build
+flat slack at FF                                setup +422.8 ps, hold +16.1 ps                    same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
-                                                +349.4 ps (SS), least hold +49.2 ps (FF)
-port register skew                              29.1 ps at SS, 19.5 ps at FF, limit 55.6 ps       same
-partition power, workload                       46.2 mW                                           ``release_1_2``
-block power with its four partitions, workload  246.4 mW                                          ``release_1_2``
-partition IR drop (limit 1.0%)                  0.33% VDD, 0.34% VSS                              ``release_1_2``
-top IR drop (limit 2.0%)                        1.25% VDD, 1.28% VSS                              ``release_1_2``
+                                                +403.3 ps (SS), least hold +51.0 ps (FF)
+port register skew                              23.7 ps at SS, 15.7 ps at FF, limit 55.6 ps       same
+partition power, workload                       46.2 mW                                           ``release_1_3``
+block power with its four partitions, workload  246.4 mW                                          ``release_1_3``
+partition IR drop (limit 1.0%)                  0.33% VDD, 0.34% VSS                              ``release_1_3``
+top IR drop (limit 2.0%)                        1.25% VDD, 1.28% VSS                              ``release_1_3``
 both levels added (limit 3%)                    1.58% VDD, 1.62% VSS                              own checks (targets)
-feed points                                     72 on VDD and 81 on VSS, 40 um apart both ways    ``release_1_2``
-DRC markers judged                              0 at both levels                                  ``release_1_2``
+feed points                                     72 on VDD and 81 on VSS, 40 um apart both ways    ``release_1_3``
+DRC markers judged                              0 at both levels                                  ``release_1_3``
 scan flops and chains                           partition 8 chains, 4,785 flops, and top 12       own checks, release build
                                                 chains, 23,786 flops, with chains 0 to 7
                                                 holding 2,396 and 2,368

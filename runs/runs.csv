@@ -55,3 +55,5 @@ release_1_3,trk_cluster,timing repair on routed,80.4,0.0,16.1,,0,,32819,42e720a
 release_1_3,trk_cluster,final,80.4,0.0,15.7,,0,4782.5,32819,42e720a
 release_1_3,trk_top,timing repair on routed,74.7,0.0,16.1,,0,,18312,42e720a
 release_1_3,trk_top,final,74.7,0.0,16.1,,0,2917.9,18312,42e720a
+release_1_3,trk_cluster,sign-off (release run),80.8,0.0,15.9,,0,4782.5,32819,42e720a
+release_1_3,trk_top,sign-off (release run),75.1,0.0,16.1,,0,2917.9,18312,42e720a

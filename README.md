@@ -55,7 +55,8 @@ What changed since release 1.2:
 - The per-entry clock gate and register of the three queues and the register
   file is one module (`trk_gated_register`). `make equiv-revision-cluster`
   proves the synthesized partition equal to release 1.2's, which differs
-  only in register names. The layouts up to detailed routing did not change.
+  only in register names. The partition's layout up to detailed routing did
+  not change.
 - The die goals follow release 1.2's outlines (partition at most 21,900 um2,
   top at most 123,000 um2).
 

@@ -178,14 +178,22 @@ Offset      Name                Type  Contents
 ``0x064``   ``MEAS_LO``         RO    pops the oldest word into the read register and returns its
                                       bits 31:0; ``SLVERR`` and no pop when the FIFO is empty
 ``0x068``   ``MEAS_HI``         RO    bits 63:32 of the read register
-``0x06C``   ``MEAS_THRESHOLD``  RW    bits 9:0: FIFO level for the interrupt (reset value 1)
-``0x070``   ``IRQ_STATUS``      RO    bit 0: ``MEAS_COUNT`` >= ``MEAS_THRESHOLD``; bits 7:4: cluster k
-                                      lost; bits 11:8: cluster k ``irq``
+``0x06C``   ``MEAS_THRESHOLD``  RW    bits 9:0: FIFO level for the interrupt (reset value 1); 0 acts
+                                      as 1, and a level above 512 is never reached
+``0x070``   ``IRQ_STATUS``      RO    bit 0: ``MEAS_COUNT`` >= max(``MEAS_THRESHOLD``, 1); bits 7:4:
+                                      cluster k lost; bits 11:8: cluster k ``irq``
 ``0x074``   ``IRQ_ENABLE``      RW    bits 11:0: enables for ``IRQ_STATUS``; ``irq`` is the OR of
                                       the enabled bits
 ``0xF00``   ``BRIDGE_STATUS``   RO    bit 0: the core domain is in reset. Served by the AXI half,
                                       so it answers during a core reset
 ==========  ==================  ====  ==========================================================
+
+``IRQ_STATUS`` bit 0 follows ``MEAS_COUNT`` in the same cycle: a push and a pop
+in one cycle leave it as it was, and ``irq`` follows one core clock later. The
+rule above holds from release 1.4, which carries ECO 1. In release 1.3 and
+earlier, bit 0 was ``MEAS_COUNT`` >= ``MEAS_THRESHOLD``, so a threshold of 0 set
+it while the FIFO was empty: with ``IRQ_ENABLE`` bit 0 set, ``irq`` then stood
+high while ``MEAS_LO`` could only answer ``SLVERR``, and no access cleared it.
 
 Samples, rows and receiver time
 -------------------------------

@@ -85,10 +85,9 @@ equiv-revision-cluster: $(C)/synth.v
 	cd $$(realpath $(R)/eq) && $(EQ_RUN) job.yaml > equivalence.log 2>&1 || { tail -5 equivalence.log; exit 1; }
 	@tail -1 $(R)/eq/equivalence.log
 
-# Layout stages of one level, from the floorplan to GDS: $(call layout_stages,SHORT,PREFIX,LEVEL,DIR).
+# Layout stages of one level, from the floorplan to the repaired database: $(call layout_stages,SHORT,PREFIX,LEVEL,DIR).
 # PREFIX_RESULTS, _FLOW and _SETTINGS name the level's flow, PREFIX_FLOORPLAN_NEEDS is built first,
-# PREFIX_FLOORPLAN_INPUTS and _GRT_INPUTS join those stages' stamps, and PREFIX_LEFS and
-# _GDS_SOURCES feed the GDS.
+# and PREFIX_FLOORPLAN_INPUTS and _GRT_INPUTS join those stages' stamps.
 define layout_stages
 # floorplan, macros, taps, power grid and scan flops
 $$($(4))/floorplan.hash: $$($(4))/synth.v $$($(2)_FLOORPLAN_NEEDS) FORCE
@@ -148,6 +147,11 @@ $$($(2)_RESULTS)/5_4_eco.odb: $$($(4))/eco.hash
 	@grep -E '^eco: (before|after|[a-z]+ [0-9]+ (cells|nets)|[0-9]+ nets)' $$($(4))/eco.log | tee $$($(4))/eco.rpt
 eco-$(1): $$($(2)_RESULTS)/5_4_eco.odb
 
+endef
+
+# Final report, sign-off files and GDS of one level from its repaired database 5_4_eco.odb:
+# $(call final_stages,SHORT,PREFIX,LEVEL,DIR), with PREFIX_SETTINGS, _LEFS and _GDS_SOURCES.
+define final_stages
 # final report and the sign-off files, from the repaired database
 $$($(4))/final.hash: $$($(2)_RESULTS)/5_4_eco.odb FORCE
 	$$(call stamp,$$@,$$< $$($(2)_SETTINGS) flow/final_report.tcl flow/final_done.tcl flow/extract.tcl flow/report.tcl)
@@ -189,6 +193,8 @@ TOP_GDS_SOURCES = $(KIT_GDS) $(C)/final.gds
 
 $(eval $(call layout_stages,cluster,CLUSTER,trk_cluster,C))
 $(eval $(call layout_stages,top,TOP,trk_top,T))
+$(eval $(call final_stages,cluster,CLUSTER,trk_cluster,C))
+$(eval $(call final_stages,top,TOP,trk_top,T))
 
 # partition abstract for the top: LEF, and Liberty at SS, TT and FF from the routed database,
 # each corner in a session of its own
@@ -275,20 +281,22 @@ ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
 	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
 ci: ci-function ci-flow check-floorplan-cluster ci-early
 
-# every level from its sources to GDS, then the whole sign-off runs, one at a time, with the
-# netlist checks beside them, then the targets (which read the runs' reports) and the hand-off
-# views; the partition's run comes first, since the top's judges it. RELEASE=1 adds the release
-# bars to both runs.
+# every level from its sources to GDS and ECO 1 on the top, then the whole sign-off runs, one at a
+# time, with the netlist checks on the changed top and the ECO's equivalence runs beside them,
+# then the targets (which read the runs' reports) and the hand-off views of the changed top; the
+# partition's run comes first, since the top's judges it. RELEASE=1 adds the release bars.
 SIGNOFF_WHOLE = $(SIGNOFF_RUN) $(if $(RELEASE),--release)
 .PHONY: signoff signoff-runs netlist-checks
-signoff: final-cluster abstract-cluster final-top abstract-top
-	$(MAKE) -j2 --output-sync=line signoff-runs netlist-checks
-	$(MAKE) check-targets
-	$(MAKE) handoff
+signoff: final-cluster abstract-cluster final-top abstract-top final-eco1 abstract-eco1 synth-eco1
+	$(MAKE) -j2 --output-sync=line signoff-runs eco1-checks
+	$(MAKE) check-targets BUILD=$(EV)
+	$(MAKE) handoff BUILD=$(EV)
 signoff-runs:
 	$(SIGNOFF_WHOLE) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
 	$(SIGNOFF_WHOLE) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top
+	$(SIGNOFF_WHOLE) signoff/trk_top_eco1.toml --out $(BUILD)/signoff/trk_top_eco1
 
+include eco/eco1.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include formal/model.mk

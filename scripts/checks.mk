@@ -39,8 +39,10 @@ scan-shift-sim:
 reset-cone:
 	@status=0; for level in trk_cluster trk_top; do scripts/reset_cone.sh $$level $(BUILD) || status=1; done; exit $$status
 
+# the RTL of the four-state run, from a design file
+FOUR_STATE_DESIGN ?= designs/trk_top.json
 four-state-sim:
-	SIM="$(FOUR_STATE_SIM)" scripts/four_state_sim.sh $(BUILD)
+	SIM="$(FOUR_STATE_SIM)" DESIGN=$(FOUR_STATE_DESIGN) scripts/four_state_sim.sh $(BUILD)
 
 check-targets:
 	python3 scripts/targets.py $(BUILD)

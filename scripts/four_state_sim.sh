@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state simulation of trk_top after reset, on the RTL and on the synthesized netlists from X.
-# Usage: SIM="simulator command" scripts/four_state_sim.sh [BUILD]
+# Usage: SIM="simulator command" [DESIGN=designs/NAME.json] scripts/four_state_sim.sh [BUILD]
 set -uo pipefail
 
 build=${1:-build}
@@ -10,7 +10,8 @@ mkdir -p "$out"
 scripts/cell_models.sh "$build/checks/cells/asap7_cells.v" > /dev/null || { echo "four_state: FAIL no cell models"; exit 1; }
 
 # file lists
-rtl=$(python3 -c "import json; print('\n'.join(json.load(open('designs/trk_top.json'))['files']))") \
+design=${DESIGN:-designs/trk_top.json}
+rtl=$(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))") \
   || { echo "four_state: FAIL no design file list"; exit 1; }
 printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv models/*.sv $rtl tb/trk_four_state_tb.sv > "$out/rtl.f"
 printf '%s\n' "$build/checks/cells/asap7_cells.v" tb/cells/ICGx1_ASAP7_75t_R.sv models/*.sv \

@@ -266,16 +266,18 @@ routed-pictures: $(C)/final.gds $(T)/final.gds
 	$(PYTHON_EXE) flow/picture.py $(C)/routed.png 600 $(C)/final.def $(CLUSTER_LEFS)
 	$(PYTHON_EXE) flow/picture.py $(T)/routed.png 600 $(T)/final.def $(TOP_LEFS)
 
-# checks on every landing: lock, design and testbench of both levels, the partition through
+# checks on every landing: lock, design and testbench of both levels and of the patched top of ECO 1, the partition through
 # placement with its checks and equivalence, early sign-off of both levels, and the floorplan check
 # (on the legalized placement, since cells of a global placement may still sit in keep-outs)
 SIGNOFF_JOBS ?= 12
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early
-ci-function:
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+ci-function: eco1-sources
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_cluster
 	$(SIGNOFF_RUN) signoff/trk_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_top
+	$(SIGNOFF_RUN) signoff/trk_top_eco1.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_top_eco1
 ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def --out $(BUILD)/signoff/early_trk_cluster
 	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
@@ -290,7 +292,7 @@ SIGNOFF_WHOLE = $(SIGNOFF_RUN) $(if $(RELEASE),--release)
 signoff: final-cluster abstract-cluster final-top abstract-top final-eco1 abstract-eco1 synth-eco1
 	$(MAKE) -j2 --output-sync=line signoff-runs eco1-checks
 	$(MAKE) check-targets BUILD=$(EV)
-	$(MAKE) handoff BUILD=$(EV)
+	$(MAKE) handoff BUILD=$(EV) HANDOFF_TOP_ECO=eco/trk_top_eco1.tcl
 signoff-runs:
 	$(SIGNOFF_WHOLE) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
 	$(SIGNOFF_WHOLE) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top

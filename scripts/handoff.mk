@@ -9,8 +9,10 @@ TOP_MACROS ?= fakeram_256x64 fakeram7_256x256
 # timer sessions at once
 HANDOFF_JOBS ?= 4
 
+# the script of a functional ECO that made the top's views, for the README
+HANDOFF_TOP_ECO ?=
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_JOBS=$(HANDOFF_JOBS) \
-	CLUSTER_MACROS="$(CLUSTER_MACROS)" TOP_MACROS="$(TOP_MACROS)"
+	CLUSTER_MACROS="$(CLUSTER_MACROS)" TOP_MACROS="$(TOP_MACROS)" HANDOFF_TOP_ECO="$(HANDOFF_TOP_ECO)"
 HANDOFF_FLAT_REPORTS = $(foreach corner,slow fast,$(foreach report,setup hold ports port_skew,\
 	$(BUILD)/checks/flat/$(corner).$(report).rpt))
 

@@ -75,7 +75,8 @@ def main():
                 f"the {mode} mode, written by the timer (see Constraints) from {source(project)}")
     how["trk_top/trk_top.lef"] = (
         f"copy of {source(os.path.join(top, 'abstract/trk_top.lef'))}, the top's abstract, written by"
-        " ``make abstract-top`` from the routed database (see Top abstract)")
+        f" ``make {'abstract-eco1' if os.environ.get('HANDOFF_TOP_ECO') else 'abstract-top'}`` from the routed"
+        " database (see Top abstract)")
     how["trk_cluster/trk_cluster.lef"] = (
         f"copy of {source(os.path.join(cluster, 'abstract/trk_cluster.lef'))}, the abstract the top was laid out on")
     for corner, process in CORNERS.items():
@@ -147,6 +148,13 @@ def main():
         " derived from the same databases and checked below. Corners: slow = SS,"
         " typical = TT, fast = FF of the ASAP7 libraries.")
     add("")
+    eco = os.environ.get("HANDOFF_TOP_ECO")
+    if eco:
+        add(f"The top's views are those of the top after a functional ECO (``{eco}``), which edited the routed top"
+            " of the release before it in place and was signed off on its own. The top's GDS, netlist, SPEF,"
+            " abstract, SDC and timing models, and the flat timing, all come from the changed top. The"
+            " partition's views are the release's, unchanged.")
+        add("")
     add("Files")
     add("-----")
     add("")

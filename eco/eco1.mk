@@ -100,3 +100,20 @@ eco1-checks: eco1-view
 	$(MAKE) --no-print-directory netlist-checks BUILD=$(EV) FOUR_STATE_DESIGN=designs/trk_top_eco1.json
 	$(MAKE) --no-print-directory equiv-eco1
 	$(MAKE) --no-print-directory equiv-eco1-frozen
+	$(MAKE) --no-print-directory eco1-bench-frozen
+
+# The patched bench on the frozen RTL: its meas run must fail at threshold 0 on the empty FIFO.
+E_FROZEN_BENCH = $(E)/bench_frozen
+.PHONY: eco1-bench-frozen
+eco1-bench-frozen: $(E_SRC)/patched
+	rm -rf $(E_FROZEN_BENCH) && mkdir -p $(E_FROZEN_BENCH)
+	printf '%s\n' tb/cells/ICGx1_ASAP7_75t_R.sv models/*.sv $(TOP_FILES) \
+		$(addprefix $(E_SRC)/,tb/trk_asm_pkg.sv tb/trk_model_pkg.sv tests/cases/trk_firmware_pkg.sv tests/cases/trk_hazard_pkg.sv \
+		tb/trk_bench_if.sv tb/trk_bench_pkg.sv tb/trk_top_tb.sv) > $(E_FROZEN_BENCH)/files.f
+	verilator --binary --timing -Wno-fatal -j 4 --top-module trk_top_tb -f $(E_FROZEN_BENCH)/files.f -o Vtb \
+		--Mdir $(E_FROZEN_BENCH)/obj > $(E_FROZEN_BENCH)/build.log 2>&1 || { tail -20 $(E_FROZEN_BENCH)/build.log; exit 1; }
+	$(E_FROZEN_BENCH)/obj/Vtb +test=meas +period_ns=1.111 > $(E_FROZEN_BENCH)/meas.log 2>&1; \
+		grep '^BENCH' $(E_FROZEN_BENCH)/meas.log | head -4
+	@grep -q '^BENCH FAIL .* meas: threshold 0, empty FIFO' $(E_FROZEN_BENCH)/meas.log \
+		|| { echo "eco1-bench-frozen: the frozen RTL passed the threshold-0 check"; exit 1; }
+	@echo "eco1-bench-frozen: the frozen RTL fails the threshold-0 check, as it must"

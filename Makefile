@@ -209,15 +209,19 @@ $(C)/abstract/trk_cluster.lef: $(C)/abstract.hash
 	@grep -h '^abstract' $(C)/abstract_*.log
 abstract-cluster: $(C)/abstract/trk_cluster.lef
 
-# the top's abstract LEF for the SoC, with supply pins on the M9 straps
-$(T)/abstract.hash: $(T)/final.gds FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(TOP_SETTINGS) flow/top_abstract.tcl)
-$(T)/abstract/trk_top.lef: $(T)/abstract.hash
-	@mkdir -p $(T)/abstract
-	$(TOP_FLOW) ODB=$(abspath $(TOP_RESULTS))/6_final.odb OUT=$(abspath $@) RUN_SCRIPT=$(CURDIR)/flow/top_abstract.tcl \
-		RUN_LOG_NAME_STEM=top_abstract run > $(T)/abstract.log 2>&1 || { tail -30 $(T)/abstract.log; exit 1; }
-	@grep -h '^top_abstract' $(T)/abstract.log
-abstract-top: $(T)/abstract/trk_top.lef
+# the top's abstract LEF for the SoC, with supply pins on the M9 straps:
+# $(call top_abstract,SHORT,PREFIX,DIR), with PREFIX_RESULTS, _FLOW and _SETTINGS
+define top_abstract
+$$($(3))/abstract.hash: $$($(3))/final.gds FORCE
+	$$(call stamp,$$@,$$($(2)_RESULTS)/6_final.odb $$($(2)_SETTINGS) flow/top_abstract.tcl)
+$$($(3))/abstract/trk_top.lef: $$($(3))/abstract.hash
+	@mkdir -p $$($(3))/abstract
+	$$($(2)_FLOW) ODB=$$(abspath $$($(2)_RESULTS))/6_final.odb OUT=$$(abspath $$@) RUN_SCRIPT=$$(CURDIR)/flow/top_abstract.tcl \
+		RUN_LOG_NAME_STEM=top_abstract run > $$($(3))/abstract.log 2>&1 || { tail -30 $$($(3))/abstract.log; exit 1; }
+	@grep -h '^top_abstract' $$($(3))/abstract.log
+abstract-$(1): $$($(3))/abstract/trk_top.lef
+endef
+$(eval $(call top_abstract,top,TOP,T))
 
 # CI: partition through global placement, its checks, equivalence with the RTL, and the DEF for
 # the early sign-off run
@@ -239,16 +243,19 @@ $(C)/ci.done: $(C)/ci.hash
 	@touch $@
 ci-flow: $(C)/ci.done
 
-# top synthesis, with the partition as a black box
-$(T)/synth.hash: FORCE
-	$(call stamp,$@,$(TOP_FILES) sdc/trk_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_MACROS))
-$(T)/synth.v: $(T)/synth.hash
-	@printf '%s\n' $(TOP_FILES) > $(T)/files.txt
-	MACROS="$(TOP_MACROS)" $(SYNTH_RUN) trk_top sdc/trk_top.func.sdc $(T) $(T)/files.txt trk_cluster > $(T)/synth.log 2>&1 \
-		|| { tail -20 $(T)/synth.log; exit 1; }
-	@grep -E '^(cells|worst slack|total negative)' $(T)/synth.log | tee $(T)/synth.rpt
-	@awk '/_ASAP7_75t_/ && $$1 ~ /^[A-Z]/ {n++; if ($$1 ~ /_SL$$/) s++} END {printf "slvt %d of %d cells (%.1f%%)\n", s, n, 100*s/n}' $@ | tee -a $(T)/synth.rpt
-synth-top: $(T)/synth.v
+# top synthesis, with the partition as a black box: $(call top_synthesis,SHORT,DIR,FILES,NEEDS)
+define top_synthesis
+$$($(2))/synth.hash: $(4) FORCE
+	$$(call stamp,$$@,$$($(3)) sdc/trk_top.func.sdc tools/synth.tcl tools/tools.mk,$$(TOP_MACROS))
+$$($(2))/synth.v: $$($(2))/synth.hash
+	@printf '%s\n' $$($(3)) > $$($(2))/files.txt
+	MACROS="$$(TOP_MACROS)" $$(SYNTH_RUN) trk_top sdc/trk_top.func.sdc $$($(2)) $$($(2))/files.txt trk_cluster > $$($(2))/synth.log 2>&1 \
+		|| { tail -20 $$($(2))/synth.log; exit 1; }
+	@grep -E '^(cells|worst slack|total negative)' $$($(2))/synth.log | tee $$($(2))/synth.rpt
+	@awk '/_ASAP7_75t_/ && $$$$1 ~ /^[A-Z]/ {n++; if ($$$$1 ~ /_SL$$$$/) s++} END {printf "slvt %d of %d cells (%.1f%%)\n", s, n, 100*s/n}' $$@ | tee -a $$($(2))/synth.rpt
+synth-$(1): $$($(2))/synth.v
+endef
+$(eval $(call top_synthesis,top,T,TOP_FILES,))
 
 
 # floorplan and scan targets of a placed level, and its picture

@@ -357,6 +357,23 @@ therefore extracted once, and its three SPEF files are byte copies of that one e
 by corner. The corners differ in their Liberty, not in their wires. The hand-off stops if the
 rules ever hold more than one model, since each corner would then need an extraction of its own.
 
+ECO 1 (release 1.4)
+-------------------
+
+Release 1.4 is release 1.3 with one functional ECO on the routed top. ``IRQ_STATUS`` bit 0 is set
+while the measurement FIFO holds at least max(``MEAS_THRESHOLD``, 1) words, so a threshold of 0
+now acts as 1 (interface document, section "Top registers"). With release 1.3, a threshold of 0
+with ``IRQ_ENABLE`` bit 0 set held ``irq`` high on an empty FIFO, where ``MEAS_LO`` could only
+answer ``SLVERR``. Software that never writes a threshold of 0 sees no difference.
+
+Nothing else changes for the SoC. The ports, pins, outline, power grid, clock tree, scan chains
+and the partition's views are those of release 1.3, and sign-off's frozen check holds the pins,
+their order, the outline, the clock tree and every placed cell to release 1.3's routed top. The
+change is one OR gate, placed beside the interrupt logic in a free site, and three nets routed
+again. The hand-off views of the top (GDS, netlist, SPEF, abstract, SDC and timing models) are
+written from the changed top, and its flat timing and budgets were run again on it. The record
+of the ECO gives the gate change and the top before and after it.
+
 Known limits
 ------------
 

@@ -28,14 +28,7 @@ $(E_SRC)/patched: $(E)/src.hash
 eco1-sources: $(E_SRC)/patched
 
 # the patched top, synthesized as the frozen one
-$(E)/synth.hash: $(E_SRC)/patched FORCE
-	$(call stamp,$@,$(E_TOP_FILES) sdc/trk_top.func.sdc tools/synth.tcl tools/tools.mk,$(TOP_MACROS))
-$(E)/synth.v: $(E)/synth.hash
-	@printf '%s\n' $(E_TOP_FILES) > $(E)/files.txt
-	MACROS="$(TOP_MACROS)" $(SYNTH_RUN) trk_top sdc/trk_top.func.sdc $(E) $(E)/files.txt trk_cluster > $(E)/synth.log 2>&1 \
-		|| { tail -20 $(E)/synth.log; exit 1; }
-	@grep -E '^(cells|worst slack|total negative)' $(E)/synth.log | tee $(E)/synth.rpt
-synth-eco1: $(E)/synth.v
+$(eval $(call top_synthesis,eco1,E,E_TOP_FILES,$(E_SRC)/patched))
 
 # the change on the frozen top's final database
 $(E)/eco.hash: $(T)/final.def FORCE
@@ -50,15 +43,7 @@ eco-eco1: $(E_RESULTS)/5_4_eco.odb
 
 $(eval $(call final_stages,eco1,E,trk_top,E))
 
-# the top's abstract LEF for the SoC, from the changed database
-$(E)/abstract.hash: $(E)/final.gds FORCE
-	$(call stamp,$@,$(E_RESULTS)/6_final.odb $(E_SETTINGS) flow/top_abstract.tcl)
-$(E)/abstract/trk_top.lef: $(E)/abstract.hash
-	@mkdir -p $(E)/abstract
-	$(E_FLOW) ODB=$(abspath $(E_RESULTS))/6_final.odb OUT=$(abspath $@) RUN_SCRIPT=$(CURDIR)/flow/top_abstract.tcl \
-		RUN_LOG_NAME_STEM=top_abstract run > $(E)/abstract.log 2>&1 || { tail -30 $(E)/abstract.log; exit 1; }
-	@grep -h '^top_abstract' $(E)/abstract.log
-abstract-eco1: $(E)/abstract/trk_top.lef
+$(eval $(call top_abstract,eco1,E,E))
 
 # Equivalence of the changed top with the patched RTL's synthesis, scan outputs taken off both
 # netlists, and the same job on release 1.3's top, which must fail

@@ -69,7 +69,7 @@ equiv-eco1-frozen: $(E)/synth.v $(T)/final.def
 # The own checks and the hand-off read a build folder by level. This one holds the partition, the
 # changed top (with the frozen top's other files) and the sign-off reports of both.
 EV = $(BUILD)/eco1_view
-E_VIEW_FILES = final.v final.def final.spef final.sdc final.gds synth.v files.txt abstract orfs
+E_VIEW_FILES = final.v final.def final.spef final.sdc final.gds final.rpt final.log synth.v synth.log synth.rpt files.txt abstract orfs
 .PHONY: eco1-view eco1-checks
 eco1-view: $(E)/final.gds $(E)/abstract/trk_top.lef $(E)/synth.v
 	rm -rf $(EV)/trk_cluster $(EV)/trk_top $(EV)/signoff

@@ -28,3 +28,18 @@ trk_top,setup_slack_ns,0.075052
 trk_top,synth_cells,12429
 trk_top,timed_endpoints,27296
 trk_top,wire_length_um,384817
+trk_top_eco1,bench_correlator_busy_pct,44.71
+trk_top_eco1,bench_updates_per_cycle,0.956
+trk_top_eco1,cell_area_um2,2917.94
+trk_top_eco1,core_area_um2,121752
+trk_top_eco1,die_area_um2,122508
+trk_top_eco1,excepted_endpoints,1046
+trk_top_eco1,exceptions,14
+trk_top_eco1,hold_slack_ns,0.016053
+trk_top_eco1,max_delays_ns,13.333
+trk_top_eco1,period_ns,1.111
+trk_top_eco1,power_mw,246.37
+trk_top_eco1,setup_slack_ns,0.075049
+trk_top_eco1,synth_cells,12494
+trk_top_eco1,timed_endpoints,27296
+trk_top_eco1,wire_length_um,384828

@@ -102,3 +102,8 @@ eco1-bench-frozen: $(E_SRC)/patched
 	@grep -q '^BENCH FAIL .* meas: threshold 0, empty FIFO' $(E_FROZEN_BENCH)/meas.log \
 		|| { echo "eco1-bench-frozen: the frozen RTL passed the threshold-0 check"; exit 1; }
 	@echo "eco1-bench-frozen: the frozen RTL fails the threshold-0 check, as it must"
+
+# picture of the changed top
+.PHONY: routed-picture-eco1
+routed-picture-eco1: $(E)/final.gds
+	$(PYTHON_EXE) flow/picture.py $(E)/routed.png 600 $(E)/final.def $(E_LEFS)

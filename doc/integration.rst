@@ -377,11 +377,18 @@ of the ECO gives the gate change and the top before and after it.
 Known limits
 ------------
 
-* Release 1.3 (commit ``42e720a``) was built from a clean clone by ``make signoff RELEASE=1``,
-  and both levels gave ``SIGNOFF PASS`` with the release bars (run ``release_1_3``). Release 1.2
+* Release 1.4 (commit ``b06bd68``) was built from a clean clone by ``make signoff RELEASE=1``,
+  and the partition, release 1.3's top and the top after ECO 1 gave ``SIGNOFF PASS`` with the
+  release bars (run ``release_1_4``). Release 1.3 is commit ``42e720a``, release 1.2
   is commit ``3564097``, release 1.1 is commit ``9d84c38`` and release 1.0 is commit ``12a516a``.
   A release is named by its commit, and the repository carries no tags.
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
+* ECO 1 is tested at the pins. The testbench makes a pop and a push in one cycle at the threshold
+  likely but cannot know that they met, and it checks the one core clock from ``IRQ_STATUS`` bit
+  0 to ``irq`` only within a window (testbench README, section "FIFO level interrupt (ECO 1)").
+  The ECO script finds its two nets by their names in release 1.3's netlist and serves that
+  database alone. The equivalence job that must fail on release 1.3's top ended undecided at 8
+  threads and is pinned at 4 (record "ECO 1 on the routed top").
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
   The final SPEF and the timing repair on the routed level use OpenROAD's extraction, as sign-off
   does, because the router's own gave about 1 fF more a net. Each SPEF carries the date of its
@@ -397,7 +404,7 @@ Known limits
   also break, are not judged (run ``release_1_3``).
 * Hold at FF is +15.9 ps in the partition and +16.1 ps at the top in both modes, and +16.1 ps in
   flat timing, after the timing repair on the routed levels aimed at 16 ps on extracted wires.
-* The top's setup at SS is +75.1 ps, from +170.2 ps in release 1.2. The top was laid out again on
+* The top's setup at SS is +75.0 ps after ECO 1 (+75.1 ps in release 1.3, +170.2 ps in release 1.2). The top was laid out again on
   the partition's new views, and its worst path, from the bridge's AXI half into its core half,
   now passes 18 hold buffers, because the core clock reaches the core half about 250 ps after the
   AXI clock reaches the AXI half.
@@ -430,9 +437,9 @@ Known limits
 Figures at hand-off
 -------------------
 
-Every figure comes from the release 1.3 build (run ``release_1_3``): the sign-off figures from
-its two release runs, and the flat timing, scan and IR sums from the own checks of the same
-build. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+Every figure comes from the release 1.4 build (run ``release_1_4``): the sign-off figures from
+its release runs of the partition and of the top after ECO 1, and the flat timing, scan and IR
+sums from the own checks of the same build, which ran on the changed top. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
 Figure                                          Value                                             Run
@@ -440,9 +447,9 @@ Figure                                          Value                           
 partition die                                   120.69 x 180.36 um (21,768 um2)                   ``release_1_3``
 top die                                         329.51 x 371.79 um (122,508 um2)                  ``release_1_3``
 partition slack, every mode and corner          setup +80.8 ps, hold +15.9 ps                     ``release_1_3``
-top slack, every mode and corner                setup +75.1 ps, hold +16.1 ps (both modes at      ``release_1_3``
+top slack, every mode and corner                setup +75.0 ps, hold +16.1 ps (both modes at      ``release_1_4``
                                                 FF)
-flat slack at SS                                setup +75.1 ps, hold +38.4 ps                     own checks, release build
+flat slack at SS                                setup +75.0 ps, hold +38.4 ps                     own checks, release build
 flat slack at FF                                setup +422.8 ps, hold +16.1 ps                    same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
                                                 +403.3 ps (SS), least hold +51.0 ps (FF)

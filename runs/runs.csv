@@ -57,3 +57,9 @@ release_1_3,trk_top,timing repair on routed,74.7,0.0,16.1,,0,,18312,42e720a
 release_1_3,trk_top,final,74.7,0.0,16.1,,0,2917.9,18312,42e720a
 release_1_3,trk_cluster,sign-off (release run),80.8,0.0,15.9,,0,4782.5,32819,42e720a
 release_1_3,trk_top,sign-off (release run),75.1,0.0,16.1,,0,2917.9,18312,42e720a
+eco1_work,trk_top_eco1,ECO 1 gate change,74.7,0.0,16.1,,0,,18313,eadf5ce
+eco1_work,trk_top_eco1,sign-off (whole run),75.0,0.0,16.1,,0,2917.9,18313,e730948
+release_1_4,trk_cluster,sign-off (release run),80.8,0.0,15.9,,0,4782.5,32819,b06bd68
+release_1_4,trk_top,sign-off (release run),75.1,0.0,16.1,,0,2917.9,18312,b06bd68
+release_1_4,trk_top_eco1,ECO 1 gate change,74.7,0.0,16.1,,0,,18313,b06bd68
+release_1_4,trk_top_eco1,sign-off (release run),75.0,0.0,16.1,,0,2917.9,18313,b06bd68

@@ -9,76 +9,83 @@ once and placed four times around a top-level spine that holds the ring, the
 band-word broadcast, the timebase, the measurement gather and the AXI4-Lite
 bridge.
 
-![routed top level](runs/routed_trk_top.png)
+![routed top level](runs/routed_trk_top_eco1.png)
 
-*The routed top of release 1.3 (record `release_1_3`), drawn by `make routed-pictures`.*
+*The routed top after ECO 1 (record `release_1_4`), drawn by `make routed-picture-eco1`. It is
+release 1.3's top with one gate added at (166.6, 104.8) um, between the measurement gather and
+the top registers, and nothing moved.*
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `42e720a` (releases are named by commit, and the
-repository carries no tags). The previous release, 1.2, is commit `3564097`.
-Release 1.3 was built from a clean clone of its commit with an empty build
-folder by `make signoff RELEASE=1`, which takes both levels to GDS, runs the
-whole sign-off of each level with the release bars, runs the own checks and
-writes the hand-off views (record `release_1_3`).
+Release 1.4 is commit `b06bd68` (releases are named by commit, and the
+repository carries no tags). It is release 1.3, commit `42e720a`, with
+functional ECO 1 on the routed top: `IRQ_STATUS` bit 0 is now set while the
+measurement FIFO holds at least max(`MEAS_THRESHOLD`, 1) words, so a threshold
+of 0 acts as 1 and the interrupt never stands on an empty FIFO (interface
+document, section "Top registers"). Release 1.3 is frozen. Its RTL,
+constraints, flow scripts, design files, models, synthesis script and
+testbench are unchanged, so `make` still builds its databases. The change
+lives beside them in `eco/`: the RTL and testbench changes are patches that
+make applies to a copy, and the gate change is a script on release 1.3's
+routed top, which adds one OR gate, moves no cell and routes three nets again
+(record "ECO 1 on the routed top").
 
-| Level | Verdict | Checks | Setup at SS | Hold at FF, func / shift |
+Release 1.4 was built from a clean clone of its commit with an empty build
+folder by `make signoff RELEASE=1`. That builds both levels of release 1.3,
+applies the ECO, runs the whole sign-off of the partition, release 1.3's top
+and the changed top with the release bars, runs the own checks on the changed
+top with its partitions and writes the hand-off views from it (record
+`release_1_4`).
+
+| Configuration | Verdict | Checks | Setup at SS | Hold at FF, func / shift |
 |---|---|---|---|---|
 | `trk_cluster` (partition) | **SIGNOFF PASS** | 29 passed, release bars included | +80.8 ps | +15.9 / +15.9 ps |
-| `trk_top` (top with four partitions) | **SIGNOFF PASS** | 30 passed, release bars included | +75.1 ps | +16.1 / +16.1 ps |
+| `trk_top` (release 1.3's top) | **SIGNOFF PASS** | 30 passed, release bars included | +75.1 ps | +16.1 / +16.1 ps |
+| `trk_top_eco1` (the top after ECO 1) | **SIGNOFF PASS** | 31 passed, release bars included | +75.0 ps | +16.1 / +16.1 ps |
 
-The three exit criteria are met by the same build. Flat timing of both levels
-together has positive setup and hold at SS and FF, every partition port is
-within its budget in all four placements (one table per corner in the budget
-document), and the epoch strobe reaches all four clusters in the same cycle in
-netlist simulation of the synthesized and the routed netlists.
+The ECO's own goals hold: 1 cell added (at most 20), 0 removed (at most 5),
+0 moved and 3 nets routed again (at most 40), with the pins, their order, the
+outline, the clock tree and the placement of release 1.3 kept. The
+equivalence checker proves the changed top equal to the patched RTL's
+synthesis, and the same job on release 1.3's top fails at `s_axi_rdata[0]`.
+The patched testbench fails on release 1.3's RTL at threshold 0 on the empty
+FIFO and passes on the patched RTL. The three exit criteria are met on the
+changed top: flat timing of the top and its partitions has positive setup and
+hold at SS and FF, every partition port is within its budget in all four
+placements, and the epoch reaches all four clusters in the same cycle in
+netlist simulation.
 
-What changed since release 1.2:
+What changed since release 1.3:
 
-- Both levels have a timing repair stage after detailed routing (record
-  "Timing repair on the routed levels"). It extracts the routed level as
-  sign-off does, repairs hold at FF in the functional and the shift mode to
-  16 ps, legalizes only the new cells and routes only their nets. Hold at FF
-  is now +15.9 ps in the partition (was +8.8) and +16.1 ps at the top in both
-  modes (was +3.9 in shift and +8.4 in func), for 67 and 52 new buffers. Flat
-  hold at FF is +16.1 ps (was +11.4).
-- The final SPEF of each level is extracted in OpenROAD as at sign-off, since
-  the router's own extraction gave about 1 fF more a net and read hold 5 ps
-  better than sign-off. The partition's views and flat timing read it.
-- The testbench gained checks and is no longer locked. A job's NCO row is
-  displaced while the job waits (design review, finding A11), a bank starts
-  behind a pending epoch and the host meets the engine on one loop-filter
-  bank in all four clusters, and the testbench README tables every
-  per-cluster feature against the clusters that drive it. The two mutants of
-  release 1.2 that survived at the top are caught, and `signoff/pending` is
-  empty.
-- The per-entry clock gate and register of the three queues and the register
-  file is one module (`trk_gated_register`). `make equiv-revision-cluster`
-  proves the synthesized partition equal to release 1.2's, which differs
-  only in register names. The partition's layout up to detailed routing did
-  not change.
-- The die goals follow release 1.2's outlines (partition at most 21,900 um2,
-  top at most 123,000 um2).
+- `IRQ_STATUS` bit 0 follows the new rule (ECO 1). For the SoC nothing else
+  changes: the ports, pins, outline, grid, clock tree and the partition are
+  release 1.3's (integration notes, section "ECO 1 (release 1.4)").
+- The hand-off views of the top are written from the changed top, and its
+  README says so. The partition's views are release 1.3's.
+- CI also checks the lock, the design file and the testbench of the patched
+  top.
 
 The release has known weaknesses, listed in full in the integration notes
-(section "Known limits"). The top's setup at SS is +75.1 ps, from +170.2 ps,
-because the top was laid out again on the partition's new views and its worst
-path, the AXI-to-core crossing of the bridge, now carries 18 hold buffers.
+(section "Known limits"). The top's setup at SS is +75.0 ps, as in release 1.3.
 The correlator relies on an SRAM holding its read data until its next access.
 The SRAMs have typical-only views, so slack through them, power and IR drop
-are estimates.
+are estimates. The bench makes a pop and a push in one cycle at the threshold
+likely but cannot know it happened, and checks the one clock from bit 0 to
+`irq` only within a window (testbench README, section "FIFO level interrupt
+(ECO 1)").
 
 ## Targets and results
 
-Every figure comes from the release build (record `release_1_3`), from the
+Every figure comes from the release build (record `release_1_4`), from the
 sign-off report of the level, the own checks or the testbench as the last
-column says. Figures that touch the SRAMs rest on their typical-only views and
+column says. The top's figures are those of the top after ECO 1, and the own
+checks ran on it with its partitions. Figures that touch the SRAMs rest on their typical-only views and
 are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +80.8 ps setup, +15.9 ps hold; top +75.1 ps setup, +16.1 ps hold | sign-off `slack` |
-| Flat setup and hold at SS and FF | slack at least 0 | SS setup +75.1 ps, hold +38.4 ps; FF setup +422.8 ps, hold +16.1 ps | own check `flat-timing` |
+| Core clock at SS | 1.111 ns | setup and hold met in every mode and corner at both levels: partition +80.8 ps setup, +15.9 ps hold; top after ECO 1 +75.0 ps setup, +16.1 ps hold (release 1.3's top +75.1 and +16.1 ps) | sign-off `slack` |
+| Flat setup and hold at SS and FF | slack at least 0 | SS setup +75.0 ps, hold +38.4 ps; FF setup +422.8 ps, hold +16.1 ps | own check `flat-timing` |
 | Partition port budgets in flat timing, all four placements | every port within its budget | 100 port rows at each corner, 0 misses at SS and FF (tables in the budget document) | own check `flat-timing` |
 | Port register skew across each partition boundary, flat | within 5% of the period (55.6 ps) | 23.7 ps at worst at SS, 15.7 ps at FF, 160 rows each | own check `flat-timing` |
 | Epoch reaches all clusters | same cycle, at most 3 cycles after the timebase | same cycle in all four, 3 cycles, on the synthesized and routed netlists | own check `epoch-netlist-sim` |
@@ -93,12 +100,14 @@ are estimates.
 | Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.33% VDD, 0.34% VSS; top 1.25% VDD, 1.28% VSS; 1.58% VDD and 1.62% VSS in total | sign-off `ir`, own check `check-targets` |
 | Power (workload, TT) | reported | 46.2 mW per partition, 246.4 mW in all (as in release 1.2) | sign-off `power` |
 | Partition cells | about 26,000 (at most 52,000 by the limits) | 26,619 synthesized with TAPS = 3, 32,819 routed (32,752 in release 1.2, before the timing repair on the routed level) | sign-off figures |
-| Top cells | about 10,000 (at most 20,000 by the limits) | 12,429 synthesized, 18,312 routed (18,436 in release 1.2) | sign-off figures |
+| Top cells | about 10,000 (at most 20,000 by the limits) | 12,494 synthesized from the patched RTL (12,429 in release 1.3), 18,313 routed after ECO 1 (18,312 in release 1.3) | sign-off figures |
+| ECO 1 on the routed top | at most 20 cells added, 5 removed, 0 moved, 40 nets routed again; pins, pin order, outline, clock tree and placement kept | 1 added (one OR2), 0 removed, 0 resized, 0 moved, 3 nets routed again; all five frozen items unchanged | sign-off `frozen`, `goals` |
+| ECO 1 function | the changed top equal to the patched RTL; the new checks fail on release 1.3 | `equiv` and `rtl` pass; the equivalence checker proves it too and finds release 1.3's top different at `s_axi_rdata[0]`; the patched bench fails 10 checks on release 1.3's RTL and passes on the patched copy | sign-off `equiv`, `rtl`, `bench`; `make equiv-eco1`, `equiv-eco1-frozen`, `eco1-bench-frozen` |
 | Partition die | at most 21,900 um2, about 1.5:1, and at most this release's outline | 120.69 x 180.36 um, 21,768 um2, 1.49:1 | sign-off `goals`, own check `check-targets` |
 | Top die | at most 123,000 um2, and at most this release's outline | 329.51 x 371.79 um, 122,508 um2 | sign-off `goals`, own check `check-targets` |
 | Routing | no DRC marker | 0 router markers at both levels, also after the timing repair on the routed level; 0 judged DRC markers at both levels (the top's deck ran on 251 of 1,254 windows, as sign-off draws them) | sign-off `routing`, `drc` |
-| Sign-off | SIGNOFF PASS at every level | partition: **SIGNOFF PASS**; top: **SIGNOFF PASS**, both with the release bars | sign-off verdict |
-| Testbench | every run passes; runs may gain checks, none removed | 12 of 12 runs pass. Partition: 100% of lines, 99.8% of branches, 93.3% of mutants and 100% of control mutants caught; top: 100%, 99.6%, 100% and 95%. The three survivors (two at the partition, one at the top) are argued in the testbench README to change no output | sign-off `bench`, `coverage`, `mutants` |
+| Sign-off | SIGNOFF PASS at every level | partition, release 1.3's top and the top after ECO 1: **SIGNOFF PASS**, all three with the release bars | sign-off verdict |
+| Testbench | every run passes; runs may gain checks, none removed | 12 of 12 runs pass, on release 1.3's bench and on the patched bench of ECO 1. Partition: 100% of lines, 99.8% of branches, 93.3% of mutants and 100% of control mutants caught; release 1.3's top and the top after ECO 1 alike: 100%, 99.6%, 100% and 95%. The three survivors (two at the partition, one at the top) are argued in the testbench README to change no output | sign-off `bench`, `coverage`, `mutants` |
 | Hand-off views | every view built and read back | 51 files (526 MB); each SDC read back in a fresh timer session with the same slack at three corners; pins of all four placements face the die centre; the top's LEF equals its DEF in die, pins and layers; its six models within 3 ps (func, 136 ports) and 12 ps (shift, 161 ports) of flat timing, 8.5 ps at worst | `make handoff` |
 | GDS | every cell defined once | 0 repeated shapes beyond the 358 that 44 kit cells draw themselves, in both levels' GDS; top GDS 126.0 MB | `make handoff` (GDS check) |
 
@@ -111,8 +120,10 @@ are estimates.
 | `make final-cluster`, `make final-top` | clock tree, routing, the timing repair on the routed level, extraction and the level's GDS, merged with every cell defined once |
 | `make eco-cluster`, `make eco-top` | the level up to the timing repair on its extracted routes (`flow/eco.tcl`) |
 | `make abstract-cluster`, `make abstract-top` | the partition's LEF and Liberty for the top, and the top's LEF for the SoC |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off runs, the own checks and the hand-off views (`RELEASE=1` adds the release bars to the sign-off runs) |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, LEF and Liberty of both levels (the top's models in both modes), netlists, SPEF, stand-alone SDC per mode, flat timing reports and pin tables, each read back |
+| `make signoff` | every level of release 1.3 from a clean checkout to GDS, ECO 1 on its top, then the sign-off runs of the partition, release 1.3's top and the changed top, the own checks on the changed top and its hand-off views (`RELEASE=1` adds the release bars to the sign-off runs) |
+| `make final-eco1`, `make abstract-eco1` | ECO 1: the patched copy of the RTL and testbench, the gate change on release 1.3's routed top (`eco/trk_top_eco1.tcl`), and the changed top's final views, GDS and abstract |
+| `make equiv-eco1`, `make equiv-eco1-frozen`, `make eco1-bench-frozen` | the changed top proved equal to the patched RTL's synthesis, the same job failing on release 1.3's top, and the patched bench failing on release 1.3's RTL |
+| `make handoff` | the hand-off views in `build/handoff` (after `make signoff`, those of the changed top in `build/eco1_view/handoff`): GDS, LEF and Liberty of both levels (the top's models in both modes), netlists, SPEF, stand-alone SDC per mode, flat timing reports and pin tables, each read back |
 | `make own-checks` | flat timing with port budgets and port register skew, epoch, reset and scan netlist simulations, four-state run, reset cone, floorplan, outline and IR targets |
 | `make equiv-revision-cluster REV=commit` | synthesizes the partition of an earlier commit (release 1.2 by default) and proves its netlist equal to today's |
 | `make units-cluster` | a second synthesis of the partition with its units kept apart, and the tables of cells, flops and area by unit and of the correlator's flops by part |

@@ -63,6 +63,14 @@ A reset of one domain alone has these effects.
    there, and its acknowledge is dropped. After the reset ends the AXI half
    holds ``AWREADY`` and ``ARREADY`` low until no host request is outstanding
    in the core half, and then accepts accesses normally.
+
+   ``BVALID`` and ``RVALID`` are low whenever the pin is low, because the pin
+   itself gates them, so a response that waits when the reset comes is
+   withdrawn at once and never given. The other AXI outputs come from
+   registers that the synchronized reset clears at the third ``axi_clk``
+   rising edge at which the pin is low. From then ``AWREADY``, ``WREADY`` and
+   ``ARREADY`` are low, ``BRESP`` and ``RRESP`` read ``OKAY``, and ``RDATA``
+   keeps its last value.
 ``sample_rst_n``
    The capture discards its partial row and restarts at sample
    0 of a new row.
@@ -375,9 +383,11 @@ Bits       First word of a record
 Every other word has bit 63 = 0 (set by the cluster) and 63 bits of firmware
 data. When the engine halts with a record open (a word sent without
 ``meas_last``), the cluster ends the record with the abort word
-``{1, cluster_id, 5'd31, 56'd0}`` and ``meas_last``. A reader that finds a word
-with bit 63 set before the end of the record that it expected knows that the
-record was cut short.
+``{1, cluster_id, 5'd31, 56'd0}`` and ``meas_last``. The gather writes the same
+word into the FIFO when it cuts a record that holds its grant too long
+(section "Measurement gather"). A reader that finds a word with bit 63 set
+before the end of the record that it expected knows that the record was cut
+short.
 
 Host port
 ~~~~~~~~~
@@ -398,7 +408,27 @@ The FIFO holds 512 words in two 256x64 SRAMs (even entries in one, odd in the
 other). When a gather write and a host read of ``MEAS_LO`` need the same SRAM
 in one cycle, the write goes first and the read follows in the next cycle, so
 ``MEAS_LO`` answers one cycle later. A full FIFO stops the grant, the skid
-buffers fill, and ``meas_ready`` falls. No word is ever dropped.
+buffers fill, and ``meas_ready`` falls.
+
+A record that stays open must not stop the other clusters, so a grant is
+bounded. The gather counts the cycles of a grant in which another cluster has
+a word waiting at the head of its skid buffer and the FIFO holds fewer than
+512 words, whether or not the granted cluster sends meanwhile. In the 512th
+such cycle it cuts the record: it writes the granted cluster's abort word
+``{1, cluster_id, 5'd31, 56'd0}`` into the FIFO in place of a word of the
+cluster, and passes the grant on. The rest of the cut record, up to and
+including its word with ``meas_last``, is then taken from the skid buffer as
+the cluster sends it and dropped, and the cluster gets no grant until that
+word has gone. The count restarts with each grant, and a grant that no other
+cluster waits for is never cut. Apart from the rest of a cut record, no word
+is ever dropped.
+
+For example, a cluster that opens a record and then waits at ``POP`` for its
+next correlator record holds the grant. Once another cluster has had a word
+waiting for 512 cycles, the FIFO holds the open record's first words and the
+abort word, followed by the other clusters' records. The words that the
+firmware pushes for the open record after its ``POP`` returns are dropped, and
+its next record starts in the FIFO with bit 63 set.
 
 Cluster address map
 -------------------

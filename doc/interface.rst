@@ -134,10 +134,10 @@ codes are ``OKAY`` (0), ``SLVERR`` (2) and ``DECERR`` (3). A write with a
 strobe other than ``4'hF`` is answered ``SLVERR`` and changes nothing, unless
 its address is unmapped, which gives ``DECERR``. Address
 bits 1:0 are ignored. When a write and a read are both waiting for the core
-half, they are served alternately, starting with the write after reset. The
-order of a write and a read to one address is therefore free, as in AXI. The
-core half serves one access at a time, so a cluster write that waits for the
-correlator also delays an access to the top registers.
+half, they are served alternately, starting with the write after reset.
+Software must not rely on that order, since AXI gives none. The core half
+serves one access at a time, so a cluster write that waits for the correlator
+also delays an access to the top registers.
 
 =========================  ====================================================
 Byte address               Target
@@ -458,13 +458,15 @@ Cluster registers
 ~~~~~~~~~~~~~~~~~
 
 Word offsets from ``0x0C00``. Writes to read-only registers are ignored without
-an error. All registers reset to 0.
+an error. Offsets 0x12 to 0x1F read as 0 and ignore writes, without an error.
+All registers reset to 0.
 
 =======  =================  ====  ===================================================================
 Offset   Name               Type  Contents
 =======  =================  ====  ===================================================================
 0x0      ``CTRL``           RW    bit 0 ``RUN``: write 1 to start the engine at ``START_PC``, 0 to halt
-                                  it; reads 1 while the engine runs
+                                  it; reads 1 while the engine runs; a write of 1 while the engine
+                                  runs changes nothing but ``RUN_CYCLES``, which restarts
 0x1      ``STATUS``         RO    bit 0: engine halted; bit 1: halted by ``EBREAK``; bit 2: resync
                                   pending; bit 3: correlator processing a bank; bits 15:8: band words
                                   dropped for a wrong row (saturating)
@@ -477,11 +479,15 @@ Offset   Name               Type  Contents
                                   enabled)
 0x7      ``CHAN_GEN1``      RO    generation bits of channels 32 to 63
 0x8      ``EXPECTED_ROW``   RO    the next row the cluster expects
-0x9      ``RESYNC``         WO    write 1: take the next band-0 word whatever its row
+0x9      ``RESYNC``         WO    write 1: take the next band-0 word whatever its row; a write of 0
+                                  has no effect; reads as 0
 0xA      ``IRQ_STATUS``     W1C   bit 0: the engine halted on ``EBREAK``; bit 1: firmware interrupt;
-                                  bit 2: an epoch was dropped because two were pending
+                                  bit 2: an epoch was dropped because two were pending; an event in
+                                  the cycle of a clearing write sets its bit
 0xB      ``IRQ_ENABLE``     RW    bits 2:0; ``irq`` is the OR of the enabled status bits
-0xC      ``TAP_SPACING``    RW    bits 1:0: tap spacing, 0 = 1/4 chip, 1 = 1/2 chip, 2 and 3 = 1 chip
+0xC      ``TAP_SPACING``    RW    bits 1:0: tap spacing, 0 = 1/4 chip, 1 = 1/2 chip, 2 and 3 = 1
+                                  chip; a new value applies to the words that reach the tap stage
+                                  after the write, so a run in progress can use both spacings
 0xD      ``CYCLES``         RW    core cycles since the last write to ``CYCLES``; a write of any
                                   value clears ``CYCLES`` and ``UPDATES``
 0xE      ``UPDATES``        RO    correlator updates since that write
@@ -546,5 +552,5 @@ Live row and replayed row for the same       The replayed row finishes; the live
 cluster output
 Epoch and rows in flight                     An epoch applies to the sample it names, whenever that sample is
                                              processed
-AXI write and read waiting together          Served alternately; the order is free
+AXI write and read waiting together          Served alternately, the write first after reset
 ===========================================  ==================================================================

@@ -54,9 +54,10 @@ X           slot 0 executes and resolves branches; slot 1 forms the partial
 M           slot 1 adds the accumulator (slot 1 only)
 ==========  ===============================================================
 
-Slot-0 results and load data are written at the end of X and are bypassed to
-all six operands of the next bundle. A slot-1 result is written at the end of
-M and reaches the bundle after next by bypass. These cases hold a bundle in D:
+Slot-0 results, load data and ``POP`` data are written at the end of X and are
+bypassed to all six operands of the next bundle. A slot-1 result is written at
+the end of M and reaches the bundle after next by bypass. These cases hold a
+bundle in D:
 
 =========================================================  ================
 Producer in bundle n, consumer                              Cycles held
@@ -64,11 +65,14 @@ Producer in bundle n, consumer                              Cycles held
 slot 1, any operand of bundle n+1                           1
 slot 1, slot-2 address of bundle n+1                        2
 slot 1, slot-2 address of bundle n+2                        1
-load, slot-2 address of bundle n+1                          1
+load or ``POP``, slot-2 address of bundle n+1               1
 second store to a bank whose write buffer is full           1
 coprocessor queue empty (``POP``) or full (``UPD*``,        until it is not
 ``MPUSH``)
 =========================================================  ================
+
+A hold counts the register that bundle n writes, even where bundle n+1 writes
+it too.
 
 Only slot-0 results are forwarded into a slot-2 address, because a loaded or
 accumulated value would have to pass an SRAM read and an adder before the
@@ -84,7 +88,8 @@ Addresses
 Bundle addresses are 8 bits. Slot 0 sees byte addresses, so bundle a is at
 byte address ``16a``, and the firmware is 4 KiB. A branch or ``JAL`` goes to
 bundle ``(16 PC + imm)[11:4]``, ``JALR`` to ``(rs1 + imm)[11:4]``, and the
-link value is ``16 (PC + 1)``. ``AUIPC`` gives ``16 PC + (imm << 12)``.
+link value is ``16 (PC + 1)``, which is ``0x1000`` at bundle 255. ``AUIPC``
+gives ``16 PC + (imm << 12)``.
 
 The loop-filter state is 4 KiB in two banks of 256 words of 64 bits. Slot 2
 uses byte addresses: bank ``a[11]``, 64-bit word ``a[10:3]``, half ``a[2]``
@@ -181,9 +186,9 @@ address from the address A just sent to the SRAM:
 1. If loop 0 is active, ``A`` is its end and its count is above 1, the next
    address is loop 0's start and its count falls by one.
 2. Otherwise, if loop 0 is active and ``A`` is its end, loop 0 ends (count 0).
-   Then, if loop 1 is active, ``A`` is its end and its count is above 1, the
-   next address is loop 1's start and its count falls by one. If loop 1 is
-   active and ``A`` is its end with a count of 1, loop 1 ends.
+   Whether or not it ends, if loop 1 is active, ``A`` is its end and its count
+   is above 1, the next address is loop 1's start and its count falls by one.
+   If loop 1 is active and ``A`` is its end with a count of 1, loop 1 ends.
 3. Otherwise the next address is ``A + 1``.
 
 Loop 0 is therefore the inner loop when both end on one bundle. The loop
@@ -200,7 +205,9 @@ Halt and start
 Writing ``CTRL.RUN`` = 0 stops fetch. Bundles in F and D are discarded,
 bundles in X and M complete, and the write buffers are written to the SRAMs
 before ``STATUS`` bit 0 is set. Writing ``RUN`` = 1 while halted starts fetch
-at ``START_PC`` with both loops ended. Registers and ``ACC`` keep their values.
+at ``START_PC`` with both loops ended. A write of ``RUN`` = 1 after a write of
+0 starts fetch at ``START_PC`` whether or not the halt has completed.
+Registers and ``ACC`` keep their values.
 After a core reset the engine is halted and ``ACC`` is 0. Registers ``x1`` to
 ``x15`` are not reset, so firmware writes each register before it reads it.
 
@@ -275,9 +282,10 @@ Word    Bits     Field
 7       27:14    G2 initial state (G1 starts from all ones)
 ======  =======  ===============================================================
 
-Unused bits are written as 0. Chip indexes count modulo L. The accumulator
-row holds tap k's sums in word k: I in bits 31:16 and Q in bits 15:0. Words
-TAPS to 7 are unused and written as 0.
+The correlator ignores unused bits and writes them back as 0. Chip indexes
+count modulo L. The accumulator row holds tap k's sums in word k: I in bits
+31:16 and Q in bits 15:0. Words TAPS to 7 are unused: the correlator ignores
+them and writes them back as 0.
 
 Code generator
 ~~~~~~~~~~~~~~
@@ -395,6 +403,8 @@ not in the correlator                                   the rate is written into
                                                         a read-modify-write in two reserved cycles
 ======================================================  =====================================================
 
+The first row that applies decides.
+
 An update that reaches the head therefore takes a few cycles at most, whatever
 the correlator is doing. The rule matters because the correlator can wait for
 room in the record queue, which only the engine empties: if an update had to
@@ -408,7 +418,8 @@ Channel enables
 A channel's generation bit toggles each time its enable is set. Records carry
 it, and ``UPDC`` and ``UPDK`` must carry the bit of the record that they are
 built from, so an update built from a record of an earlier enable is dropped.
-One bit tells the current enable only from the one before. The cluster
+A record carries the generation bit that its channel had when its job was
+chosen. One bit tells the current enable only from the one before. The cluster
 therefore refuses an enable while anything of the enable before the previous
 one can remain. Something of a channel can remain while
 

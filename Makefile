@@ -273,7 +273,7 @@ routed-pictures: $(C)/final.gds $(T)/final.gds
 	$(PYTHON_EXE) flow/picture.py $(C)/routed.png 600 $(C)/final.def $(CLUSTER_LEFS)
 	$(PYTHON_EXE) flow/picture.py $(T)/routed.png 600 $(T)/final.def $(TOP_LEFS)
 
-# checks on every landing: lock, design and testbench of both levels and of the patched top of ECO 1, the partition through
+# checks on every landing: lock, design and testbench of both levels and of the patched top of ECO 2, the partition through
 # placement with its checks and equivalence, early sign-off of both levels, and the floorplan check
 # (on the legalized placement, since cells of a global placement may still sit in keep-outs)
 SIGNOFF_JOBS ?= 12
@@ -281,31 +281,34 @@ SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early
 ECO_FUNCTION_CHECKS ?= lock,design,bench
-ci-function: eco1-sources
+ci-function: eco2-sources
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_cluster
 	$(SIGNOFF_RUN) signoff/trk_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_top
-	$(SIGNOFF_RUN) signoff/trk_top_eco1.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_top_eco1
+	$(SIGNOFF_RUN) signoff/trk_top_eco2.toml --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_trk_top_eco2
 ci-early: $(CLUSTER_RESULTS)/3_place.odb $(T)/synth.v
 	$(SIGNOFF_RUN) signoff/trk_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def --out $(BUILD)/signoff/early_trk_cluster
 	$(SIGNOFF_RUN) signoff/trk_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_trk_top
 ci: ci-function ci-flow check-floorplan-cluster ci-early
 
-# every level from its sources to GDS and ECO 1 on the top, then the whole sign-off runs, one at a
-# time, with the netlist checks on the changed top and the ECO's equivalence runs beside them,
-# then the targets (which read the runs' reports) and the hand-off views of the changed top; the
-# partition's run comes first, since the top's judges it. RELEASE=1 adds the release bars.
+# every level from its sources to GDS and ECOs 1 and 2 on the top, then the whole sign-off runs,
+# one at a time, with the netlist checks on the changed top and ECO 2's equivalence runs beside
+# them, then the targets (which read the runs' reports) and the hand-off views of the changed top.
+# The partition's run comes first, since the top's judges it, and the run of release 1.4's top
+# gives the figures before ECO 2. RELEASE=1 adds the release bars.
 SIGNOFF_WHOLE = $(SIGNOFF_RUN) $(if $(RELEASE),--release)
 .PHONY: signoff signoff-runs netlist-checks
-signoff: final-cluster abstract-cluster final-top abstract-top final-eco1 abstract-eco1 synth-eco1
-	$(MAKE) -j2 --output-sync=line signoff-runs eco1-checks
-	$(MAKE) check-targets BUILD=$(EV)
-	$(MAKE) handoff BUILD=$(EV) HANDOFF_TOP_ECO=eco/trk_top_eco1.tcl
+signoff: final-cluster abstract-cluster final-eco1 abstract-eco1 final-eco2 abstract-eco2 synth-eco2
+	$(MAKE) -j2 --output-sync=line signoff-runs eco2-checks
+	$(MAKE) check-targets BUILD=$(E2_VIEW)
+	$(MAKE) handoff BUILD=$(E2_VIEW) HANDOFF_TOP_ECO=eco/trk_top_eco2.tcl
 signoff-runs:
 	$(SIGNOFF_WHOLE) signoff/trk_cluster.toml --out $(BUILD)/signoff/trk_cluster
-	$(SIGNOFF_WHOLE) signoff/trk_top.toml --out $(BUILD)/signoff/trk_top
 	$(SIGNOFF_WHOLE) signoff/trk_top_eco1.toml --out $(BUILD)/signoff/trk_top_eco1
+	$(SIGNOFF_WHOLE) signoff/trk_top_eco2.toml --out $(BUILD)/signoff/trk_top_eco2
 
+include eco/eco.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include formal/model.mk

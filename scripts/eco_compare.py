@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Before-and-after table of a level changed by an ECO, as reStructuredText.
 
-Usage: eco_compare.py BEFORE_BUILD AFTER_BUILD [BEFORE_REPORT AFTER_REPORT]
+Usage: eco_compare.py [--names BEFORE AFTER] BEFORE_BUILD AFTER_BUILD [BEFORE_REPORT AFTER_REPORT]
 
 Each build folder holds signoff/trk_top/report.json and checks/flat/{slow,fast}.log, as the release
 build and the ECO's view folder do. Exits 1 on a missing figure or line.
@@ -54,10 +54,14 @@ def flat(build, corner, kind):
 
 
 def main():
-    if len(sys.argv) not in (3, 5):
-        fail("usage: eco_compare.py BEFORE_BUILD AFTER_BUILD [BEFORE_REPORT AFTER_REPORT]")
-    before_build, after_build = sys.argv[1:3]
-    reports = sys.argv[3:5] or [os.path.join(build, "signoff", "trk_top", "report.json")
+    arguments = sys.argv[1:]
+    names = ("Before", "After")
+    if arguments[:1] == ["--names"]:
+        names, arguments = tuple(arguments[1:3]), arguments[3:]
+    if len(arguments) not in (2, 4) or len(names) != 2:
+        fail("usage: eco_compare.py [--names BEFORE AFTER] BEFORE_BUILD AFTER_BUILD [BEFORE_REPORT AFTER_REPORT]")
+    before_build, after_build = arguments[:2]
+    reports = arguments[2:4] or [os.path.join(build, "signoff", "trk_top", "report.json")
                                 for build in (before_build, after_build)]
     before, after = figures(reports[0]), figures(reports[1])
     rows = []
@@ -71,10 +75,10 @@ def main():
     for corner, kind, label in FLAT:
         rows.append((label, f"{flat(before_build, corner, kind):+.1f}", f"{flat(after_build, corner, kind):+.1f}"))
 
-    widths = [max(len(row[i]) for row in rows + [("Figure", "Release 1.3", "After ECO 1")]) for i in range(3)]
+    widths = [max(len(row[i]) for row in rows + [("Figure", *names)]) for i in range(3)]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(("Figure", "Release 1.3", "After ECO 1"), widths)).rstrip())
+    print("  ".join(text.ljust(width) for text, width in zip(("Figure", *names), widths)).rstrip())
     print(rule)
     for row in rows:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())

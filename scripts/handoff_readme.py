@@ -39,6 +39,11 @@ def lines(path, pattern):
         return [line.rstrip() for line in file if re.match(pattern, line)]
 
 
+def eco_abstract_target():
+    eco = re.search(r"trk_top_(eco\d+)\.tcl$", os.environ.get("HANDOFF_TOP_ECO", ""))
+    return f"abstract-{eco.group(1)}" if eco else "abstract-top"
+
+
 def main():
     build, folder, logs = sys.argv[1:4]
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -75,7 +80,7 @@ def main():
                 f"the {mode} mode, written by the timer (see Constraints) from {source(project)}")
     how["trk_top/trk_top.lef"] = (
         f"copy of {source(os.path.join(top, 'abstract/trk_top.lef'))}, the top's abstract, written by"
-        f" ``make {'abstract-eco1' if os.environ.get('HANDOFF_TOP_ECO') else 'abstract-top'}`` from the routed"
+        f" ``make {eco_abstract_target()}`` from the routed"
         " database (see Top abstract)")
     how["trk_cluster/trk_cluster.lef"] = (
         f"copy of {source(os.path.join(cluster, 'abstract/trk_cluster.lef'))}, the abstract the top was laid out on")

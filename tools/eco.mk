@@ -1,4 +1,4 @@
-# Equivalence job of the top's ECO, for inclusion from eco/eco1.mk. It stays out of tools.mk, whose
+# Equivalence job of the top's ECOs, for inclusion from eco/eco.mk. It stays out of tools.mk, whose
 # content the layout stages stamp.
 
 # golden.v and candidate.v of the top, with the partition's timing view as one more library and

@@ -104,9 +104,7 @@
    "+test=host_conflicts",
    "+test=meas",
    "+test=updates",
-   "+test=channels",
-   "+test=meas_cut",
-   "+test=reset_axi_valid"
+   "+test=channels"
   ]
  },
  "spec": "doc/plan.rst",

@@ -27,8 +27,9 @@ eco2-checks: eco2-view eco1-view
 	$(MAKE) --no-print-directory equiv-eco2-frozen
 	$(MAKE) --no-print-directory eco2-bench-frozen
 
-# Both new runs must fail on release 1.4's RTL with the line that names their rule.
-ECO2_FROZEN_FAILS = meas_cut:'^BENCH FAIL .* meas_cut: ' reset_axi_valid:'^BENCH FAIL .* reset_axi_valid: '
+# The runs that hold ECO 2's checks must fail on release 1.4's RTL with the lines that name the
+# new rules.
+ECO2_FROZEN_FAILS = meas:'^BENCH FAIL .* meas: gather bound: ' reset_axi:'^BENCH FAIL .* reset_axi: BVALID or RVALID high with axi_rst_n low'
 eco2-bench-frozen: $(E2_SRC)/patched $(E_SRC)/patched
 	$(call eco_bench_frozen,$(E2)/bench_frozen,$(E_SRC),$(E2_SRC))
 	@status=0; for entry in $(ECO2_FROZEN_FAILS); do \

@@ -1,9 +1,18 @@
 diff --git a/tb/trk_bench_pkg.sv b/tb/trk_bench_pkg.sv
-index 03d7c5e..5eba2f8 100644
+index 03d7c5e..175f4ab 100644
 --- a/tb/trk_bench_pkg.sv
 +++ b/tb/trk_bench_pkg.sv
-@@ -124,6 +124,8 @@ package trk_bench_pkg;
-         "meas":           run_meas();
+@@ -117,13 +117,15 @@ package trk_bench_pkg;
+         "engine":         run_engine();
+         "replay":         run_replay();
+         "reset_core":     run_reset_core();
+-        "reset_axi":      run_reset_axi();
++        "reset_axi":      begin run_reset_axi(); restart(); run_reset_axi_valid(); end
+         "reset_sample":   run_reset_sample();
+         "axi_errors":     run_axi_errors();
+         "host_conflicts": run_host_conflicts();
+-        "meas":           run_meas();
++        "meas":           begin run_meas(); restart(); run_meas_cut(); end
          "updates":        run_updates();
          "channels":       run_channels();
 +        "meas_cut":       run_meas_cut();
@@ -11,7 +20,27 @@ index 03d7c5e..5eba2f8 100644
          default:          fail($sformatf("unknown run %s", name));
        endcase
      endtask
-@@ -506,6 +508,7 @@ package trk_bench_pkg;
+@@ -374,6 +376,19 @@ package trk_bench_pkg;
+     endtask
+ 
+ 
++    // A second part of a run starts as the first did, with all three resets
++    // low and the checks off, since the sign-off bench takes twelve runs.
++    task automatic restart();
++      meas_reader_stop();
++      vif.checks_on = 1'b0;
++      vif.axi_abort = 1'b1;
++      vif.core_rst_n = 1'b0;
++      vif.axi_rst_n = 1'b0;
++      vif.sample_rst_n = 1'b0;
++      core_wait(40);
++      vif.axi_abort = 1'b0;
++    endtask
++
+     // bring-up
+     // All three resets are low from time 0. The sample reset stays low until
+     // the run has set the clusters up, so row 0 is the first row captured.
+@@ -506,6 +521,7 @@ package trk_bench_pkg;
      bit         scene_dropped[4];
      bit [255:0] scene_final_nco[4][64];
      bit [63:0]  expected_words[4][$];
@@ -19,7 +48,7 @@ index 03d7c5e..5eba2f8 100644
  
      // An epoch reaches cluster k while it processes bank `bank[k]` or
      // before it starts that bank. A lagging cluster gets its epochs early,
-@@ -541,7 +544,8 @@ package trk_bench_pkg;
+@@ -541,7 +557,8 @@ package trk_bench_pkg;
        bit [255:0] rows[$];
        trk_correlator cor[4];
        trk_engine eng[4];
@@ -29,7 +58,7 @@ index 03d7c5e..5eba2f8 100644
        if (banks > SCENE_BANKS) fail($sformatf("scene of %0d banks, the bench keeps %0d", banks, SCENE_BANKS));
        /*verilator unroll_disable*/
        for (int k = 0; k < 4; k++) begin
-@@ -3416,6 +3420,133 @@ package trk_bench_pkg;
+@@ -3416,6 +3433,133 @@ package trk_bench_pkg;
        check_rows(2, "after the AXI reset");
      endtask
  
@@ -163,7 +192,7 @@ index 03d7c5e..5eba2f8 100644
      // reset_sample
      // Sample resets after an odd and an even number of rows, with reads in
      // flight throughout. TB_ROW must stand still during a reset and then
-@@ -3625,11 +3756,11 @@ package trk_bench_pkg;
+@@ -3625,11 +3769,11 @@ package trk_bench_pkg;
        core_wait(2000);
        meas_drain();
        halt_engine(BROADCAST);
@@ -180,7 +209,7 @@ index 03d7c5e..5eba2f8 100644
        begin
          int open_index = -1;
          /*verilator unroll_disable*/
-@@ -3919,6 +4050,564 @@ package trk_bench_pkg;
+@@ -3919,6 +4063,564 @@ package trk_bench_pkg;
        wr(IRQ_ENABLE, 0);
      endtask
  

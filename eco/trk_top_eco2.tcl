@@ -96,9 +96,17 @@ dict for {net source} $eco_outside {
       set found [[iterm [register [lindex $parts 1]] [lindex $parts 2]] getNet]
     }
     port {
+      # an input is read behind its port buffer
       set bterm [$block findBTerm [lindex $parts 1]]
       if {$bterm eq "NULL"} { fail "no port [lindex $parts 1]" }
       set found [$bterm getNet]
+      foreach pin [$found getITerms] {
+        set owner [$pin getInst]
+        if {[$pin isInputSignal] && [string match BUF* [[$owner getMaster] getName]]} {
+          set found [[iterm $owner Y] getNet]
+          break
+        }
+      }
     }
     macro {
       set found [[iterm [instance [lindex $parts 1]] [join [lrange $parts 2 end] :]] getNet]

@@ -43,3 +43,18 @@ trk_top_eco1,setup_slack_ns,0.075049
 trk_top_eco1,synth_cells,12494
 trk_top_eco1,timed_endpoints,27296
 trk_top_eco1,wire_length_um,384828
+trk_top_eco2,bench_correlator_busy_pct,44.71
+trk_top_eco2,bench_updates_per_cycle,0.956
+trk_top_eco2,cell_area_um2,2940.48
+trk_top_eco2,core_area_um2,121752
+trk_top_eco2,die_area_um2,122508
+trk_top_eco2,excepted_endpoints,1054
+trk_top_eco2,exceptions,14
+trk_top_eco2,hold_slack_ns,0.015889
+trk_top_eco2,max_delays_ns,13.333
+trk_top_eco2,period_ns,1.111
+trk_top_eco2,power_mw,246.398
+trk_top_eco2,setup_slack_ns,0.076319
+trk_top_eco2,synth_cells,12482
+trk_top_eco2,timed_endpoints,27366
+trk_top_eco2,wire_length_um,392312

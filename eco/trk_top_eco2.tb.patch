@@ -1,13 +1,13 @@
 diff --git a/tb/trk_bench_pkg.sv b/tb/trk_bench_pkg.sv
-index 03d7c5e..175f4ab 100644
+index 03d7c5e..ca14411 100644
 --- a/tb/trk_bench_pkg.sv
 +++ b/tb/trk_bench_pkg.sv
-@@ -117,13 +117,15 @@ package trk_bench_pkg;
+@@ -117,13 +117,16 @@ package trk_bench_pkg;
          "engine":         run_engine();
          "replay":         run_replay();
          "reset_core":     run_reset_core();
 -        "reset_axi":      run_reset_axi();
-+        "reset_axi":      begin run_reset_axi(); restart(); run_reset_axi_valid(); end
++        "reset_axi":      begin run_reset_axi(); restart(); run_reset_axi_valid(); restart(); run_meas_cut_last(); end
          "reset_sample":   run_reset_sample();
          "axi_errors":     run_axi_errors();
          "host_conflicts": run_host_conflicts();
@@ -17,10 +17,11 @@ index 03d7c5e..175f4ab 100644
          "channels":       run_channels();
 +        "meas_cut":       run_meas_cut();
 +        "reset_axi_valid": run_reset_axi_valid();
++        "meas_cut_last":  run_meas_cut_last();
          default:          fail($sformatf("unknown run %s", name));
        endcase
      endtask
-@@ -374,6 +376,19 @@ package trk_bench_pkg;
+@@ -374,6 +377,19 @@ package trk_bench_pkg;
      endtask
  
  
@@ -40,7 +41,7 @@ index 03d7c5e..175f4ab 100644
      // bring-up
      // All three resets are low from time 0. The sample reset stays low until
      // the run has set the clusters up, so row 0 is the first row captured.
-@@ -506,6 +521,7 @@ package trk_bench_pkg;
+@@ -506,6 +522,7 @@ package trk_bench_pkg;
      bit         scene_dropped[4];
      bit [255:0] scene_final_nco[4][64];
      bit [63:0]  expected_words[4][$];
@@ -48,7 +49,7 @@ index 03d7c5e..175f4ab 100644
  
      // An epoch reaches cluster k while it processes bank `bank[k]` or
      // before it starts that bank. A lagging cluster gets its epochs early,
-@@ -541,7 +557,8 @@ package trk_bench_pkg;
+@@ -541,7 +558,8 @@ package trk_bench_pkg;
        bit [255:0] rows[$];
        trk_correlator cor[4];
        trk_engine eng[4];
@@ -58,7 +59,7 @@ index 03d7c5e..175f4ab 100644
        if (banks > SCENE_BANKS) fail($sformatf("scene of %0d banks, the bench keeps %0d", banks, SCENE_BANKS));
        /*verilator unroll_disable*/
        for (int k = 0; k < 4; k++) begin
-@@ -3416,6 +3433,133 @@ package trk_bench_pkg;
+@@ -3416,6 +3434,133 @@ package trk_bench_pkg;
        check_rows(2, "after the AXI reset");
      endtask
  
@@ -192,7 +193,7 @@ index 03d7c5e..175f4ab 100644
      // reset_sample
      // Sample resets after an odd and an even number of rows, with reads in
      // flight throughout. TB_ROW must stand still during a reset and then
-@@ -3625,11 +3769,11 @@ package trk_bench_pkg;
+@@ -3625,11 +3770,11 @@ package trk_bench_pkg;
        core_wait(2000);
        meas_drain();
        halt_engine(BROADCAST);
@@ -209,7 +210,7 @@ index 03d7c5e..175f4ab 100644
        begin
          int open_index = -1;
          /*verilator unroll_disable*/
-@@ -3919,6 +4063,564 @@ package trk_bench_pkg;
+@@ -3919,6 +4064,709 @@ package trk_bench_pkg;
        wr(IRQ_ENABLE, 0);
      endtask
  
@@ -770,6 +771,151 @@ index 03d7c5e..175f4ab 100644
 +        end
 +      end
 +    endfunction
++
++    // meas_cut_last
++    // Cluster 0 fills the FIFO with one long record and stalls on it. Only
++    // then does cluster 1's word start to wait, so the grant's count runs
++    // only in the cycles that the host's single pops free, and the word at
++    // the head of cluster 0's skid buffer at the cut depends on the number
++    // of pops alone. A first trial finds that word, and the next trials end
++    // the record there and one word either side.
++    localparam int STREAM_PROBE = 1100;
++    localparam int STREAM_DEPTH = 512;
++
++    // Streamer: a record of `length` words (type 7, low words 0 up) at a
++    // word per cycle, then a record of three (type 8, low words 0 to 2)
++    function automatic trk_image streamer_program(int length);
++      trk_image img = new("streamer");
++      img.put(bundle(ADDI(1, 0, 0)));
++      img.put(bundle(LUI(2, 'h07000)));
++      img.put(bundle(LUI(4, 'h08000)));
++      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 2, 0), LOOP0(4, length - 2)));
++      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 2, 0)));
++      img.put(bundle(ADDI(1, 0, 0), NOP1, MPUSH(1, 2, 1)));
++      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 4, 0)));
++      img.put(bundle(ADDI(1, 1, 1), NOP1, MPUSH(1, 4, 0)));
++      img.put(bundle(NOP0, NOP1, MPUSH(1, 4, 1)));
++      img.put(bundle(EBREAK()));
++      return img;
++    endfunction
++
++    function automatic bit [63:0] stream_word(int n);
++      return {n == 0, 31'h0700_0000, 32'(n)};
++    endfunction
++
++    function automatic bit [63:0] stream_next_word(int n);
++      return {n == 0, 31'h0800_0000, 32'(n)};
++    endfunction
++
++    // The long record up to the cut (or whole, if it ends first), the abort
++    // word, cluster 1's word and the next record whole
++    function automatic void stream_expect(int length, int cut_word, output bit [63:0] want[$]);
++      want.delete();
++      /*verilator unroll_disable*/
++      for (int i = 0; i < length && i < cut_word; i++) want.push_back(stream_word(i));
++      if (length > cut_word) want.push_back(meas_abort(0));
++      want.push_back(stepper_word(cut_requested - 1));
++      /*verilator unroll_disable*/
++      for (int i = 0; i < 3; i++) want.push_back(stream_next_word(i));
++    endfunction
++
++    // Too many words for expect_words, so only the first difference, the
++    // counts and the last words are printed
++    function automatic void compare_stream(int first, bit [63:0] want[$], string what);
++      int got = meas_words.size() - first;
++      int differ = -1;
++      string tail_got = "";
++      string tail_want = "";
++      /*verilator unroll_disable*/
++      for (int i = 0; i < got && i < want.size(); i++) begin
++        if (meas_words[first + i] != want[i]) begin
++          differ = i;
++          break;
++        end
++      end
++      if (differ < 0 && got == want.size()) return;
++      /*verilator unroll_disable*/
++      for (int i = (got > 6) ? got - 6 : 0; i < got; i++) tail_got = {tail_got, $sformatf(" %h", meas_words[first + i])};
++      /*verilator unroll_disable*/
++      for (int i = (want.size() > 6) ? want.size() - 6 : 0; i < want.size(); i++)
++        tail_want = {tail_want, $sformatf(" %h", want[i])};
++      if (differ >= 0)
++        fail($sformatf("%s: word %0d of the FIFO is %h, expected %h (%0d words, expected %0d, last%s, expected%s)",
++                       what, differ, meas_words[first + differ], want[differ], got, want.size(), tail_got, tail_want));
++      else
++        fail($sformatf("%s: the FIFO took %0d words, expected %0d (last%s, expected%s)", what, got, want.size(),
++                       tail_got, tail_want));
++    endfunction
++
++    // One trial. The cut falls on word `cut_word` of the long record, or,
++    // with -1, is found from the FIFO and returned in `found`.
++    task automatic stream_trial(int length, int cut_word, output int found);
++      longint issued;
++      timed_pop_t p;
++      bit ok;
++      int first;
++      int words;
++      string what;
++      bit [63:0] want[$];
++      found = -1;
++      what = (cut_word < 0) ? $sformatf("first trial, %0d-word record", length)
++                            : $sformatf("%0d-word record, cut due at word %0d", length, cut_word);
++      expect_read(MEAS_COUNT, 0, {what, ": FIFO empty before the trial"});
++      load_image(0, streamer_program(length));
++      first = meas_words.size();
++      start_engine(0);
++
++      // full FIFO, then cluster 1's word waits behind it
++      poll(MEAS_COUNT, 32'h3FF, STREAM_DEPTH, 4000, {what, ": FIFO fills"}, ok);
++      if (!ok) return;
++      stepper_request(issued);
++      core_wait(2 * CUT_CYCLES);
++      expect_read(MEAS_COUNT, STREAM_DEPTH, {what, ": full FIFO with cluster 1 waiting, no cut"});
++
++      // Each pop frees one entry, which the gather fills before the next
++      repeat (CUT_CYCLES) timed_pop(p);
++      pop_to_empty();
++      wait_ebreak(0, 4000);
++      pop_for(200, words);
++      pop_to_empty();
++
++      if (cut_word < 0) begin
++        found = 0;
++        while (first + found < meas_words.size() && found < length && meas_words[first + found] == stream_word(found))
++          found++;
++        note($sformatf("%s: the gather cut the record at word %0d", what, found));
++        if (found >= length) begin
++          fail($sformatf("gather bound: %s not cut, with cluster 1 waiting through %0d single pops", what,
++                         CUT_CYCLES));
++          found = -1;
++          return;
++        end
++        if (found <= STREAM_DEPTH || found > STREAM_DEPTH + CUT_CYCLES - 1)
++          fail($sformatf("gather bound: %s cut at word %0d, the rule gives %0d to %0d", what, found,
++                         STREAM_DEPTH + 1, STREAM_DEPTH + CUT_CYCLES - 1));
++        cut_word = found;
++      end
++      stream_expect(length, cut_word, want);
++      compare_stream(first, want, what);
++    endtask
++
++    task automatic run_meas_cut_last();
++      int cut_word;
++      int unused;
++      bring_up(1'b0);
++      load_image(1, stepper_program());
++      cwr(1, LF_BASE + 'h10, 0);
++      cut_requested = 0;
++      start_engine(1);
++      stream_trial(STREAM_PROBE, -1, cut_word);
++      if (cut_word < 0) return;
++
++      // last word at the head at the cut, one word later, one word earlier
++      stream_trial(cut_word + 1, cut_word, unused);
++      stream_trial(cut_word + 2, cut_word, unused);
++      stream_trial(cut_word, cut_word, unused);
++      halt_engine(1);
++    endtask
 +
      // workload
      // 64 channels per cluster under the loop-filter firmware. Each band has

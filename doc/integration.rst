@@ -357,38 +357,53 @@ therefore extracted once, and its three SPEF files are byte copies of that one e
 by corner. The corners differ in their Liberty, not in their wires. The hand-off stops if the
 rules ever hold more than one model, since each corner would then need an extraction of its own.
 
-ECO 1 (release 1.4)
--------------------
+Functional ECOs (releases 1.4 and 1.5)
+--------------------------------------
 
-Release 1.4 is release 1.3 with one functional ECO on the routed top. ``IRQ_STATUS`` bit 0 is set
-while the measurement FIFO holds at least max(``MEAS_THRESHOLD``, 1) words, so a threshold of 0
-now acts as 1 (interface document, section "Top registers"). With release 1.3, a threshold of 0
-with ``IRQ_ENABLE`` bit 0 set held ``irq`` high on an empty FIFO, where ``MEAS_LO`` could only
-answer ``SLVERR``. Software that never writes a threshold of 0 sees no difference.
+The top of release 1.5 is the routed top of release 1.3 with two functional ECOs made in gates,
+the second on the result of the first. ECO 1 sets ``IRQ_STATUS`` bit 0 while the measurement
+FIFO holds at least max(``MEAS_THRESHOLD``, 1) words (interface document, section "Top
+registers"). ECO 2 bounds the measurement gather's grant: a grant that has kept another cluster
+waiting for 512 cycles with room in the FIFO is cut, the FIFO takes the granted cluster's abort
+word, and the rest of that record is dropped (sections "Measurement port" and "Measurement
+gather"). ECO 2 also holds ``BVALID`` and ``RVALID`` low whenever ``axi_rst_n`` is low (section
+"Clocks and resets").
 
-Nothing else changes for the SoC. The ports, pins, outline, power grid, clock tree, scan chains
-and the partition's views are those of release 1.3, and sign-off's frozen check holds the pins,
-their order, the outline, the clock tree and every placed cell to release 1.3's routed top. The
-change is one OR gate, placed beside the interrupt logic in a free site, and three nets routed
-again. The hand-off views of the top (GDS, netlist, SPEF, abstract, SDC and timing models) are
-written from the changed top, and its flat timing and budgets were run again on it. The record
-of the ECO gives the gate change and the top before and after it.
+For the SoC the ports, pins, outline, power grid and the partition's views are those of release
+1.3. Sign-off's frozen check holds the pins, their order, the outline and the clock tree to
+release 1.4's routed top, where the registers that ECO 2 adds are new sinks of existing clock
+leaf nets, and no cell of release 1.4 moved. ECO 2 replaces the control logic of the gather in
+the spine: its cells come from the patched RTL's synthesis, the old cones are removed, and the
+timing repair on the extracted wires added buffers beside them (record "ECO 2 on the routed
+top"). ``axi_rst_n`` now reaches ``s_axi_bvalid`` and ``s_axi_rvalid`` through one AND gate
+each, besides its synchronizer. This path from an input to two outputs is timed by the SDC's
+maximum delay from ``axi_rst_n``, so like every reset pin it must be free of glitches. The top's
+scan chain on ``scan_in[9]`` holds the 14 new registers. The hand-off views of the top are
+written from the top after ECO 2, and flat timing and the budgets were run again on it.
 
 Known limits
 ------------
 
-* Release 1.4 (commit ``b06bd68``) was built from a clean clone by ``make signoff RELEASE=1``,
-  and the partition, release 1.3's top and the top after ECO 1 gave ``SIGNOFF PASS`` with the
-  release bars (run ``release_1_4``). Release 1.3 is commit ``42e720a``, release 1.2
-  is commit ``3564097``, release 1.1 is commit ``9d84c38`` and release 1.0 is commit ``12a516a``.
-  A release is named by its commit, and the repository carries no tags.
+* Release 1.5 (commit ``4dd84ae``) was built from a clean clone by ``make signoff RELEASE=1``,
+  and the partition, release 1.4's top and the top after ECO 2 gave ``SIGNOFF PASS`` with the
+  release bars (run ``release_1_5``). Release 1.4 is commit ``b06bd68``, release 1.3 is commit
+  ``42e720a``, release 1.2 is commit ``3564097``, release 1.1 is commit ``9d84c38`` and release
+  1.0 is commit ``12a516a``. A release is named by its commit, and the repository carries no
+  tags.
 * The SRAMs have typical-only views, so slack through them, power and IR drop are estimates.
 * ECO 1 is tested at the pins. The testbench makes a pop and a push in one cycle at the threshold
   likely but cannot know that they met, and it checks the one core clock from ``IRQ_STATUS`` bit
   0 to ``irq`` only within a window (testbench README, section "FIFO level interrupt (ECO 1)").
   The ECO script finds its two nets by their names in release 1.3's netlist and serves that
-  database alone. The equivalence job that must fail on release 1.3's top ended undecided at 8
-  threads and is pinned at 4 (record "ECO 1 on the routed top").
+  database alone. The equivalence job that must fail on the top before an ECO ended undecided at
+  8 threads on release 1.3's top and is pinned at 4 (record "ECO 1 on the routed top").
+* ECO 2 is tested at the pins. The testbench pins the cut to within about 35 cycles of 512,
+  sees the count's restart at each grant only through repeated cuts, and cuts only cluster 0's
+  records in its timed trials
+  (testbench README, section "Bounded gather grant and AXI reset valids (ECO 2)"). The gates of
+  ECO 2 come from the patched synthesis by a comparison on random states, which the equivalence
+  runs then judge. Its 14 new registers hang on existing clock leaf nets, whose tree was not
+  balanced again (record "ECO 2 on the routed top").
 * Each level has one extraction, read at every corner, because the kit's rules have one model.
   The final SPEF and the timing repair on the routed level use OpenROAD's extraction, as sign-off
   does, because the router's own gave about 1 fF more a net. Each SPEF carries the date of its
@@ -402,9 +417,10 @@ Known limits
 * The DRC deck ran on 251 of the top's 1,254 windows, as sign-off draws them, and found no
   marker in the rules it judges. The 300,584 markers of 15 stock rules, which the kit's own blocks
   also break, are not judged (run ``release_1_3``).
-* Hold at FF is +15.9 ps in the partition and +16.1 ps at the top in both modes, and +16.1 ps in
-  flat timing, after the timing repair on the routed levels aimed at 16 ps on extracted wires.
-* The top's setup at SS is +75.0 ps after ECO 1 (+75.1 ps in release 1.3, +170.2 ps in release 1.2). The top was laid out again on
+* Hold at FF is +15.9 ps in the partition and at the top in both modes, and +15.9 ps in flat
+  timing, after the timing repair on the routed levels aimed at 16 ps on extracted wires.
+* The top's setup at SS is +76.3 ps after ECO 2 (+75.0 ps after ECO 1, +75.1 ps in release 1.3,
+  +170.2 ps in release 1.2). The top was laid out again on
   the partition's new views, and its worst path, from the bridge's AXI half into its core half,
   now passes 18 hold buffers, because the core clock reaches the core half about 250 ps after the
   AXI clock reaches the AXI half.
@@ -437,8 +453,8 @@ Known limits
 Figures at hand-off
 -------------------
 
-Every figure comes from the release 1.4 build (run ``release_1_4``): the sign-off figures from
-its release runs of the partition and of the top after ECO 1, and the flat timing, scan and IR
+Every figure comes from the release 1.5 build (run ``release_1_5``): the sign-off figures from
+its release runs of the partition and of the top after ECO 2, and the flat timing, scan and IR
 sums from the own checks of the same build, which ran on the changed top. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ==============================================  ================================================  ===============================
@@ -447,13 +463,13 @@ Figure                                          Value                           
 partition die                                   120.69 x 180.36 um (21,768 um2)                   ``release_1_3``
 top die                                         329.51 x 371.79 um (122,508 um2)                  ``release_1_3``
 partition slack, every mode and corner          setup +80.8 ps, hold +15.9 ps                     ``release_1_3``
-top slack, every mode and corner                setup +75.0 ps, hold +16.1 ps (both modes at      ``release_1_4``
+top slack, every mode and corner                setup +76.3 ps, hold +15.9 ps (both modes at      ``release_1_5``
                                                 FF)
-flat slack at SS                                setup +75.0 ps, hold +38.4 ps                     own checks, release build
-flat slack at FF                                setup +422.8 ps, hold +16.1 ps                    same
+flat slack at SS                                setup +76.3 ps, hold +38.5 ps                     own checks, release build
+flat slack at FF                                setup +422.8 ps, hold +15.9 ps                    same
 partition ports in flat timing                  100 rows a corner, 0 misses, least setup          same
                                                 +403.3 ps (SS), least hold +51.0 ps (FF)
-port register skew                              23.7 ps at SS, 15.7 ps at FF, limit 55.6 ps       same
+port register skew                              23.6 ps at SS, 15.7 ps at FF, limit 55.6 ps       same
 partition power, workload                       46.2 mW                                           ``release_1_3``
 block power with its four partitions, workload  246.4 mW                                          ``release_1_3``
 partition IR drop (limit 1.0%)                  0.33% VDD, 0.34% VSS                              ``release_1_3``
@@ -462,6 +478,6 @@ both levels added (limit 3%)                    1.58% VDD, 1.62% VSS            
 feed points                                     72 on VDD and 81 on VSS, 40 um apart both ways    ``release_1_3``
 DRC markers judged                              0 at both levels                                  ``release_1_3``
 scan flops and chains                           partition 8 chains, 4,785 flops, and top 12       own checks, release build
-                                                chains, 23,786 flops, with chains 0 to 7
+                                                chains, 23,800 flops, with chains 0 to 7
                                                 holding 2,396 and 2,368
 ==============================================  ================================================  ===============================

@@ -63,3 +63,7 @@ release_1_4,trk_cluster,sign-off (release run),80.8,0.0,15.9,,0,4782.5,32819,b06
 release_1_4,trk_top,sign-off (release run),75.1,0.0,16.1,,0,2917.9,18312,b06bd68
 release_1_4,trk_top_eco1,ECO 1 gate change,74.7,0.0,16.1,,0,,18313,b06bd68
 release_1_4,trk_top_eco1,sign-off (release run),75.0,0.0,16.1,,0,2917.9,18313,b06bd68
+release_1_5,trk_cluster,sign-off (release run),80.8,0.0,15.9,,0,4782.5,32819,4dd84ae
+release_1_5,trk_top_eco1,sign-off (release run),75.0,0.0,16.1,,0,2917.9,18313,4dd84ae
+release_1_5,trk_top_eco2,ECO 2 gate change,76.0,0.0,15.9,,0,,18471,4dd84ae
+release_1_5,trk_top_eco2,sign-off (release run),76.3,0.0,15.9,,0,2940.5,18471,4dd84ae
